@@ -1,0 +1,403 @@
+Naivasha-ICI interface
+======================
+
+Naivasha-ICI has three interfaces: the carrier stream from channel
+estimation on the north edge, the result stream to the demapper on the south
+edge, and a 32-bit AHB-Lite slave on the west edge. Both streams run on the
+compute clock ``clk``. The AHB slave runs on the fabric clock ``hclk``, which
+is asynchronous to ``clk``. The register file itself lives in the compute
+domain and is reached through a request and acknowledge crossing.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - Compute clock, 10.9375 ns (91.43 MHz)
+   * - ``rst_n``
+     - in
+     - 1
+     - Compute reset, active low, asserted asynchronously, released through
+       a two-stage synchronizer
+   * - ``hclk``
+     - in
+     - 1
+     - Fabric clock, 20.8333 ns (48 MHz)
+   * - ``hresetn``
+     - in
+     - 1
+     - Fabric reset, active low, as ``rst_n`` but in ``hclk``
+   * - ``si_valid``
+     - in
+     - 1
+     - Carrier word offered
+   * - ``si_ready``
+     - out
+     - 1
+     - Carrier word accepted when both are high
+   * - ``si_data``
+     - in
+     - 64
+     - Carrier word (see `Carrier word`_)
+   * - ``si_start``
+     - in
+     - 1
+     - First carrier of a symbol
+   * - ``si_last``
+     - in
+     - 1
+     - Last carrier of a symbol
+   * - ``so_valid``
+     - out
+     - 1
+     - Result offered
+   * - ``so_ready``
+     - in
+     - 1
+     - Result taken when both are high
+   * - ``so_i``, ``so_q``
+     - out
+     - 14 each
+     - Equalized carrier, two's complement, 10 fraction bits
+   * - ``so_csi``
+     - out
+     - 12
+     - abs(H)^2, unsigned, 8 fraction bits
+   * - ``so_start``
+     - out
+     - 1
+     - First result of a symbol
+   * - ``so_last``
+     - out
+     - 1
+     - Last result of a symbol
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - Slave select
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - Byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - Transfer type; NONSEQ and SEQ start a transfer
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - Write when high
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - Transfer size; only 2 (word) is served
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - Write data, in the data phase
+   * - ``ahb_hready``
+     - in
+     - 1
+     - Bus ready; an address phase is taken when it is high
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - Slave ready
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - Read data
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - 0 OKAY, 1 ERROR
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable; 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - Test mode; bypasses the reset synchronizers; 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 9
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 9
+     - Scan chain outputs; 0 in functional mode
+
+Chains 0 to 7 hold the compute-domain flops and chain 8 the fabric-domain
+flops. The chains are stitched after placement, so ``scan_out`` is tied low
+in the RTL and ``scan_in`` is read only by the stitched netlist.
+
+Carrier stream
+--------------
+
+A carrier word is transferred in each ``clk`` cycle in which ``si_valid`` and
+``si_ready`` are both high. The source must hold ``si_data``, ``si_start`` and
+``si_last`` stable while ``si_valid`` is high and ``si_ready`` is low.
+``si_ready`` may fall while ``si_valid`` is high.
+
+Carrier word
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Format
+   * - 10:0
+     - ``y_i``
+     - Received value, two's complement, 8 fraction bits
+   * - 21:11
+     - ``y_q``
+     - as ``y_i``
+   * - 32:22
+     - ``h_i``
+     - Channel, two's complement, 8 fraction bits
+   * - 43:33
+     - ``h_q``
+     - as ``h_i``
+   * - 53:44
+     - ``slope_i``
+     - Channel slope across the symbol, two's complement, 9 fraction bits
+   * - 63:54
+     - ``slope_q``
+     - as ``slope_i``
+
+Framing
+~~~~~~~
+
+A symbol is the run of carriers from a carrier with ``si_start`` to the next
+carrier with ``si_last``. A carrier with both flags is a symbol of one
+carrier. The writer enforces the following rules, and every carrier is
+accepted whether it is kept or discarded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Input
+     - Outcome
+   * - Carrier without ``si_start`` while no symbol is open
+     - Discarded, counted in ``DISCARDED``. No error.
+   * - ``si_start`` while a symbol is open
+     - The open symbol ends at the previous carrier. The carrier with the
+       flag starts the next symbol. ``STATUS.FRAMING`` is set.
+   * - The 8,192nd carrier of a symbol arrives without ``si_last``
+     - It is kept as the symbol's last carrier. ``STATUS.FRAMING`` is set.
+       Carriers are discarded up to the next ``si_start``.
+   * - ``si_last`` on a carrier
+     - The symbol ends with this carrier.
+
+A symbol therefore holds 1 to 8,192 carriers. The framing bit is never set by
+a carrier that is discarded before any start.
+
+At most four symbols are held at once, counting the one being processed. A
+carrier with ``si_start`` is accepted only when a symbol record is free, so
+``si_ready`` stays low on such a carrier until the oldest symbol's last pass
+has read all its carriers. ``si_ready`` is also low while the write queue or
+the 10,240-word ring is full, and while the compute domain is in reset.
+
+Result stream
+-------------
+
+A result is transferred in each ``clk`` cycle in which ``so_valid`` and
+``so_ready`` are both high. Results leave in carrier order, one for every
+carrier of every kept symbol, from the symbol's last pass. ``so_start`` marks
+carrier 0 and ``so_last`` carrier N-1 of a symbol of N carriers. Once
+``so_valid`` is high it stays high, with the same data, until the result is
+taken. While ``so_valid`` is low, ``so_i``, ``so_q``, ``so_csi``, ``so_start``
+and ``so_last`` are 0.
+
+The arithmetic is given in the specification. Throughput is one carrier per
+cycle per pass, so a symbol of N carriers at I iterations occupies the engine
+for about (I+1)*N cycles. The last result of a 6,913-carrier symbol at four
+iterations leaves within 35,200 cycles of its last carrier when ``so_ready``
+is held high.
+
+AHB-Lite slave
+--------------
+
+The slave decodes ``ahb_haddr[11:0]``. A transfer starts in a cycle with
+``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` all high. IDLE and BUSY
+transfers get a zero-wait OKAY. Write data is taken in the first data-phase
+cycle.
+
+Responses
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Transfer
+     - Response
+   * - Mapped register, word size, aligned, compute domain out of reset
+     - OKAY after wait states. The access crosses to ``clk`` and back, which
+       takes about 3 ``hclk`` plus 3 ``clk`` cycles, so a transfer normally
+       ends after 4 to 7 wait states.
+   * - Unmapped address, ``ahb_hsize`` other than 2, or ``ahb_haddr[1:0]``
+       not zero
+     - Two-cycle ERROR, no effect
+   * - Any transfer while the compute domain is in reset
+     - Two-cycle ERROR, no effect
+   * - Compute reset asserted while the transfer waits
+     - Two-cycle ERROR. A write has no effect after the reset, because the
+       reset clears every register. A transfer whose acknowledge was raised
+       before the reset may instead end with OKAY, and a read then returns
+       the value read before the reset.
+   * - Address phase taken while the fabric side is in reset, which lasts
+       two ``hclk`` edges after ``hresetn`` rises
+     - ``ahb_hreadyout`` stays low until the internal reset ends, then a
+       two-cycle ERROR, no effect
+   * - Write to a read-only register
+     - OKAY, no effect
+
+``ahb_hrdata`` carries read data only in the last cycle of an OKAY read, and
+is 0 in every other cycle. ``ahb_hresp`` is 1 only in the two cycles of an
+ERROR response.
+
+Registers
+~~~~~~~~~
+
+Every register is in the compute domain and is cleared by the compute reset.
+Unlisted addresses are unmapped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 8 12 52
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x49434910 + Q
+     - [31:8] 0x494349, [7:4] version 1, [3:0] the build's Q
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x00000094
+     - [2:0] ITERATIONS (0 to 7), [5:4] FFT_SIZE (0 1K, 1 2K, 2 4K, 3 8K),
+       [7:6] CONSTELLATION (0 QPSK, 1 16-QAM, 2 64-QAM, 3 256-QAM); other bits
+       read 0
+   * - 0x008
+     - ``STATUS``
+     - RW1C
+     - 0
+     - [0] FRAMING, sticky, write 1 to clear; [1] BUSY (RO), a symbol is held
+       or a result is still in the block
+   * - 0x00C
+     - ``COMMIT``
+     - RW
+     - 0
+     - Write: [1:0] BANK, copies the shadow set into that bank. Read: [1:0]
+       the bank of the last commit
+   * - 0x010
+     - ``SYMBOLS_IN``
+     - RO
+     - 0
+     - [15:0] symbols started, wraps
+   * - 0x014
+     - ``SYMBOLS_OUT``
+     - RO
+     - 0
+     - [15:0] results sent with ``so_last``, wraps
+   * - 0x018
+     - ``DISCARDED``
+     - RO
+     - 0
+     - [15:0] carriers discarded by framing, stops at 0xFFFF
+   * - 0x020 + 4s
+     - ``SHADOW[s]``
+     - RW
+     - 0
+     - [11:0] real, [27:16] imaginary part of shadow coefficient s, for
+       s from 0 to 2Q-1
+   * - 0x040 + 32b + 4s
+     - ``BANK[b][s]``
+     - RO
+     - 0
+     - The committed coefficient s of bank b (b = FFT_SIZE), fields as
+       ``SHADOW``
+
+Slot s from 0 to Q-1 weights the neighbour at offset s-Q (below the carrier),
+and slot s from Q to 2Q-1 the neighbour at offset s-Q+1 (above it). Slots at
+and above 2Q are unmapped.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Meeting
+     - Outcome
+   * - A framing error and a write of 1 to ``STATUS.FRAMING`` in one cycle
+     - The bit stays set
+   * - A write to ``CTRL`` in the cycle a start carrier is accepted
+     - The symbol takes the old settings
+   * - A ``COMMIT`` in the cycle a pass loads its working set from that bank
+     - The pass takes the old set
+   * - A ``COMMIT`` while a symbol that uses the bank is in flight
+     - The new set takes effect from one of the symbol's later passes, and
+       which one is free. Every pass uses exactly one whole set. A symbol
+       that starts after the commit and after the block has gone idle
+       (``STATUS.BUSY`` 0) uses the new set throughout
+   * - A counter increment in the cycle the counter is read
+     - The read returns the value before the increment
+   * - A ring write and an engine read on one SRAM in one cycle
+     - The read goes first; the write waits in the four-entry write queue
+   * - Decision reads and writes on the decision SRAM
+     - A fixed schedule; a later pass never reads a decision word before the
+       previous pass has written it
+
+Resets
+------
+
+Each reset acts on its own domain alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Effect
+   * - ``rst_n``
+     - Clears the ring, the symbol records, the engine, the output buffer and
+       every register. While it is low and for two ``clk`` edges after it
+       rises, ``si_ready`` and ``so_valid`` are low and AHB transfers end
+       with ERROR. Symbols in flight are lost; the stream source and the
+       demapper must restart at a symbol boundary. The fabric side keeps
+       running.
+   * - ``hresetn``
+     - Clears the AHB slave state. A write in flight lands whole or not at
+       all, because the address and data hold registers have no reset and
+       load only when a request is raised. The compute domain, both streams
+       and the registers are unaffected.
+
+After either reset, a transfer that starts in the first cycle after the
+internal reset ends is served normally; it may wait a few extra cycles while
+an acknowledge from before the reset drops.
+
+In test mode (``test_mode`` 1) the reset synchronizers pass ``rst_n`` and
+``hresetn`` straight through, and every clock gate passes the clock while
+``scan_en`` is 1.

@@ -1,0 +1,508 @@
+Naivasha-ICI block specification
+================================
+
+Naivasha-ICI cancels inter-carrier interference in the mobile DVB-T2 and
+ISDB-T demodulator. Channel estimation hands it, for each carrier, the
+received value Y, the channel H and the channel's slope across the symbol. The
+block stores the symbol in a ring of five SRAMs and runs one pass engine over
+it several times. Pass 0 equalizes and slices every carrier. Each later pass
+rebuilds the leakage into carrier k from the Q carriers on either side, using
+the previous pass's decisions, subtracts it, rotates by conj(H) and slices
+again. The last pass sends its results to the demapper.
+
+The block is hardened flat on IHP SG13G2 as one level, ``naivasha_ici``, with
+six 2048x64 SRAMs, at 91.43 MHz. Ports and registers are given in the
+interface document; this document gives the arithmetic, the organization and
+the physical plan. The reference model in ``model/`` implements the
+arithmetic below and is bit-exact with the RTL.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - Unit
+     - Modules
+     - Work
+   * - Input writer and ring control
+     - ``ici_input_writer``, ``ici_ring``
+     - Framing, symbol records, four-entry write queue, ring pointers, SRAM
+       access and read merge
+   * - Pass sequencer
+     - ``ici_pass_sequencer``
+     - Per-symbol settings, pass order, issue and output credit, decision
+       copy select, decision SRAM schedule, clock enables
+   * - Leakage regenerator
+     - ``ici_leakage_regen``
+     - Neighbour window, 2Q band products in one carry-save tree, one
+       rounding
+   * - Cancel-and-equalize datapath
+     - ``ici_cancel_equalize``
+     - (Y-L)*conj(H) and abs(H)^2, rounded and saturated
+   * - Slicer with decision packing
+     - ``ici_slicer``
+     - QAM decision against thresholds scaled by abs(H)^2, eight decisions
+       per word, two-word write buffer
+   * - Output stage and register file
+     - ``ici_output_stage``, ``ici_regfile``, ``ici_ahb_bridge``
+     - Output buffer and south port, registers and coefficient banks,
+       AHB-Lite slave and its crossing
+   * - Wrappers
+     - ``ici_sram_2048x64``, ``ici_clock_gate``, ``ici_sync``,
+       ``ici_reset_sync``
+     - Kit SRAM, ``sg13g2_slgcp_1``, two-flop synchronizer, reset
+       synchronizer
+
+Q is a parameter of ``naivasha_ici`` (2 to 4). The build's value is set from
+the first synthesis count and reads back in ``ID[3:0]``.
+
+Arithmetic
+----------
+
+All values are two's complement integers with an implied binary point. A
+value "with f fraction bits" means integer x stands for x / 2^f. ``floor`` is
+rounding toward minus infinity, which is an arithmetic right shift.
+``round_half_up(x, s)`` is ``floor((x + 2^(s-1)) / 2^s)``. ``sat_sN`` clamps
+to [-2^(N-1), 2^(N-1)-1] and ``sat_uN`` to [0, 2^N-1].
+
+Inputs
+~~~~~~
+
+For carrier j of a symbol, the ring word gives Y_j and H_j as 11-bit values
+with 8 fraction bits and the slope S_j as 10-bit values with 9 fraction bits,
+each with a real (I) and an imaginary (Q) part.
+
+Coefficient slot s (0 to 2Q-1) holds c_s as 12-bit values with 11 fraction
+bits. The slot weights the neighbour at offset m(s) = s-Q for s < Q and
+m(s) = s-Q+1 for s >= Q, so offsets run -Q to -1 and +1 to +Q.
+
+Decisions
+~~~~~~~~~
+
+A decision is a level index per axis, n_i and n_q, each from 0 to L-1 where L
+is 2, 4, 8 or 16 for QPSK, 16-QAM, 64-QAM and 256-QAM. Its value on one axis
+is
+
+    d = (2n - (L-1)) * A
+
+with 10 fraction bits, where A is the level step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constellation
+     - L
+     - A
+     - Largest abs(d)
+   * - QPSK
+     - 2
+     - 724
+     - 724
+   * - 16-QAM
+     - 4
+     - 324
+     - 972
+   * - 64-QAM
+     - 8
+     - 158
+     - 1106
+   * - 256-QAM
+     - 16
+     - 79
+     - 1185
+
+A is round(1024 / sqrt(E)) with E = 2, 10, 42 and 170, so the constellation
+has unit mean energy.
+
+Leakage
+~~~~~~~
+
+In pass p >= 1, each carrier j of the symbol has the neighbour product of its
+slope and its pass p-1 decision, computed exactly:
+
+    P_j = S_j * d_j  (complex)
+
+    P_j.re = S.re*d.re - S.im*d.im,   P_j.im = S.re*d.im + S.im*d.re
+
+with 19 fraction bits, at most 22 bits wide. P_j is zero for j < 0 and for
+j >= N. The leakage into carrier k is the fused sum
+
+    X = sum over s of c_s * P_(k+m(s))  (complex)
+
+    X.re = sum (c.re*P.re - c.im*P.im),   X.im = sum (c.re*P.im + c.im*P.re)
+
+with 30 fraction bits, exact. All partial products of the 2Q band terms meet
+in one carry-save tree for each part, as in "PDPU: An Open-Source Posit
+Dot-Product Unit for Deep Learning Applications" (Section III.B on fused
+arithmetic, and Section III.C with Fig. 5 on the recursive carry-save tree),
+and the sum is rounded once:
+
+    L = sat_s12(round_half_up(X, 22))
+
+which has 8 fraction bits. Pass 0 uses L = 0.
+
+Cancel and equalize
+~~~~~~~~~~~~~~~~~~~
+
+    E = Y - L  (13 bits, 8 fraction bits, exact)
+
+    Z.re = E.re*H.re + E.im*H.im,   Z.im = E.im*H.re - E.re*H.im
+
+with 16 fraction bits. The output and the channel state information are
+
+    OUT = sat_s14(round_half_up(Z, 6))      (14 bits, 10 fraction bits)
+
+    CSI = sat_u12(round_half_up(H.re^2 + H.im^2, 8))   (12 bits, 8 fraction bits)
+
+OUT goes to ``so_i`` and ``so_q`` in the last pass, and CSI to ``so_csi``.
+
+Slicer
+~~~~~~
+
+Each axis of OUT is sliced against thresholds scaled by CSI. With
+T = 2 * A * CSI (18 fraction bits), the level index on an axis with value z
+is the number of integers j from -(L/2-1) to L/2-1 for which
+
+    z * 256 >= j * T
+
+so a value on a threshold takes the upper level. With CSI = 0 every threshold
+is 0. For QPSK the only threshold is 0 and n = 1 exactly when z >= 0. The
+slicer runs in every pass, and its decisions feed the next pass.
+
+Example: 16-QAM, CSI = 256 (abs(H)^2 = 1), so T = 165,888. An I value of
+z = 500 gives z*256 = 128,000, which is at least -T and 0 and below T, so
+n_i = 2 and d = 324 (0.316).
+
+Decision word
+~~~~~~~~~~~~~
+
+Carrier j of a symbol is held in decision word j div 8, byte j mod 8, with n_i
+in bits [3:0] and n_q in bits [7:4] of the byte. Bytes beyond the symbol's
+last carrier are written as 0 and never read.
+
+Symbols, passes and settings
+----------------------------
+
+A symbol's settings are taken from ``CTRL`` when its start carrier is
+accepted: ITERATIONS I (0 to 7), FFT_SIZE and CONSTELLATION. The symbol runs
+passes 0 to I, and pass I is the last pass, whose results leave the block.
+With I = 0 there is no cancellation and pass 0's results leave. The FFT size
+selects the coefficient bank. The carrier count N comes from the framing rules
+in the interface document.
+
+Coefficient banks
+~~~~~~~~~~~~~~~~~
+
+There is one bank of 2Q coefficients for each FFT size. Firmware writes the
+shadow set and then ``COMMIT`` with the bank number, which copies the whole
+shadow set into that bank in one cycle. Each pass loads its working set from
+the symbol's bank when its first carrier reaches the band products, so every
+pass uses exactly one complete set. A commit while a symbol is in flight takes
+effect from one of its later passes, and which one is free. The model offers
+each possible switch point as a candidate result.
+
+Ring
+~~~~
+
+Five SRAMs form a ring of 10,240 words. Ring index i is held in SRAM i mod 5
+at row i div 5, so consecutive carriers rotate through the five macros. A
+symbol takes N consecutive ring indices and the next symbol follows directly,
+wrapping at 10,240. The writer keeps up to four symbol records (start index,
+N, settings). The ring words and the record of a symbol are released when its
+last pass has read its last carrier.
+
+Engine reads have priority over writes. A write that meets a read on the same
+macro waits in the four-entry write queue. With pass 0 trailing the writer,
+the loop from a word's write to its first read is at most four cycles, so the
+writer stays one to four words ahead and never on the reader's macro. A 2K
+symbol delivered at one carrier a cycle into a ring with room is accepted in
+1,705 cycles, with ``si_ready`` high throughout.
+
+Pass order and issue
+~~~~~~~~~~~~~~~~~~~~
+
+The sequencer issues one carrier per cycle. Issue of carrier k reads ring word
+k+Q, so the window holds the slopes of carriers k-Q to k+Q while carrier k is
+processed. Positions beyond the symbol's end need no read and enter as zero.
+
+Pass 0 starts when the engine is free and the symbol's first carrier is
+written, and trails the writer. It issues carrier k once ring word k+Q is
+written, or once the symbol's last carrier is written. Pass p+1 starts after
+pass p has issued its last carrier, and never reads a decision word that pass
+p has not yet written. For a symbol longer than the pipeline this costs no
+cycles; a short symbol waits for the previous pass to drain. In the last pass,
+a carrier is issued only when the output buffer has room for it and for every
+carrier ahead of it in the pipeline.
+
+The pipeline never stalls. Every stage carries a valid bit and the carrier's
+tags (first carrier of the pass, pass uses the regenerator, last pass, last
+carrier), so every stage acts on the carrier that it holds. A paused issue
+leaves bubbles.
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - 0
+     - Issue: ring index and macro select
+   * - 1
+     - Address register at the macro
+   * - 2
+     - SRAM access
+   * - 3
+     - Read data register at the macro
+   * - 4
+     - Merged read bus register at the engine, decision byte select
+   * - 5
+     - Window shift; neighbour product P of the entering carrier
+   * - 6
+     - Band products (Booth partial products)
+   * - 7
+     - Carry-save tree
+   * - 8
+     - Final add, rounding and saturation of L
+   * - 9, 10
+     - Y-L, complex multiply by conj(H), abs(H)^2
+   * - 11
+     - Rounding, saturation, slicer thresholds
+   * - 12
+     - Slicer compare
+   * - 13
+     - Decision packing, output buffer write
+
+Stages may be split further where timing needs it; the count is not visible
+at the ports beyond latency.
+
+Decision SRAM
+~~~~~~~~~~~~~
+
+The sixth SRAM holds two copies of 1,024 words. Copy c is rows 1,024c to
+1,024c+1,023. Pass p reads copy (p-1) mod 2 and writes copy p mod 2. Each pass
+reads and writes one word per eight carriers, so the single port is shared by
+a fixed schedule. At the end of a pass the last full word and the flushed
+partial word are ready on consecutive cycles, so the packer has a two-word
+write buffer.
+
+Unit connections
+----------------
+
+The units meet at fixed stages, so each can be built and timed on its own.
+Stage numbers count clock edges from the issue register (edge 0). A value
+"at stage n" is the output of a register loaded at edge n.
+
+Sequencer to ring. At stage 0 the sequencer presents ``rd_valid``,
+``rd_macro[2:0]`` and ``rd_row[10:0]`` from its issue registers. The ring
+returns the word at stage 4 on ``rd_data[63:0]``: the address register at the
+macro loads at edge 1, the SRAM clocks at edge 2, the read data register at
+the macro loads at edge 3, and the merged bus register at the engine at edge 4.
+
+Writer to ring. The writer's queue head offers ``wr_valid``, ``wr_macro``,
+``wr_row`` and ``wr_data``. The ring takes it (``wr_accept``) in any cycle in
+which ``rd_valid`` does not name the same macro; the write then goes through
+the same address register and SRAM edge as a read issued in that cycle. A read
+issued in the cycle after ``wr_accept`` therefore sees the word.
+
+Writer to sequencer. The writer keeps the symbol records. It shows the oldest
+one (``rec_valid``, start macro and row, settings, ``rec_closed``, the carrier
+count ``rec_count``, which is the number of the symbol's words accepted by the
+ring so far and is N once ``rec_closed`` is high). The sequencer pulses
+``rec_release`` when the symbol's last pass has issued its last ring read,
+which frees the record and the symbol's ring words.
+
+Sequencer to engine. At stage 4 the sequencer presents, beside ``rd_data``,
+one position of the pass stream. A pass of a symbol of N carriers is N+Q
+positions r = 0 to N+Q-1. Position r < N carries ring word r and the previous
+pass's decision for carrier r; position r >= N is a zero entry with no ring
+read. Position r completes carrier k = r-Q, so positions r < Q complete none.
+The stage-4 signals are ``pos_valid``, ``pos_first`` (r = 0), ``pos_zero``
+(r >= N), ``pos_emit`` (r >= Q), ``pos_last`` (r = N+Q-1), ``pos_cancel``
+(pass >= 1), ``pos_final`` (last pass), ``pos_parity`` (pass mod 2),
+``pos_const[1:0]`` and ``pos_dec[7:0]`` (the decision byte of carrier r,
+n_q in [7:4] and n_i in [3:0]). Both the regenerator's window and the Y/H
+delay line in the cancel datapath advance only on ``pos_valid``, and
+``pos_first`` clears them, so bubbles change nothing.
+
+Regenerator to datapath. ``leak_i`` and ``leak_q`` (12 bits each) for carrier
+k leave the regenerator's output register at stage 8, four edges after the
+position k+Q was at stage 4. They are 0 for a pass that does not cancel. The
+regenerator loads its working coefficients from ``coef_set`` when a first
+position reaches the band products.
+
+Datapath to slicer and output. The cancel datapath presents at stage 11
+``eq_valid`` (a completed carrier), ``eq_i``, ``eq_q`` (14 bits), ``eq_csi``
+(12 bits) and the carrier's tags (``eq_first`` for carrier 0, ``eq_last`` for
+carrier N-1, ``eq_final``, ``eq_parity``, ``eq_const``). The output stage
+takes the carriers with ``eq_final`` into its buffer. The slicer takes every
+carrier and packs its decisions.
+
+Slicer to sequencer. The slicer's two-word write buffer offers ``dw_valid``,
+``dw_copy`` (the pass parity), ``dw_word[9:0]`` and ``dw_data[63:0]``; the
+sequencer takes a word with ``dw_take`` on its write slot.
+
+Output stage to sequencer. The output buffer holds 32 results. The sequencer
+keeps the credit count: it issues an emitting position of a last pass only
+when a credit is left, takes one credit at issue and gets one back on each
+``so_valid`` and ``so_ready`` cycle (``out_pop``).
+
+Register file. It presents the symbol settings from ``CTRL``, and the
+coefficient set of the bank that the sequencer names on ``coef_bank[1:0]``
+as ``coef_set[24*2Q-1:0]`` (slot s in bits [24s+23:24s], imaginary part
+above the real part). It takes pulses for a framing error, a symbol start, a
+symbol sent and a discarded carrier, and the busy level.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Notes
+   * - ``clk``
+     - ``clk``
+     - 10.9375 ns
+     - ten times the 64/7 MHz DVB-T2 sample rate
+   * - ``hclk``
+     - ``hclk``
+     - 20.8333 ns
+     - 48 MHz fabric clock, asynchronous to ``clk``
+
+Each reset is asserted asynchronously and released through ``ici_reset_sync``
+in its own clock. ``test_mode`` makes the synchronizers transparent.
+
+The AHB bridge crosses to the register file by a four-phase request and
+acknowledge through ``ici_sync``, with the address, write data and read data
+held stable while the request is high. The compute side acts only on a rising
+request, and after its own reset only once it has seen the request low. The
+fabric side raises a request only while the acknowledge is low, and drops it
+when it returns ERROR. The address and write data hold registers have no reset
+and load only when a request is raised. The read data register has no reset
+and loads only for an accepted read. The compute reset state reaches the
+fabric side through a synchronizer, and a transfer that sees it ends with
+ERROR. An address phase taken while the fabric side is in reset is recorded in
+a flop without reset and answered with ERROR once the reset ends.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 10.9375 ns, ``hclk`` 20.8333 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both 40 ns
+
+Clock gating
+------------
+
+Nearly every flop sits behind a clock gate. A region's enable is computed one
+cycle ahead from the valid bits and tags of the carriers in that region's own
+stages, so the gate stays open until its last carrier has left and its enable
+meets setup at full clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region
+     - Enable
+   * - Input stage
+     - ``si_valid`` at a leaf gate, or a queued write
+   * - Each SRAM clock pin
+     - That macro is accessed in the coming cycle
+   * - A macro's read data register
+     - That macro's read, delayed two cycles to its capture edge
+   * - Pass engine
+     - Any carrier in flight in stages 4 to 13
+   * - Leakage regenerator
+     - A carrier of a cancelling pass in stages 5 to 8
+   * - Output stage
+     - A result held or entering
+   * - Trunk beyond the engine, per half
+     - Any access to a macro in that half
+
+What stays clocked in idle (the first part of the trunk, the sequencer's
+state, the register file and the fabric side) has a budget of 12 pJ a cycle at
+the typical corner.
+
+Floorplan
+---------
+
+The block is a 4:1 strip between channel estimation (north) and the demapper
+(south). The six macros take 6 x 784.48 x 626.70 um, or 2.95 mm2. The outline
+is sized on the floorplan netlist's cell area at 53% utilization, macros
+included, which gives about 6.8 mm2, or about 5,230 x 1,310 um.
+
+The macros stand in one row along the south edge, mirrored (MX) so that their
+pins face north into a logic band of about 650 um. From west to east they are
+ring 0, ring 1, ring 2, the decision SRAM, ring 3 and ring 4. Only the centre
+channel, between ring 2 and the decision SRAM, carries signals, so it is 75 um
+wide; the others are 20 to 40 um with hard keep-outs. The south pins leave
+through the centre channel, the north pins face channel estimation, and the
+AHB, clock, reset and scan pins are on the west edge.
+
+The pass engine sits in the middle of the band above the decision SRAM and the
+centre channel, with the regenerator's tree at its core. The input writer sits
+above the engine under the north pins, the output stage just above the centre
+channel, the AHB bridge and reset synchronizers at the west end, and the
+register file beside the engine. Each macro has its address, write data and
+read data registers along its pin edge. The read data of the macros on each
+side merges into one 64-bit bus per side, registered at the engine.
+
+The grid uses Metal1 rails, Metal5 stripes over the logic and across the
+SRAMs' Metal4 supply pins, and TopMetal1 straps that are the block's supply
+pins. TopMetal2 belongs to the chip. Signals route on Metal1 to Metal5 and
+TopMetal1.
+
+The clock enters at the west edge and runs a buffered trunk along the strip.
+Each SRAM clock pin has its own gate straight off the trunk, and its interface
+registers hang one gate and one leaf level further down, so the SRAM clock
+leads them by at least 0.9 ns at the slow corner. This covers the macro's
+input hold time of up to 1.2 ns on A_DIN and 1.4 ns on A_ADDR at the slow
+corner.
+
+Sizes and margins
+-----------------
+
+SRAM read path. At the slow corner the SRAM's clock-to-output is about
+9.05 ns, or 9.5 ns with the 5% derate, against 10.9375 - 0.33 = 10.61 ns
+after uncertainty. That leaves about 1.1 ns for the read data register's setup
+and wire with balanced clocks, and the SRAM clock's 0.9 ns lead gives the rest
+back, so the read data register sits within a few tens of microns of the
+pins. The merged read bus then has a whole cycle for up to 3.2 mm (ring 0's
+DOUT near x = 85 um to the engine near x = 2,900 um, 300 um into the band).
+
+Latency. A 6,913-carrier 8K symbol at four iterations: pass 0 trails the
+writer and ends about Q + 14 cycles after the last carrier; passes 1 to 4 take
+4 x 6,913 = 27,652 cycles; the pipeline adds about 20. The last result leaves
+about 27,700 cycles after the last carrier, against the limit of 35,200.
+
+Ring occupancy. A back-to-back 8K symbol (6,913 words) plus the early
+carriers of the next fit in 10,240 words. Six whole 2K symbols fit, but only
+four are held at once.
+
+Throughput. DVB-T2 2K at guard 1/32 sends 1,705 carriers every 21,120 cycles.
+Four iterations take 5 x 1,705 = 8,525 engine cycles a symbol, or 40% of the
+symbol period.
+
+Cell count. About 33,000 cells at Q = 3, with 0.6 mm2 of cells with scan and
+0.7 mm2 after the clock tree and repair, including about 1,900 repeaters for
+the read and write buses.
