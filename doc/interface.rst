@@ -324,7 +324,8 @@ Unlisted addresses are unmapped.
      - ``DISCARDED``
      - RO
      - 0
-     - [15:0] carriers discarded by framing, stops at 0xFFFF
+     - [15:0] carriers discarded by framing, both before any start and
+       after the 8,192-carrier cut; stops at 0xFFFF
    * - 0x020 + 4s
      - ``SHADOW[s]``
      - RW

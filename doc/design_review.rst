@@ -1,0 +1,161 @@
+Naivasha-ICI design review
+==========================
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. A second reading of the plan later added
+the cases R1 to R5. Each row gives the failing case, its severity, the change
+made, and the test or run that covers it. Bench runs are named by their
+``+test`` plusarg (see ``tests/bench_plan.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - 2K stream at one carrier a cycle with pass 0 trailing the writer. If a
+       word is read five cycles after its write, the trailing read and the
+       queued write meet on one macro every time, and the input falls to
+       five words in six cycles (about 2,046 cycles for 1,705 carriers).
+     - serious
+     - The write-to-read loop is at most four cycles, so the writer stays
+       one to four words ahead and never on the reader's macro.
+     - ``workload``: each symbol enters in 1,705 cycles with ``si_ready``
+       high throughout.
+   * - D2
+     - Clock enables that follow the sequencer freeze carriers in flight:
+       the last symbol of a burst never sends ``so_last``, and the
+       regenerator's gate closes under the old symbol's last carriers.
+     - serious
+     - Each region's enable comes one cycle ahead from the valid bits and
+       tags of its own stages; a read data register uses its macro's access
+       delayed two cycles.
+     - ``latency8k`` and ``backpressure`` (both end on a symbol with none
+       following); gate-level simulation of the netlist.
+   * - D3
+     - Q = 3, N = 1,705: carrier 1,702 waits for ring word 1,705, which
+       belongs to the next symbol. After a burst the last symbol never ends.
+     - serious
+     - Positions beyond the symbol's end need no read and enter as zero once
+       the last carrier is written.
+     - ``latency8k``; ``backpressure`` with gaps of several thousand cycles.
+   * - D4
+     - N = 1,705 (also 6,817, 6,913, 5,617): the last full decision word and
+       the flushed partial word are ready on consecutive cycles, and a
+       one-word holding register drops one.
+     - minor
+     - Two-word write buffer in the packer.
+     - Bit-exact ``workload`` (1,705) and ``latency8k`` (6,913) at four
+       iterations, and ``smoke`` symbols of 64 and 65 carriers.
+   * - D5
+     - A working set loaded at issue of the next symbol's pass 0 lets the
+       old symbol's last carriers use new coefficients; a bank update that
+       spans a pass start mixes two sets.
+     - serious
+     - Shadow set and ``COMMIT``; each pass loads its working set when its
+       first carrier reaches the band products.
+     - ``registers``: a commit in traffic must match one of the model's
+       candidates, and a commit while idle gives the new set exactly.
+   * - D6
+     - A lost last flag: carriers beyond 8,191 wrap onto decision word 0,
+       the ring fills, and only a reset recovers.
+     - serious
+     - A start inside a symbol or the 8,192nd carrier ends the symbol, sets
+       ``STATUS.FRAMING``, and carriers are discarded as the interface
+       document states.
+     - ``framing``, followed by a clean symbol that must be bit-exact.
+   * - D7
+     - A write that meets a compute reset ends with ERROR, but the cleared
+       synchronizer sees a rising request at release and performs it.
+     - serious
+     - After its reset the compute side acts on a rising request only once
+       it has seen the request low; the fabric drops its request on ERROR.
+     - ``compute_reset``: writes in flight end with ERROR and leave the
+       reset value, then an access in the first cycle after release.
+   * - D8
+     - A fabric reset clears the address and data hold registers while the
+       compute side samples them.
+     - minor
+     - The hold registers have no reset and load only when a request is
+       raised.
+     - ``fabric_reset``: every register written in flight holds its old or
+       its new value, then an access in the first cycle after release.
+   * - D9
+     - Six macros with 75 um channels and 40 um halos need 5,162 um, while
+       the 53% core is about 5,176 um wide, and at Q = 2 the row no longer
+       fits.
+     - serious
+     - Only the centre channel carries signals (75 um); the others are 20
+       to 40 um with hard keep-outs; the outline is sized on the floorplan
+       netlist.
+     - The floorplan script and the CI floorplan check.
+   * - D10
+     - An ungated SRAM clock spine, an input stage left ungated and the
+       fabric side give about 1.5 mW always on, about 19% of full load.
+     - serious
+     - A gate for each SRAM clock pin, the trunk beyond the engine gated
+       per half, the input stage gated from ``si_valid``, and a budget of
+       12 pJ a cycle for what stays clocked.
+     - The power script on the routed database (idle against full load).
+   * - D11
+     - SRAM input hold at the slow corner is up to 1.2 ns (A_DIN) and
+       1.4 ns (A_ADDR); a nearby register with balanced clocks gives about
+       0.3 ns.
+     - minor
+     - The trunk runs the whole strip and each SRAM clock leads its
+       interface registers by at least 0.9 ns at the slow corner.
+     - Sign-off hold slack at the slow and fast corners.
+   * - D12
+     - The west read bus is about 3.2 mm, not 2.5 mm, and the buses need
+       about 1,900 repeaters.
+     - minor
+     - The plan uses 3.2 mm and counts the repeaters in the area.
+     - Placed timing of the read buses and the cell count after repair.
+   * - R1
+     - so_ready held low during a symbol's last pass while short symbols
+       keep arriving: with only a current and a next record, a third
+       symbol's start overwrites the second's settings and bounds.
+     - serious
+     - Four symbol records; a start carrier is accepted only when a record
+       is free, so ``si_ready`` falls.
+     - ``backpressure``: at least six symbols offered while ``so_ready`` is
+       low; ``si_ready`` must fall and every symbol stays bit-exact.
+   * - R2
+     - A write whose address phase falls in the two ``hclk`` edges of the
+       internal fabric reset after ``hresetn`` rises is taken by the bus
+       and then lost with OKAY.
+     - serious
+     - The address phase is recorded in a flop without reset; the transfer
+       holds ``hreadyout`` low until the reset ends and then gets ERROR.
+     - ``fabric_reset``: an access in the first cycle after ``hresetn``
+       rises.
+   * - R3
+     - A lost last flag followed by a start: the start carrier could be
+       read as part of the error and the whole next symbol discarded.
+     - minor
+     - The open symbol ends at the previous carrier; the carrier with the
+       start flag begins the next symbol and sets the error bit. Discarding
+       follows only the 8,192-carrier limit.
+     - ``framing`` (the symbol after the missing last flag is kept and
+       bit-exact).
+   * - R4
+     - A compute reset just after the acknowledge of a read was sampled:
+       the fabric returns OKAY with cleared or changing read data.
+     - minor
+     - The read data register has no reset and loads only for an accepted
+       read. An access acknowledged before the reset may end with OKAY and
+       its pre-reset data, as the interface document states.
+     - ``compute_reset``.
+   * - R5
+     - A 12-carrier symbol with a 100-cycle input gap: pass 1 can start as
+       soon as decision word 0 is written and read word 1 before pass 0
+       writes it.
+     - serious
+     - A later pass never reads a decision word that the previous pass has
+       not yet written; issue waits for it.
+     - ``framing`` (the 12-carrier symbol with a gap after its 11th
+       carrier).
