@@ -247,19 +247,25 @@ Responses
    * - Transfer
      - Response
    * - Mapped register, word size, aligned, compute domain out of reset
-     - OKAY after wait states. The access crosses to ``clk`` and back, which
-       takes about 3 ``hclk`` plus 3 ``clk`` cycles, so a transfer normally
-       ends after 4 to 7 wait states.
+     - OKAY after wait states. The access crosses to ``clk`` and back, so a
+       single transfer ends after 5 to 7 wait states. A transfer that
+       follows another at once waits for the previous acknowledge to drop,
+       and takes up to 8.
    * - Unmapped address, ``ahb_hsize`` other than 2, or ``ahb_haddr[1:0]``
        not zero
      - Two-cycle ERROR, no effect
    * - Any transfer while the compute domain is in reset
-     - Two-cycle ERROR, no effect
+     - Two-cycle ERROR after a few wait states, no effect. The request
+       crosses, and the compute side refuses it because it has not yet seen
+       the request low since its reset, so ``clk`` must keep running while
+       ``rst_n`` is low
    * - Compute reset asserted while the transfer waits
      - Two-cycle ERROR. A write has no effect after the reset, because the
        reset clears every register. A transfer whose acknowledge was raised
        before the reset may instead end with OKAY, and a read then returns
-       the value read before the reset.
+       the value read before the reset. A reset that begins and ends while
+       the transfer still waits for the previous acknowledge to drop is not
+       seen by it, and the transfer is served after the reset.
    * - Address phase taken while the fabric side is in reset, which lasts
        two ``hclk`` edges after ``hresetn`` rises
      - ``ahb_hreadyout`` stays low until the internal reset ends, then a
@@ -397,7 +403,16 @@ Each reset acts on its own domain alone.
 
 After either reset, a transfer that starts in the first cycle after the
 internal reset ends is served normally; it may wait a few extra cycles while
-an acknowledge from before the reset drops.
+an acknowledge from before the reset drops. A transfer in its data phase when
+``hresetn`` falls ends at once with ``ahb_hreadyout`` high and ``ahb_hresp``
+0; the master is in the same reset and discards it.
+
+The bridge's handshake assumes that ``hclk`` is at most 55 MHz while ``clk``
+runs at 91.43 MHz, so that the compute side sees every low phase of the
+request. The flop that records an address phase during the fabric reset has
+no reset. At power-up it can come up set, which gives one two-cycle ERROR
+with no transfer behind it after the first fabric reset; a master that waits
+three ``hclk`` cycles after its first reset never sees it.
 
 In test mode (``test_mode`` 1) the reset synchronizers pass ``rst_n`` and
 ``hresetn`` straight through, and every clock gate passes the clock while
