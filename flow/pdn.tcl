@@ -1,0 +1,57 @@
+# Power grid
+
+source [file dirname [info script]]/setup.tcl
+open_stage $env(STAGE_INPUT)
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD!$}
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width $env(RAIL_WIDTH) -followpins
+
+# Metal5 runs along the rails, so each stripe lies on a rail of its own net
+# and leaves room for the rail vias of the other net. Rails alternate VSS and
+# VDD from the core's bottom edge, so the VSS stripe sits on rail 10 and the
+# VDD stripe on rail 19, and the pitch is an even number of rows.
+set row_height [microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
+add_pdn_stripe -grid core -layer Metal5 -width $env(STRIPE_WIDTH) -pitch $env(STRIPE_PITCH) -starts_with GROUND \
+    -offset [expr {10 * $row_height - $env(STRIPE_WIDTH) / 2}] -spacing [expr {9 * $row_height - $env(STRIPE_WIDTH)}]
+
+# Between the macros only the centre channel keeps rows, so the straps are
+# shifted to put one VDD and one VSS strap into it, a quarter pitch either
+# side of its middle.
+set row [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [macros]]
+set west [lindex $row [expr {[llength $row] / 2 - 1}]]
+set east [lindex $row [expr {[llength $row] / 2}]]
+set channel_middle [microns [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2}]]
+set core_left [microns [[[ord::get_db_block] getCoreArea] xMin]]
+set strap_start [expr {$channel_middle - $env(STRAP_PITCH) / 4 - $env(STRAP_WIDTH) / 2 - $core_left}]
+set strap_offset [expr {fmod($strap_start, $env(STRAP_PITCH))}]
+add_pdn_stripe -grid core -layer TopMetal1 -width $env(STRAP_WIDTH) -pitch $env(STRAP_PITCH) -starts_with POWER \
+    -offset $strap_offset
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 Metal5}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+
+# SRAM grid
+# The SRAM supply pins run north to south on Metal4. VDD! covers only the
+# 39 um next to the signal pins and VDDARRAY! the rest, so the Metal5 pitch
+# must stay below that band for both nets to get a stripe.
+define_pdn_grid -macro -name sram -cells $env(SRAM_CELL) -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width $env(SRAM_STRIPE_WIDTH) -pitch $env(SRAM_STRIPE_PITCH) -offset $env(SRAM_STRIPE_OFFSET)
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+save_stage pdn
