@@ -147,7 +147,10 @@ Carrier stream
 A carrier word is transferred in each ``clk`` cycle in which ``si_valid`` and
 ``si_ready`` are both high. The source must hold ``si_data``, ``si_start`` and
 ``si_last`` stable while ``si_valid`` is high and ``si_ready`` is low.
-``si_ready`` may fall while ``si_valid`` is high.
+``si_ready`` may fall while ``si_valid`` is high. Note that ``si_ready``
+depends on ``si_start`` through one gate in the same cycle, because only a
+start carrier waits for a free symbol record; the path from ``si_start`` to
+``si_ready`` is timed within the two 4.4 ns port budgets.
 
 Carrier word
 ~~~~~~~~~~~~
@@ -207,6 +210,8 @@ A symbol therefore holds 1 to 8,192 carriers. The framing bit is never set by
 a carrier that is discarded before any start.
 
 At most four symbols are held at once, counting the one being processed. A
+symbol stops being held when its last pass has read its last carrier, so its
+last results may still wait in the 32-entry output buffer. A
 carrier with ``si_start`` is accepted only when a symbol record is free, so
 ``si_ready`` stays low on such a carrier until the oldest symbol's last pass
 has read all its carriers. ``si_ready`` is also low while the write queue or

@@ -277,8 +277,16 @@ Pipeline
    * - 13
      - Decision packing, output buffer write
 
-Stages may be split further where timing needs it; the count is not visible
-at the ports beyond latency.
+Stages may be split differently inside a unit where timing needs it; the
+count is not visible at the ports beyond latency. In the RTL the regenerator
+forms the Booth rows and the whole carry-save tree in stage 6 and the final
+add, rounding and saturation in stage 7, and stage 8 is its output register.
+The cancel datapath forms E in stage 9 and the product, rounding and
+saturation in stage 10. The slicer registers T in stage 12 and compares and
+packs in stage 13.
+
+The write-to-read loop of pass 0 is two cycles: a word accepted by the ring
+in one cycle can be issued for reading in the next.
 
 Decision SRAM
 ~~~~~~~~~~~~~
@@ -286,9 +294,18 @@ Decision SRAM
 The sixth SRAM holds two copies of 1,024 words. Copy c is rows 1,024c to
 1,024c+1,023. Pass p reads copy (p-1) mod 2 and writes copy p mod 2. Each pass
 reads and writes one word per eight carriers, so the single port is shared by
-a fixed schedule. At the end of a pass the last full word and the flushed
-partial word are ready on consecutive cycles, so the packer has a two-word
-write buffer.
+a fixed schedule: even cycles are prefetch reads, at most two words ahead of
+the position stream, and odd cycles are write slots for the slicer. At the
+end of a pass the last full word and the flushed partial word are ready on
+consecutive cycles, so the packer has a two-word write buffer. A slot every
+eight cycles would not be enough, because the extra word of a pass end is
+never caught up while words keep coming every eight carriers.
+
+Every pass writes its decisions, the last pass included, although nobody
+reads the last pass's words. The sequencer counts the slicer's writes to
+know which words of the previous pass are written, so both units must keep
+this rule together. Later passes start with one or two bubbles while the
+first decision word is fetched.
 
 Unit connections
 ----------------
@@ -356,6 +373,9 @@ coefficient set of the bank that the sequencer names on ``coef_bank[1:0]``
 as ``coef_set[24*2Q-1:0]`` (slot s in bits [24s+23:24s], imaginary part
 above the real part). It takes pulses for a framing error, a symbol start, a
 symbol sent and a discarded carrier, and the busy level.
+The sequencer switches ``coef_bank`` when a pass's first position enters
+stage 4 and holds it through stage 7, and the regenerator loads its working
+set at edge 6.
 
 Clocks and resets
 -----------------
