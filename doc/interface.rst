@@ -414,10 +414,13 @@ an acknowledge from before the reset drops. A transfer in its data phase when
 
 The bridge's handshake assumes that ``hclk`` is at most 55 MHz while ``clk``
 runs at 91.43 MHz, so that the compute side sees every low phase of the
-request. The flop that records an address phase during the fabric reset has
-no reset. At power-up it can come up set, which gives one two-cycle ERROR
-with no transfer behind it after the first fabric reset; a master that waits
-three ``hclk`` cycles after its first reset never sees it.
+request. The flops that record an address phase during the fabric reset have
+no reset. The record holds ``ahb_hreadyout`` low for at most two cycles,
+which covers the two edges by which the internal reset trails ``hresetn``, so
+``ahb_hreadyout`` is high during the rest of a reset as AHB-Lite requires. An
+address phase caught at the edge where ``hresetn`` falls is dropped this way,
+and so is a record that comes up set at power-up, provided ``hresetn`` is low
+for at least two ``hclk`` cycles.
 
 In test mode (``test_mode`` 1) the reset synchronizers pass ``rst_n`` and
 ``hresetn`` straight through, and every clock gate passes the clock while

@@ -132,15 +132,20 @@ module ici_ahb_bridge #(
     end
 
     // Address phase taken during hrst_n
-    // This flop has no reset so that it can record an address phase while
-    // hrst_n is low, and it clears on the first edge after hrst_n rises, when
-    // the state above turns it into an ERROR. At power-up it may come up set.
-    // It then holds ahb_hreadyout low until ahb_hready is seen high, so where
-    // ahb_hready follows ahb_hreadyout the first reset ends with one ERROR
-    // response that has no transfer behind it.
+    // These flops have no reset so that they can record an address phase
+    // while hrst_n is low. The record holds ahb_hreadyout low for the
+    // phase's data cycle and one more, which covers the two edges by which
+    // hrst_n trails hresetn, and the state above then answers it with ERROR.
+    // The hold is limited to those two cycles because AHB wants HREADYOUT
+    // high during reset: a phase caught at the edge where hresetn falls
+    // belongs to a master that is itself being reset, and it is dropped once
+    // the hold runs out. The same limit clears a set record at power-up.
+    reg early_hold;
+
     /* verilator lint_off SYNCASYNCNET */
     always @(posedge hclk) begin
-        early_phase <= !hrst_n && (take || (early_phase && !ahb_hready));
+        early_phase <= !hrst_n && (take || (early_phase && early_hold && !ahb_hready));
+        early_hold  <= !hrst_n && take;
     end
     /* verilator lint_on SYNCASYNCNET */
 
