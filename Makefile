@@ -1,6 +1,6 @@
 # Naivasha-ICI build: test cases, synthesis, layout stages and checks
 
-Q ?= 3
+Q ?= 2
 THREADS ?= 4
 DESIGN_TOP := naivasha_ici
 BUILD ?= build/naivasha_ici

@@ -55,8 +55,10 @@ Units
      - Kit SRAM, ``sg13g2_slgcp_1``, two-flop synchronizer, reset
        synchronizer
 
-Q is a parameter of ``naivasha_ici`` (2 to 4). The build's value is set from
-the first synthesis count and reads back in ``ID[3:0]``.
+Q is a parameter of ``naivasha_ici`` (2 to 4). The build's value was set from
+the first synthesis count, which came nearest the planned 33,000 cells at
+Q = 2 (35,785 cells, against 45,797 at Q = 3 and 56,601 at Q = 4), so the
+block is built with Q = 2. It reads back in ``ID[3:0]``.
 
 Arithmetic
 ----------
@@ -523,6 +525,7 @@ Throughput. DVB-T2 2K at guard 1/32 sends 1,705 carriers every 21,120 cycles.
 Four iterations take 5 x 1,705 = 8,525 engine cycles a symbol, or 40% of the
 symbol period.
 
-Cell count. About 33,000 cells at Q = 3, with 0.6 mm2 of cells with scan and
-0.7 mm2 after the clock tree and repair, including about 1,900 repeaters for
-the read and write buses.
+Cell count. The plan counted about 33,000 cells, with 0.6 mm2 of cells with
+scan and 0.7 mm2 after the clock tree and repair, including about 1,900
+repeaters for the read and write buses. The first synthesis gave 35,785 cells
+and 0.55 mm2 of standard cells at Q = 2.

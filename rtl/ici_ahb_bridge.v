@@ -6,7 +6,7 @@
 // or was in reset. The compute side turns each rising request into a one-cycle
 // reg_valid and captures the read data before it raises the acknowledge.
 module ici_ahb_bridge #(
-    parameter Q = 3
+    parameter Q = 2
 ) (
     input         hclk,
     input         hrst_n,

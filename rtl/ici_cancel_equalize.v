@@ -4,7 +4,7 @@
 // stage 8. We subtract the leakage, rotate by conj(H), form abs(H)^2, and
 // round and saturate both, with the results held at stage 11.
 module ici_cancel_equalize #(
-    parameter Q = 3
+    parameter Q = 2
 ) (
     input         clk,
     input         rst_n,

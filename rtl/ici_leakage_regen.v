@@ -5,7 +5,7 @@
 // band terms meet in one carry-save tree per part. One add, one rounding and
 // the saturation to 12 bits follow.
 module ici_leakage_regen #(
-    parameter Q = 3
+    parameter Q = 2
 ) (
     input                clk,
     input                rst_n,

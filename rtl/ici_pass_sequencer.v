@@ -6,7 +6,7 @@
 // SRAM alternates read slots for the prefetch with write slots for the
 // slicer, and the last pass only issues a result against an output credit.
 module ici_pass_sequencer #(
-    parameter Q = 3
+    parameter Q = 2
 ) (
     input         clk,
     input         rst_n,

@@ -5,7 +5,7 @@
 // The shadow slots and the banks sit behind their own clock gates, so they are
 // clocked only in the cycle that writes them (a shadow write or a COMMIT).
 module ici_regfile #(
-    parameter Q = 3
+    parameter Q = 2
 ) (
     input                  clk,
     input                  rst_n,

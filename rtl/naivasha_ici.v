@@ -1,6 +1,6 @@
 // Naivasha-ICI inter-carrier interference canceller, top level.
 module naivasha_ici #(
-    parameter Q = 3
+    parameter Q = 2
 ) (
     input         clk,
     input         rst_n,
