@@ -1,0 +1,1641 @@
+// Self-checking top-level testbench for naivasha_ici, one test per run (+test=NAME).
+`timescale 1ns/1ps
+
+module naivasha_ici_tb;
+
+  // Register map
+  localparam [11:0] ADDR_ID          = 12'h000;
+  localparam [11:0] ADDR_CTRL        = 12'h004;
+  localparam [11:0] ADDR_STATUS      = 12'h008;
+  localparam [11:0] ADDR_COMMIT      = 12'h00C;
+  localparam [11:0] ADDR_SYMBOLS_IN  = 12'h010;
+  localparam [11:0] ADDR_SYMBOLS_OUT = 12'h014;
+  localparam [11:0] ADDR_DISCARDED   = 12'h018;
+  localparam [11:0] ADDR_SHADOW      = 12'h020;
+  localparam [11:0] ADDR_BANK        = 12'h040;
+
+  localparam [31:0] ID_BASE    = 32'h4943_4910;
+  localparam [31:0] CTRL_RESET = 32'h0000_0094;
+  localparam [31:0] CTRL_MASK  = 32'h0000_00F7;
+  localparam [31:0] COEF_MASK  = 32'h0FFF_0FFF;
+
+  localparam [1:0] TRANS_IDLE   = 2'b00;
+  localparam [1:0] TRANS_NONSEQ = 2'b10;
+
+  // Sizes and limits
+  localparam int MAX_CARRIERS   = 65536;
+  localparam int MAX_RESULTS    = 65536;
+  localparam int MAX_SYMBOLS    = 256;
+  localparam int AHB_SLOTS      = 64;
+  localparam int HELD_SYMBOLS   = 4;
+  localparam int OUTPUT_BUFFER  = 32;
+  localparam int LATENCY_LIMIT  = 35200;
+  localparam int SYMBOL_PERIOD  = 21120;
+  localparam int AHB_WAIT_LIMIT = 400;
+
+  // Every input is driven this long after the clock edge that the bench
+  // samples on, so the design never sees a drive and its own edge together.
+  localparam real DRIVE_DELAY = 1.0;
+
+  // Demapper behaviour
+  localparam int SINK_READY  = 0;
+  localparam int SINK_MOSTLY = 1;
+  localparam int SINK_STALL  = 2;
+  localparam int SINK_HOLD   = 3;
+
+  // Carrier spacing
+  localparam int GAP_NONE  = 0;
+  localparam int GAP_SHORT = 1;
+
+  // Clocks
+  real clk_period;
+  real hclk_period;
+  reg  clk;
+  reg  hclk;
+
+  initial begin
+    clk_period = 10.9375;
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 10.9375;
+    clk = 1'b0;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // hclk starts 3.71 ns late, and its period is no simple multiple of clk's,
+  // so its edges walk through every phase of clk during a run.
+  initial begin
+    hclk_period = 20.8333;
+    hclk = 1'b0;
+    #3.71;
+    forever #(hclk_period / 2.0) hclk = ~hclk;
+  end
+
+  // Device under test
+  reg         rst_n;
+  reg         hresetn;
+  reg         si_valid;
+  wire        si_ready;
+  reg  [63:0] si_data;
+  reg         si_start;
+  reg         si_last;
+  wire        so_valid;
+  reg         so_ready;
+  wire [13:0] so_i;
+  wire [13:0] so_q;
+  wire [11:0] so_csi;
+  wire        so_start;
+  wire        so_last;
+  reg         ahb_hsel;
+  reg  [11:0] ahb_haddr;
+  reg  [1:0]  ahb_htrans;
+  reg         ahb_hwrite;
+  reg  [2:0]  ahb_hsize;
+  reg  [31:0] ahb_hwdata;
+  wire        ahb_hready;
+  wire        ahb_hreadyout;
+  wire [31:0] ahb_hrdata;
+  wire        ahb_hresp;
+  reg         scan_en;
+  reg         test_mode;
+  reg  [8:0]  scan_in;
+  wire [8:0]  scan_out;
+
+  // One slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  naivasha_ici dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .si_valid      (si_valid),
+    .si_ready      (si_ready),
+    .si_data       (si_data),
+    .si_start      (si_start),
+    .si_last       (si_last),
+    .so_valid      (so_valid),
+    .so_ready      (so_ready),
+    .so_i          (so_i),
+    .so_q          (so_q),
+    .so_csi        (so_csi),
+    .so_start      (so_start),
+    .so_last       (so_last),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Run state
+  string  test_name;
+  string  phase;
+  longint clk_cycles;
+  longint hclk_cycles;
+  longint watchdog_cycles;
+  bit     monitor_armed;
+  int     q_value;
+  int     slots;
+
+  task automatic fail(input string message);
+    $display("[%0.3f ns] %s, %s, clk cycle %0d: %s", $realtime, test_name, phase, clk_cycles, message);
+    $fatal(1, "BENCH FAIL: %s: %s", test_name, message);
+  endtask
+
+  // Cycle counts move on the falling edges, so they are stable at the rising ones
+  always @(negedge clk) begin
+    clk_cycles = clk_cycles + 1;
+    if (clk_cycles > watchdog_cycles)
+      fail($sformatf("watchdog after %0d clk cycles (%0d of %0d results, %0d carriers sent)",
+                     watchdog_cycles, recv_count, exp_limit, sent_count));
+  end
+
+  always @(negedge hclk)
+    hclk_cycles = hclk_cycles + 1;
+
+  // Case files
+  reg [80:0] in_mem       [0:MAX_CARRIERS-1];
+  reg [44:0] out_mem      [0:MAX_RESULTS-1];
+  reg [32:0] coef_mem     [0:32];
+  reg [32:0] coef_new_mem [0:32];
+  reg [32:0] regs_mem     [0:4];
+  reg [32:0] q_mem        [0:1];
+  int        in_count;
+  int        out_count;
+
+  // Symbols of the loaded case
+  int sym_count;
+  int sym_first   [0:MAX_SYMBOLS-1];
+  int sym_last    [0:MAX_SYMBOLS-1];
+  int out_symbols;
+  int out_end     [0:MAX_SYMBOLS-1];
+
+  task automatic require_file(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      fail($sformatf("cannot open %s", path));
+    $fclose(fd);
+  endtask
+
+  // Every memory is filled with a sentinel bit above the data, which
+  // $readmemh clears, so the entries read can be counted.
+  task automatic read_inputs(input string path);
+    require_file(path);
+    for (int i = 0; i < MAX_CARRIERS; i++)
+      in_mem[i] = {1'b1, 80'd0};
+    $readmemh(path, in_mem);
+    in_count = 0;
+    while (in_count < MAX_CARRIERS && !in_mem[in_count][80])
+      in_count++;
+    if (in_count == 0)
+      fail($sformatf("%s holds no carrier", path));
+    if (in_count == MAX_CARRIERS)
+      fail($sformatf("%s is longer than the bench holds", path));
+  endtask
+
+  task automatic read_outputs(input string path);
+    require_file(path);
+    for (int i = 0; i < MAX_RESULTS; i++)
+      out_mem[i] = {1'b1, 44'd0};
+    $readmemh(path, out_mem);
+    out_count = 0;
+    while (out_count < MAX_RESULTS && !out_mem[out_count][44])
+      out_count++;
+    if (out_count == 0)
+      fail($sformatf("%s holds no result", path));
+    if (out_count == MAX_RESULTS)
+      fail($sformatf("%s is longer than the bench holds", path));
+  endtask
+
+  task automatic read_coefficients(input string path, input bit new_set);
+    int count;
+    require_file(path);
+    for (int i = 0; i < 33; i++) begin
+      coef_mem[i] = new_set ? coef_mem[i] : {1'b1, 32'd0};
+      coef_new_mem[i] = new_set ? {1'b1, 32'd0} : coef_new_mem[i];
+    end
+    if (new_set)
+      $readmemh(path, coef_new_mem);
+    else
+      $readmemh(path, coef_mem);
+    count = 0;
+    while (count < 33 && !(new_set ? coef_new_mem[count][32] : coef_mem[count][32]))
+      count++;
+    if (count != 32)
+      fail($sformatf("%s holds %0d coefficient lines, not 32", path, count));
+  endtask
+
+  task automatic read_registers_file(input string path);
+    int count;
+    require_file(path);
+    for (int i = 0; i < 5; i++)
+      regs_mem[i] = {1'b1, 32'd0};
+    $readmemh(path, regs_mem);
+    count = 0;
+    while (count < 5 && !regs_mem[count][32])
+      count++;
+    if (count != 4)
+      fail($sformatf("%s holds %0d lines, not 4", path, count));
+  endtask
+
+  task automatic read_q();
+    require_file("tests/cases/q.hex");
+    q_mem[0] = {1'b1, 32'd0};
+    q_mem[1] = {1'b1, 32'd0};
+    $readmemh("tests/cases/q.hex", q_mem);
+    if (q_mem[0][32] || !q_mem[1][32])
+      fail("tests/cases/q.hex must hold exactly one value");
+    q_value = int'(q_mem[0][31:0]);
+    if (q_value < 2 || q_value > 4)
+      fail($sformatf("tests/cases/q.hex gives Q = %0d, outside 2 to 4", q_value));
+    slots = 2 * q_value;
+  endtask
+
+  // Symbol boundaries from the flags, in the stream and in the results
+  task automatic find_symbols();
+    bit open;
+    sym_count = 0;
+    open = 0;
+    for (int i = 0; i < in_count; i++) begin
+      if (in_mem[i][65]) begin
+        if (open)
+          sym_last[sym_count - 1] = i - 1;
+        if (sym_count == MAX_SYMBOLS)
+          fail("case has more symbols than the bench holds");
+        sym_first[sym_count] = i;
+        sym_count++;
+        open = 1;
+      end
+      if (in_mem[i][64] && open) begin
+        sym_last[sym_count - 1] = i;
+        open = 0;
+      end
+    end
+    if (open)
+      sym_last[sym_count - 1] = in_count - 1;
+
+    out_symbols = 0;
+    for (int i = 0; i < out_count; i++)
+      if (out_mem[i][40]) begin
+        if (out_symbols == MAX_SYMBOLS)
+          fail("case has more result symbols than the bench holds");
+        out_end[out_symbols] = i + 1;
+        out_symbols++;
+      end
+  endtask
+
+  task automatic load_case(input string name);
+    read_inputs({"tests/cases/", name, "_in.hex"});
+    read_outputs({"tests/cases/", name, "_out.hex"});
+    read_coefficients({"tests/cases/", name, "_coef.hex"}, 0);
+    read_registers_file({"tests/cases/", name, "_regs.hex"});
+    find_symbols();
+    $display("case %s: %0d carriers, %0d symbols, %0d results", name, in_count, sym_count, out_count);
+  endtask
+
+  // A clean case has one result symbol per input symbol, of the same length.
+  task automatic require_clean_case(input string name);
+    if (sym_count == 0 || sym_count != out_symbols)
+      fail($sformatf("case %s has %0d input and %0d result symbols", name, sym_count, out_symbols));
+    for (int k = 0; k < sym_count; k++)
+      if (sym_last[k] - sym_first[k] + 1 != out_end[k] - (k == 0 ? 0 : out_end[k - 1]))
+        fail($sformatf("case %s symbol %0d has %0d carriers but %0d results", name, k,
+                       sym_last[k] - sym_first[k] + 1, out_end[k] - (k == 0 ? 0 : out_end[k - 1])));
+  endtask
+
+  function automatic int symbol_length(input int k);
+    return sym_last[k] - sym_first[k] + 1;
+  endfunction
+
+  function automatic int symbol_iterations(input int k);
+    return int'(in_mem[sym_first[k]][74:72]);
+  endfunction
+
+  function automatic string result_text(input [41:0] value);
+    return $sformatf("start %0d last %0d csi %0d q %0d i %0d", value[41], value[40], value[39:28],
+                     $signed(value[27:14]), $signed(value[13:0]));
+  endfunction
+
+  // Demapper and result checker
+  int     sink_mode;
+  int     stall_state;
+  int     stall_left;
+  bit     live_compare;
+  int     exp_limit;
+  int     out_offset;
+  int     recv_count;
+  int     recv_symbols;
+  int     recv_in_symbol;
+  longint recv_last_cycle [0:MAX_SYMBOLS-1];
+  reg [41:0] recv_mem [0:MAX_RESULTS-1];
+
+  task automatic reset_receiver();
+    recv_count = 0;
+    recv_symbols = 0;
+    recv_in_symbol = 0;
+    out_offset = 0;
+  endtask
+
+  always @(posedge clk) begin
+    reg [41:0] result;
+    reg [41:0] expected;
+    reg        ready_next;
+    if (monitor_armed && so_valid && so_ready) begin
+      result = {so_start, so_last, so_csi, so_q, so_i};
+      if (recv_count >= MAX_RESULTS)
+        fail("more results than the bench holds");
+      if (live_compare) begin
+        if (recv_count >= exp_limit)
+          fail($sformatf("unexpected result %0d, only %0d expected: got %s", recv_count, exp_limit,
+                         result_text(result)));
+        expected = out_mem[recv_count + out_offset][41:0];
+        if (result !== expected)
+          fail($sformatf("result %0d (symbol %0d carrier %0d): expected %s, got %s", recv_count,
+                         recv_symbols, recv_in_symbol, result_text(expected), result_text(result)));
+      end
+      recv_mem[recv_count] = result;
+      recv_count++;
+      recv_in_symbol++;
+      if (so_last) begin
+        if (recv_symbols < MAX_SYMBOLS)
+          recv_last_cycle[recv_symbols] = clk_cycles;
+        recv_symbols++;
+        recv_in_symbol = 0;
+      end
+    end
+
+    case (sink_mode)
+      SINK_READY:
+        ready_next = 1'b1;
+      SINK_MOSTLY:
+        ready_next = ($urandom_range(0, 7) != 0);
+      SINK_HOLD:
+        ready_next = 1'b0;
+      default: begin
+        // Long low stretches, random toggling and short high stretches in turn
+        if (stall_left <= 0) begin
+          stall_state = (stall_state + 1) % 3;
+          if (stall_state == 0)
+            stall_left = $urandom_range(100, 2000);
+          else if (stall_state == 1)
+            stall_left = $urandom_range(200, 1500);
+          else
+            stall_left = $urandom_range(50, 600);
+        end
+        stall_left--;
+        if (stall_state == 0)
+          ready_next = 1'b0;
+        else if (stall_state == 1)
+          ready_next = 1'($urandom_range(0, 1));
+        else
+          ready_next = 1'b1;
+      end
+    endcase
+    #(DRIVE_DELAY);
+    so_ready = ready_next;
+  end
+
+  // Stream port checks
+  bit        reset_touched;
+  bit        reset_fell;
+  int        edges_after_reset;
+  bit        result_held;
+  reg [41:0] held_result;
+
+  always @(negedge rst_n)
+    reset_fell = 1;
+
+  always @(posedge clk) begin
+    reg [41:0] result;
+    result = {so_start, so_last, so_csi, so_q, so_i};
+    reset_touched = reset_fell || !rst_n;
+    reset_fell = 0;
+    if (monitor_armed) begin
+      if ((^{si_ready, so_valid, result}) === 1'bx)
+        fail("unknown value on a stream output");
+      if ((^scan_out) === 1'bx || scan_out !== 9'd0)
+        fail($sformatf("scan_out is %b in functional mode", scan_out));
+      if (!so_valid && result !== 42'd0)
+        fail($sformatf("result fields not 0 while so_valid is low: %s", result_text(result)));
+
+      // Low while in reset and for two clk edges after it rises
+      if (!rst_n || edges_after_reset < 2) begin
+        if (si_ready !== 1'b0)
+          fail("si_ready high while the compute domain is in reset");
+        if (so_valid !== 1'b0)
+          fail("so_valid high while the compute domain is in reset");
+      end
+
+      if (result_held && !reset_touched) begin
+        if (so_valid !== 1'b1)
+          fail("so_valid fell before the result was taken");
+        if (result !== held_result)
+          fail($sformatf("result changed while waiting: was %s, now %s", result_text(held_result),
+                         result_text(result)));
+      end
+    end
+    result_held = so_valid && !so_ready;
+    held_result = result;
+    edges_after_reset = rst_n ? (edges_after_reset < 1000 ? edges_after_reset + 1 : edges_after_reset) : 0;
+  end
+
+  // AHB port checks
+  bit ahb_armed;
+  bit monitor_data;
+  bit monitor_read;
+  bit monitor_error_first;
+
+  always @(posedge hclk) begin
+    if (ahb_armed) begin
+      if ((^{ahb_hreadyout, ahb_hresp, ahb_hrdata}) === 1'bx)
+        fail("unknown value on an AHB output");
+      if (!hresetn) begin
+        if (ahb_hresp !== 1'b0)
+          fail("ahb_hresp high during the fabric reset");
+        if (ahb_hrdata !== 32'd0)
+          fail($sformatf("ahb_hrdata is 0x%08x during the fabric reset", ahb_hrdata));
+        monitor_data = 0;
+        monitor_error_first = 0;
+      end else begin
+        if (monitor_error_first && !(ahb_hresp && ahb_hreadyout))
+          fail("first ERROR cycle not followed by the second");
+        if (ahb_hresp && ahb_hreadyout && !monitor_error_first)
+          fail("ERROR ended without its first cycle");
+        if (ahb_hresp && !monitor_data)
+          fail("ahb_hresp high outside the data phase of a transfer");
+        if (!ahb_hreadyout && !monitor_data)
+          fail("ahb_hreadyout low outside the data phase of a transfer");
+        if (ahb_hrdata !== 32'd0 && !(monitor_data && monitor_read && ahb_hreadyout && !ahb_hresp))
+          fail($sformatf("ahb_hrdata is 0x%08x outside the last cycle of an OKAY read", ahb_hrdata));
+        monitor_error_first = ahb_hresp && !ahb_hreadyout;
+        if (ahb_hreadyout) begin
+          monitor_data = ahb_hsel && ahb_htrans[1];
+          monitor_read = !ahb_hwrite;
+        end
+      end
+    end
+  end
+
+  // AHB-Lite master
+  reg        req_sel   [0:AHB_SLOTS-1];
+  reg [1:0]  req_trans [0:AHB_SLOTS-1];
+  reg        req_write [0:AHB_SLOTS-1];
+  reg [2:0]  req_size  [0:AHB_SLOTS-1];
+  reg [11:0] req_addr  [0:AHB_SLOTS-1];
+  reg [31:0] req_wdata [0:AHB_SLOTS-1];
+  bit        rsp_done  [0:AHB_SLOTS-1];
+  bit        rsp_error [0:AHB_SLOTS-1];
+  reg [31:0] rsp_rdata [0:AHB_SLOTS-1];
+  int        rsp_waits [0:AHB_SLOTS-1];
+  longint    rsp_taken [0:AHB_SLOTS-1];
+  int        ahb_next_ticket;
+  int        ahb_serving;
+  bit        ahb_aborted;
+  int        ahb_abort_index;
+  bit        ahb_in_data;
+  bit        ahb_data_write;
+  reg [11:0] ahb_data_addr;
+  reg [31:0] ahb_data_value;
+  int        ahb_data_index;
+  int        ahb_data_waits;
+  bit        scramble_idle;
+
+  // Threads take the bus in the order they asked for it
+  task automatic ahb_lock();
+    int ticket;
+    ticket = ahb_next_ticket;
+    ahb_next_ticket++;
+    while (ticket != ahb_serving)
+      @(posedge hclk);
+  endtask
+
+  task automatic ahb_unlock();
+    ahb_serving++;
+  endtask
+
+  task automatic set_request(input int index, input bit sel, input [1:0] trans, input bit write,
+                             input [2:0] size, input [11:0] addr, input [31:0] wdata);
+    req_sel[index] = sel;
+    req_trans[index] = trans;
+    req_write[index] = write;
+    req_size[index] = size;
+    req_addr[index] = addr;
+    req_wdata[index] = wdata;
+  endtask
+
+  task automatic ahb_present(input int index);
+    ahb_hsel = req_sel[index];
+    ahb_htrans = req_trans[index];
+    ahb_hwrite = req_write[index];
+    ahb_hsize = req_size[index];
+    ahb_haddr = req_addr[index];
+  endtask
+
+  task automatic ahb_bus_idle();
+    ahb_hsel = 1'b0;
+    ahb_htrans = TRANS_IDLE;
+    if (scramble_idle) begin
+      ahb_haddr = 12'($urandom);
+      ahb_hwrite = 1'($urandom);
+      ahb_hsize = 3'($urandom);
+    end
+  endtask
+
+  // Runs requests 0 to count-1 back to back, each address phase overlapping
+  // the previous data phase. With preloaded set, request 0 is already on the
+  // bus. A fabric reset ends the run at once, as it would reset the master.
+  task automatic ahb_run(input int count, input bit preloaded);
+    int  next;
+    int  data_index;
+    bit  presented;
+    for (int i = 0; i < count; i++) begin
+      rsp_done[i] = 0;
+      rsp_error[i] = 0;
+      rsp_rdata[i] = 32'd0;
+      rsp_waits[i] = 0;
+      rsp_taken[i] = -1;
+    end
+    ahb_aborted = 0;
+    ahb_abort_index = -1;
+    if (!preloaded) begin
+      @(posedge hclk);
+      #(DRIVE_DELAY);
+      ahb_present(0);
+    end
+    next = 1;
+    presented = 1;
+    data_index = -1;
+
+    forever begin
+      @(posedge hclk);
+      if (!hresetn) begin
+        ahb_aborted = 1;
+        ahb_abort_index = data_index;
+        ahb_in_data = 0;
+        #(DRIVE_DELAY);
+        ahb_bus_idle();
+        return;
+      end
+      if (ahb_hready) begin
+        if (data_index >= 0) begin
+          rsp_done[data_index] = 1;
+          rsp_error[data_index] = ahb_hresp;
+          rsp_rdata[data_index] = ahb_hrdata;
+        end
+        data_index = -1;
+        ahb_in_data = 0;
+        if (presented) begin
+          rsp_taken[next - 1] = hclk_cycles;
+          if (req_sel[next - 1] && req_trans[next - 1][1]) begin
+            data_index = next - 1;
+            ahb_in_data = 1;
+            ahb_data_write = req_write[data_index];
+            ahb_data_addr = req_addr[data_index];
+            ahb_data_value = req_wdata[data_index];
+            ahb_data_index = data_index;
+            ahb_data_waits = 0;
+          end else
+            rsp_done[next - 1] = 1;
+        end
+        #(DRIVE_DELAY);
+        if (data_index >= 0 && req_write[data_index])
+          ahb_hwdata = req_wdata[data_index];
+        else
+          ahb_hwdata = scramble_idle ? $urandom : 32'd0;
+        if (presented) begin
+          if (next < count) begin
+            ahb_present(next);
+            next++;
+          end else begin
+            presented = 0;
+            ahb_bus_idle();
+          end
+        end
+        if (!presented && data_index < 0)
+          break;
+      end else begin
+        if (data_index < 0)
+          fail("ahb_hreadyout low while no transfer is in its data phase");
+        rsp_waits[data_index]++;
+        ahb_data_waits++;
+        if (rsp_waits[data_index] > AHB_WAIT_LIMIT)
+          fail($sformatf("AHB transfer to 0x%03x still waiting after %0d cycles", req_addr[data_index],
+                         AHB_WAIT_LIMIT));
+      end
+    end
+  endtask
+
+  task automatic ahb_single(input bit write, input [11:0] addr, input [2:0] size, input [31:0] wdata,
+                            output bit error, output [31:0] rdata);
+    ahb_lock();
+    set_request(0, 1'b1, TRANS_NONSEQ, write, size, addr, wdata);
+    ahb_run(1, 0);
+    if (ahb_aborted)
+      fail($sformatf("AHB transfer to 0x%03x cut by a fabric reset", addr));
+    error = rsp_error[0];
+    rdata = rsp_rdata[0];
+    ahb_unlock();
+  endtask
+
+  task automatic ahb_write_ok(input [11:0] addr, input [31:0] data);
+    bit        error;
+    reg [31:0] rdata;
+    ahb_single(1'b1, addr, 3'd2, data, error, rdata);
+    if (error)
+      fail($sformatf("write of 0x%08x to 0x%03x ended with ERROR", data, addr));
+  endtask
+
+  task automatic ahb_read_ok(input [11:0] addr, output [31:0] data);
+    bit error;
+    ahb_single(1'b0, addr, 3'd2, 32'd0, error, data);
+    if (error)
+      fail($sformatf("read of 0x%03x ended with ERROR", addr));
+  endtask
+
+  task automatic ahb_expect(input [11:0] addr, input [31:0] mask, input [31:0] value, input string what);
+    reg [31:0] data;
+    ahb_read_ok(addr, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s (0x%03x): expected 0x%08x under mask 0x%08x, read 0x%08x", what, addr, value, mask,
+                     data));
+  endtask
+
+  task automatic ahb_expect_error(input bit write, input [11:0] addr, input [2:0] size, input [31:0] wdata,
+                                  input string what);
+    bit        error;
+    reg [31:0] rdata;
+    ahb_single(write, addr, size, wdata, error, rdata);
+    if (!error)
+      fail($sformatf("%s %s at 0x%03x (hsize %0d) ended OKAY, expected ERROR", what, write ? "write" : "read",
+                     addr, size));
+  endtask
+
+  // Carrier source
+  int        sent_count;
+  int        stall_edges;
+  bit        stream_abort;
+  reg [7:0]  ctrl_now;
+  longint    carrier_cycle [0:MAX_CARRIERS-1];
+  int        gap_after_index;
+  int        gap_after_length;
+
+  task automatic stream_idle();
+    si_valid = 1'b0;
+    if (scramble_idle) begin
+      si_data = {$urandom, $urandom};
+      si_start = 1'($urandom);
+      si_last = 1'($urandom);
+    end
+  endtask
+
+  task automatic write_ctrl(input [7:0] value);
+    ahb_write_ok(ADDR_CTRL, {24'd0, value});
+    ctrl_now = value;
+  endtask
+
+  // Offers one carrier and waits for its transfer, starting and ending at a
+  // clk edge. CTRL is written first when a start carrier needs other
+  // settings than the last ones written.
+  task automatic offer_carrier(input int index, output bit accepted);
+    reg [79:0] entry;
+    entry = in_mem[index][79:0];
+    accepted = 0;
+    if (entry[65] && entry[79:72] !== ctrl_now) begin
+      #(DRIVE_DELAY);
+      stream_idle();
+      write_ctrl(entry[79:72]);
+      @(posedge clk);
+    end
+    #(DRIVE_DELAY);
+    if (stream_abort) begin
+      stream_idle();
+      return;
+    end
+    si_valid = 1'b1;
+    si_data = entry[63:0];
+    si_start = entry[65];
+    si_last = entry[64];
+    forever begin
+      @(posedge clk);
+      if (stream_abort) begin
+        #(DRIVE_DELAY);
+        stream_idle();
+        return;
+      end
+      if (si_ready)
+        break;
+      stall_edges++;
+    end
+    carrier_cycle[index] = clk_cycles;
+    sent_count = index + 1;
+    accepted = 1;
+  endtask
+
+  task automatic send_range(input int first, input int last, input int gap_mode);
+    bit accepted;
+    int gap;
+    @(posedge clk);
+    for (int i = first; i <= last; i++) begin
+      offer_carrier(i, accepted);
+      if (!accepted)
+        return;
+      gap = 0;
+      if (i == gap_after_index)
+        gap = gap_after_length;
+      else if (gap_mode == GAP_SHORT && $urandom_range(0, 3) == 0)
+        gap = $urandom_range(1, 3);
+      if (i == last)
+        gap = 0;
+      repeat (gap) begin
+        #(DRIVE_DELAY);
+        stream_idle();
+        @(posedge clk);
+      end
+    end
+    #(DRIVE_DELAY);
+    stream_idle();
+  endtask
+
+  // Registers
+  task automatic load_banks(input bit new_set);
+    reg [31:0] value;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int s = 0; s < slots; s++) begin
+        value = new_set ? coef_new_mem[8 * bank + s][31:0] : coef_mem[8 * bank + s][31:0];
+        ahb_write_ok(ADDR_SHADOW + 12'(4 * s), value);
+      end
+      ahb_write_ok(ADDR_COMMIT, bank);
+    end
+  endtask
+
+  task automatic check_reset_values();
+    ahb_expect(ADDR_ID, 32'hFFFF_FFFF, ID_BASE + q_value, "ID");
+    ahb_expect(ADDR_CTRL, 32'hFFFF_FFFF, CTRL_RESET, "CTRL reset value");
+    ahb_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'd0, "STATUS reset value");
+    ahb_expect(ADDR_COMMIT, 32'hFFFF_FFFF, 32'd0, "COMMIT reset value");
+    ahb_expect(ADDR_SYMBOLS_IN, 32'hFFFF_FFFF, 32'd0, "SYMBOLS_IN reset value");
+    ahb_expect(ADDR_SYMBOLS_OUT, 32'hFFFF_FFFF, 32'd0, "SYMBOLS_OUT reset value");
+    ahb_expect(ADDR_DISCARDED, 32'hFFFF_FFFF, 32'd0, "DISCARDED reset value");
+    for (int s = 0; s < slots; s++)
+      ahb_expect(ADDR_SHADOW + 12'(4 * s), 32'hFFFF_FFFF, 32'd0, $sformatf("SHADOW[%0d] reset value", s));
+    for (int bank = 0; bank < 4; bank++)
+      for (int s = 0; s < slots; s++)
+        ahb_expect(ADDR_BANK + 12'(32 * bank + 4 * s), 32'hFFFF_FFFF, 32'd0,
+                   $sformatf("BANK[%0d][%0d] reset value", bank, s));
+  endtask
+
+  task automatic wait_results(input int count, input int quiet_limit);
+    int last_count;
+    int quiet;
+    last_count = recv_count;
+    quiet = 0;
+    while (recv_count < count) begin
+      @(posedge clk);
+      if (recv_count != last_count) begin
+        last_count = recv_count;
+        quiet = 0;
+      end else begin
+        quiet++;
+        if (quiet > quiet_limit)
+          fail($sformatf("no result for %0d cycles, %0d of %0d received", quiet_limit, recv_count, count));
+      end
+    end
+  endtask
+
+  task automatic wait_idle(input int limit);
+    reg [31:0] status;
+    for (int i = 0; i <= limit; i++) begin
+      ahb_read_ok(ADDR_STATUS, status);
+      if (!status[1])
+        return;
+    end
+    fail($sformatf("STATUS.BUSY still 1 after %0d reads", limit));
+  endtask
+
+  // Every result, then the counters and STATUS
+  task automatic finish_case(input bit check_counters);
+    phase = "draining results";
+    wait_results(exp_limit, 80000);
+    repeat (200) @(posedge clk);
+    ahb_expect(ADDR_STATUS, 32'h2, 32'h0, "STATUS.BUSY after the last result");
+    if (check_counters) begin
+      ahb_expect(ADDR_SYMBOLS_IN, 32'hFFFF, regs_mem[0][31:0], "SYMBOLS_IN");
+      ahb_expect(ADDR_SYMBOLS_OUT, 32'hFFFF, regs_mem[1][31:0], "SYMBOLS_OUT");
+      ahb_expect(ADDR_DISCARDED, 32'hFFFF, regs_mem[2][31:0], "DISCARDED");
+      ahb_expect(ADDR_STATUS, 32'h1, regs_mem[3][31:0], "STATUS.FRAMING");
+    end
+  endtask
+
+  task automatic start_case(input string name, input int sink, input bit scramble);
+    load_case(name);
+    phase = "loading coefficients";
+    load_banks(0);
+    sink_mode = sink;
+    scramble_idle = scramble;
+    reset_receiver();
+    exp_limit = out_count;
+    live_compare = 1;
+  endtask
+
+  // Tests
+  task automatic test_smoke();
+    start_case("smoke", SINK_MOSTLY, 1);
+    phase = "sending";
+    send_range(0, in_count - 1, GAP_SHORT);
+    finish_case(1);
+  endtask
+
+  // Symbols one SYMBOL_PERIOD apart, each sent one carrier a cycle
+  task automatic test_workload(input string name, input bit print_cycles);
+    longint start;
+    longint first;
+    longint last;
+    longint span;
+    start_case(name, SINK_READY, 0);
+    require_clean_case(name);
+    write_ctrl(in_mem[sym_first[0]][79:72]);
+    @(posedge clk);
+    start = clk_cycles;
+    for (int k = 0; k < sym_count; k++) begin
+      phase = $sformatf("symbol %0d", k);
+      while (clk_cycles < start + longint'(k) * SYMBOL_PERIOD)
+        @(posedge clk);
+      stall_edges = 0;
+      send_range(sym_first[k], sym_last[k], GAP_NONE);
+      first = carrier_cycle[sym_first[k]];
+      last = carrier_cycle[sym_last[k]];
+      if (stall_edges != 0 || last - first != longint'(symbol_length(k)) - 1)
+        fail($sformatf("symbol %0d of %0d carriers took %0d cycles to enter, si_ready low in %0d", k,
+                       symbol_length(k), last - first + 1, stall_edges));
+    end
+    finish_case(1);
+
+    for (int k = 0; k < sym_count; k++) begin
+      span = recv_last_cycle[k] - carrier_cycle[sym_last[k]];
+      if (span > longint'(symbol_iterations(k) * symbol_length(k) + 200))
+        fail($sformatf("symbol %0d: last result %0d cycles after its last carrier, limit %0d", k, span,
+                       symbol_iterations(k) * symbol_length(k) + 200));
+      $display("symbol %0d: %0d carriers at %0d iterations, last result %0d cycles after the last carrier", k,
+               symbol_length(k), symbol_iterations(k), span);
+    end
+    if (print_cycles)
+      $display("FIGURE cycles %0d", recv_last_cycle[sym_count - 1] - carrier_cycle[sym_first[0]]);
+  endtask
+
+  task automatic test_idle();
+    sink_mode = SINK_READY;
+    scramble_idle = 0;
+    phase = "idle";
+    ahb_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS at idle");
+    ahb_expect(ADDR_CTRL, 32'hFFFF_FFFF, CTRL_RESET, "CTRL at idle");
+    repeat (20000) begin
+      @(posedge clk);
+      if (si_ready !== 1'b1)
+        fail("si_ready low in idle");
+      if (so_valid !== 1'b0)
+        fail("so_valid high in idle");
+    end
+    ahb_expect(ADDR_STATUS, 32'h2, 32'h0, "STATUS.BUSY at idle");
+  endtask
+
+  task automatic test_latency();
+    longint latency;
+    start_case("latency8k", SINK_READY, 0);
+    require_clean_case("latency8k");
+    if (sym_count != 1)
+      fail($sformatf("latency8k case holds %0d symbols, expected 1", sym_count));
+    write_ctrl(in_mem[sym_first[0]][79:72]);
+    @(posedge clk);
+    phase = "sending";
+    send_range(0, in_count - 1, GAP_NONE);
+    finish_case(1);
+    latency = recv_last_cycle[0] - carrier_cycle[sym_last[0]];
+    $display("FIGURE latency_cycles %0d", latency);
+    if (latency > longint'(LATENCY_LIMIT))
+      fail($sformatf("last result %0d cycles after the last carrier, limit %0d", latency, LATENCY_LIMIT));
+  endtask
+
+  // Long gaps and a stalling demapper, then six symbols sent while so_ready
+  // is held low, ending the case on the last of them.
+  task automatic test_backpressure();
+    int  burst;
+    int  bound;
+    int  total;
+    int  starts_held;
+    int  stuck;
+    bit  fell;
+    bit  burst_sent;
+    start_case("backpressure", SINK_STALL, 1);
+    require_clean_case("backpressure");
+    if (sym_count < 6)
+      fail($sformatf("backpressure case holds %0d symbols, at least 6 needed", sym_count));
+    burst = sym_count - 6;
+
+    // Symbols whose record can already be released while nothing is taken
+    // only fit the 32-result output buffer, so at most this many starts go in.
+    bound = HELD_SYMBOLS;
+    total = 0;
+    for (int k = burst; k < sym_count; k++) begin
+      total += symbol_length(k);
+      if (total > OUTPUT_BUFFER)
+        break;
+      bound++;
+    end
+    if (bound >= 6)
+      fail("backpressure burst is too short to fill the block");
+
+    for (int k = 0; k < burst; k++) begin
+      phase = $sformatf("symbol %0d", k);
+      send_range(sym_first[k], sym_last[k], GAP_SHORT);
+      phase = $sformatf("symbol %0d without a following symbol", k);
+      wait_results(out_end[k], 60000);
+      repeat ($urandom_range(2000, 6000)) @(posedge clk);
+    end
+
+    phase = "burst with so_ready held low";
+    sink_mode = SINK_HOLD;
+    repeat (2) @(posedge clk);
+    starts_held = 0;
+    fell = 0;
+    burst_sent = 0;
+    fork
+      begin
+        send_range(sym_first[burst], sym_last[sym_count - 1], GAP_NONE);
+        burst_sent = 1;
+      end
+      begin
+        stuck = 0;
+        while (!burst_sent && stuck < 2000) begin
+          @(posedge clk);
+          if (si_valid && !si_ready) begin
+            stuck++;
+            fell = 1;
+          end else
+            stuck = 0;
+        end
+        for (int k = burst; k < sym_count; k++)
+          if (sent_count > sym_first[k])
+            starts_held++;
+        sink_mode = SINK_STALL;
+      end
+    join
+    if (!fell)
+      fail("si_ready never fell while so_ready was held low during the burst");
+    if (starts_held > bound)
+      fail($sformatf("%0d symbols started while so_ready was held low, at most %0d can be held", starts_held,
+                     bound));
+    $display("burst: %0d of 6 symbols accepted while so_ready was low, si_ready fell", starts_held);
+    finish_case(1);
+  endtask
+
+  task automatic test_framing();
+    int short_symbol;
+    start_case("framing", SINK_MOSTLY, 1);
+
+    // The 12-carrier symbol pauses for 100 cycles after its 11th carrier
+    short_symbol = -1;
+    for (int i = 0; i + 11 < in_count && short_symbol < 0; i++)
+      if (in_mem[i][65] && in_mem[i + 11][64] && !in_mem[i + 11][65]) begin
+        short_symbol = i;
+        for (int j = i + 1; j <= i + 10; j++)
+          if (in_mem[j][65] || in_mem[j][64])
+            short_symbol = -1;
+      end
+    if (short_symbol < 0)
+      fail("framing case holds no 12-carrier symbol");
+    gap_after_index = short_symbol + 10;
+    gap_after_length = 100;
+    if (regs_mem[3][0] !== 1'b1)
+      fail("framing case does not set STATUS.FRAMING");
+
+    phase = "sending";
+    send_range(0, in_count - 1, GAP_NONE);
+    finish_case(1);
+
+    phase = "clearing FRAMING";
+    ahb_write_ok(ADDR_STATUS, 32'h0);
+    ahb_expect(ADDR_STATUS, 32'h1, 32'h1, "STATUS.FRAMING after writing 0");
+    ahb_write_ok(ADDR_STATUS, 32'h1);
+    ahb_expect(ADDR_STATUS, 32'h3, 32'h0, "STATUS after writing 1 to FRAMING");
+  endtask
+
+  // Registers test model
+  reg [31:0] model_ctrl;
+  reg [1:0]  model_commit;
+  reg [31:0] model_shadow [0:7];
+  reg [31:0] model_bank   [0:31];
+
+  task automatic check_model();
+    ahb_expect(ADDR_ID, 32'hFFFF_FFFF, ID_BASE + q_value, "ID");
+    ahb_expect(ADDR_CTRL, 32'hFFFF_FFFF, model_ctrl, "CTRL");
+    ahb_expect(ADDR_STATUS, 32'h3, 32'h0, "STATUS");
+    ahb_expect(ADDR_COMMIT, 32'h3, {30'd0, model_commit}, "COMMIT");
+    ahb_expect(ADDR_SYMBOLS_IN, 32'hFFFF_FFFF, 32'd0, "SYMBOLS_IN");
+    ahb_expect(ADDR_SYMBOLS_OUT, 32'hFFFF_FFFF, 32'd0, "SYMBOLS_OUT");
+    ahb_expect(ADDR_DISCARDED, 32'hFFFF_FFFF, 32'd0, "DISCARDED");
+    for (int s = 0; s < slots; s++)
+      ahb_expect(ADDR_SHADOW + 12'(4 * s), COEF_MASK, model_shadow[s], $sformatf("SHADOW[%0d]", s));
+    for (int bank = 0; bank < 4; bank++)
+      for (int s = 0; s < slots; s++)
+        ahb_expect(ADDR_BANK + 12'(32 * bank + 4 * s), COEF_MASK, model_bank[8 * bank + s],
+                   $sformatf("BANK[%0d][%0d]", bank, s));
+  endtask
+
+  task automatic test_registers();
+    reg [31:0] value;
+    reg [31:0] patterns [0:3];
+    int        count;
+    reg [11:0] unmapped [$];
+
+    phase = "reset values";
+    check_reset_values();
+    model_ctrl = CTRL_RESET;
+    model_commit = 2'd0;
+    for (int i = 0; i < 8; i++)
+      model_shadow[i] = 32'd0;
+    for (int i = 0; i < 32; i++)
+      model_bank[i] = 32'd0;
+
+    phase = "CTRL fields";
+    patterns[0] = 32'hFFFF_FFFF;
+    patterns[1] = 32'h0000_0000;
+    patterns[2] = 32'h5555_5555;
+    patterns[3] = 32'hAAAA_AAAA;
+    for (int i = 0; i < 4; i++) begin
+      ahb_write_ok(ADDR_CTRL, patterns[i]);
+      ahb_expect(ADDR_CTRL, 32'hFFFF_FFFF, patterns[i] & CTRL_MASK, "CTRL");
+    end
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      ahb_write_ok(ADDR_CTRL, 32'd1 << bit_index);
+      ahb_expect(ADDR_CTRL, 32'hFFFF_FFFF, (32'd1 << bit_index) & CTRL_MASK, "CTRL walking one");
+    end
+    ahb_write_ok(ADDR_CTRL, CTRL_RESET);
+
+    phase = "SHADOW fields";
+    for (int s = 0; s < slots; s++) begin
+      for (int i = 0; i < 4; i++) begin
+        ahb_write_ok(ADDR_SHADOW + 12'(4 * s), patterns[i]);
+        ahb_expect(ADDR_SHADOW + 12'(4 * s), COEF_MASK, patterns[i], $sformatf("SHADOW[%0d]", s));
+      end
+      for (int bit_index = 0; bit_index < 28; bit_index++)
+        if (COEF_MASK[bit_index]) begin
+          ahb_write_ok(ADDR_SHADOW + 12'(4 * s), 32'd1 << bit_index);
+          ahb_expect(ADDR_SHADOW + 12'(4 * s), COEF_MASK, 32'd1 << bit_index,
+                     $sformatf("SHADOW[%0d] walking one", s));
+        end
+    end
+    for (int s = 0; s < slots; s++) begin
+      model_shadow[s] = $urandom & COEF_MASK;
+      ahb_write_ok(ADDR_SHADOW + 12'(4 * s), model_shadow[s]);
+    end
+    check_model();
+
+    phase = "COMMIT and BANK";
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int s = 0; s < slots; s++) begin
+        model_shadow[s] = $urandom & COEF_MASK;
+        ahb_write_ok(ADDR_SHADOW + 12'(4 * s), model_shadow[s]);
+      end
+      ahb_write_ok(ADDR_COMMIT, bank);
+      model_commit = 2'(bank);
+      for (int s = 0; s < slots; s++)
+        model_bank[8 * bank + s] = model_shadow[s];
+      ahb_expect(ADDR_COMMIT, 32'h3, bank, "COMMIT after a commit");
+      check_model();
+    end
+
+    phase = "read-only registers";
+    ahb_write_ok(ADDR_ID, 32'hFFFF_FFFF);
+    ahb_write_ok(ADDR_SYMBOLS_IN, 32'hFFFF_FFFF);
+    ahb_write_ok(ADDR_SYMBOLS_OUT, 32'hFFFF_FFFF);
+    ahb_write_ok(ADDR_DISCARDED, 32'hFFFF_FFFF);
+    ahb_write_ok(ADDR_STATUS, 32'h2);
+    for (int bank = 0; bank < 4; bank++)
+      ahb_write_ok(ADDR_BANK + 12'(32 * bank), ~model_bank[8 * bank]);
+    check_model();
+
+    phase = "ERROR responses";
+    unmapped.push_back(12'h01C);
+    for (int s = slots; s < 8; s++) begin
+      unmapped.push_back(ADDR_SHADOW + 12'(4 * s));
+      for (int bank = 0; bank < 4; bank++)
+        unmapped.push_back(ADDR_BANK + 12'(32 * bank + 4 * s));
+    end
+    unmapped.push_back(12'h0C0);
+    unmapped.push_back(12'h100);
+    unmapped.push_back(12'h404);
+    unmapped.push_back(12'h800);
+    unmapped.push_back(12'hFFC);
+    foreach (unmapped[i]) begin
+      ahb_expect_error(1'b1, unmapped[i], 3'd2, 32'hFFFF_FFFF, "unmapped");
+      ahb_expect_error(1'b0, unmapped[i], 3'd2, 32'h0, "unmapped");
+    end
+    for (int size = 0; size < 8; size++)
+      if (size != 2) begin
+        ahb_expect_error(1'b1, ADDR_CTRL, 3'(size), 32'h0000_0033, "wrong size");
+        ahb_expect_error(1'b1, ADDR_SHADOW, 3'(size), ~model_shadow[0], "wrong size");
+        ahb_expect_error(1'b0, ADDR_ID, 3'(size), 32'h0, "wrong size");
+      end
+    for (int offset = 1; offset < 4; offset++) begin
+      ahb_expect_error(1'b1, ADDR_CTRL + 12'(offset), 3'd2, 32'h0000_0033, "unaligned");
+      ahb_expect_error(1'b1, ADDR_SHADOW + 12'(offset), 3'd2, ~model_shadow[0], "unaligned");
+      ahb_expect_error(1'b1, ADDR_COMMIT + 12'(offset), 3'd2, 32'h0000_0001, "unaligned");
+      ahb_expect_error(1'b0, ADDR_ID + 12'(offset), 3'd2, 32'h0, "unaligned");
+    end
+    check_model();
+
+    // IDLE transfers and a write to another slave, between real ones
+    phase = "IDLE transfers";
+    ahb_lock();
+    set_request(0, 1'b1, TRANS_IDLE, 1'b1, 3'd2, ADDR_CTRL, 32'h0000_0033);
+    set_request(1, 1'b1, TRANS_IDLE, 1'b1, 3'd2, ADDR_SHADOW, ~model_shadow[0]);
+    set_request(2, 1'b1, TRANS_NONSEQ, 1'b0, 3'd2, ADDR_CTRL, 32'h0);
+    set_request(3, 1'b1, TRANS_IDLE, 1'b0, 3'd2, ADDR_ID, 32'h0);
+    set_request(4, 1'b0, TRANS_NONSEQ, 1'b1, 3'd2, ADDR_CTRL, 32'h0000_0033);
+    set_request(5, 1'b1, TRANS_NONSEQ, 1'b0, 3'd2, ADDR_SHADOW, 32'h0);
+    set_request(6, 1'b1, TRANS_IDLE, 1'b1, 3'd2, ADDR_COMMIT, 32'h1);
+    ahb_run(7, 0);
+    if (rsp_error[2] || rsp_rdata[2] !== model_ctrl)
+      fail($sformatf("CTRL read between IDLE transfers: error %0d data 0x%08x", rsp_error[2], rsp_rdata[2]));
+    if (rsp_error[5] || (rsp_rdata[5] & COEF_MASK) !== model_shadow[0])
+      fail($sformatf("SHADOW[0] read between IDLE transfers: error %0d data 0x%08x", rsp_error[5],
+                     rsp_rdata[5]));
+    ahb_unlock();
+    check_model();
+
+    phase = "back-to-back transfers";
+    value = $urandom & COEF_MASK;
+    ahb_lock();
+    set_request(0, 1'b1, TRANS_NONSEQ, 1'b1, 3'd2, ADDR_SHADOW, value);
+    set_request(1, 1'b1, TRANS_NONSEQ, 1'b0, 3'd2, ADDR_SHADOW, 32'h0);
+    set_request(2, 1'b1, TRANS_NONSEQ, 1'b1, 3'd2, ADDR_CTRL, 32'h0000_0033);
+    set_request(3, 1'b1, TRANS_NONSEQ, 1'b0, 3'd2, ADDR_CTRL, 32'h0);
+    set_request(4, 1'b1, TRANS_NONSEQ, 1'b1, 3'd2, 12'h01C, 32'hFFFF_FFFF);
+    set_request(5, 1'b1, TRANS_NONSEQ, 1'b0, 3'd2, ADDR_ID, 32'h0);
+    set_request(6, 1'b1, TRANS_NONSEQ, 1'b1, 3'd0, ADDR_CTRL, 32'h0000_00F7);
+    set_request(7, 1'b1, TRANS_NONSEQ, 1'b1, 3'd2, ADDR_CTRL, CTRL_RESET);
+    set_request(8, 1'b1, TRANS_NONSEQ, 1'b0, 3'd2, ADDR_CTRL, 32'h0);
+    set_request(9, 1'b1, TRANS_NONSEQ, 1'b0, 3'd2, ADDR_SHADOW + 12'(4 * (slots - 1)), 32'h0);
+    ahb_run(10, 0);
+    count = 0;
+    for (int i = 0; i < 10; i++)
+      if (rsp_error[i] != (i == 4 || i == 6))
+        fail($sformatf("back-to-back transfer %0d to 0x%03x: ERROR %0d", i, req_addr[i], rsp_error[i]));
+    if ((rsp_rdata[1] & COEF_MASK) !== value)
+      fail($sformatf("back-to-back SHADOW[0] read 0x%08x, expected 0x%08x", rsp_rdata[1], value));
+    if (rsp_rdata[3] !== 32'h0000_0033)
+      fail($sformatf("back-to-back CTRL read 0x%08x, expected 0x00000033", rsp_rdata[3]));
+    if (rsp_rdata[5] !== ID_BASE + q_value)
+      fail($sformatf("back-to-back ID read 0x%08x", rsp_rdata[5]));
+    if (rsp_rdata[8] !== CTRL_RESET)
+      fail($sformatf("back-to-back CTRL read 0x%08x after the failed write", rsp_rdata[8]));
+    if ((rsp_rdata[9] & COEF_MASK) !== model_shadow[slots - 1])
+      fail($sformatf("back-to-back SHADOW[%0d] read 0x%08x", slots - 1, rsp_rdata[9]));
+    ahb_unlock();
+    model_shadow[0] = value;
+    model_ctrl = CTRL_RESET;
+    check_model();
+
+    test_commit();
+  endtask
+
+  // A commit during symbol 0 gives one of its candidates, and symbol 1,
+  // sent once the block is idle, the new set exactly.
+  task automatic test_commit();
+    int        length0;
+    int        length1;
+    int        candidates;
+    int        bank;
+    int        matched;
+    bit        same;
+    longint    commit_cycle;
+
+    phase = "commit case";
+    load_case("commit");
+    read_coefficients("tests/cases/commit_coef_new.hex", 1);
+    if (sym_count != 2)
+      fail($sformatf("commit case holds %0d symbols, expected 2", sym_count));
+    length0 = symbol_length(0);
+    length1 = symbol_length(1);
+    candidates = symbol_iterations(0) + 1;
+    if (out_count != candidates * length0 + length1)
+      fail($sformatf("commit_out.hex holds %0d results, expected %0d", out_count,
+                     candidates * length0 + length1));
+    bank = int'(in_mem[sym_first[0]][77:76]);
+
+    ctrl_now = 8'(model_ctrl);
+    load_banks(0);
+    sink_mode = SINK_READY;
+    scramble_idle = 1;
+    reset_receiver();
+    live_compare = 0;
+    exp_limit = length0;
+
+    phase = "commit during symbol 0";
+    commit_cycle = -1;
+    fork
+      send_range(sym_first[0], sym_last[0], GAP_NONE);
+      begin
+        wait (sent_count > sym_first[0]);
+        repeat ($urandom_range(0, symbol_iterations(0) * length0 / 2)) @(posedge clk);
+        for (int s = 0; s < slots; s++)
+          ahb_write_ok(ADDR_SHADOW + 12'(4 * s), coef_new_mem[8 * bank + s][31:0]);
+        ahb_write_ok(ADDR_COMMIT, bank);
+        commit_cycle = clk_cycles;
+      end
+    join
+    wait_results(length0, 40000);
+    if (commit_cycle < 0 || commit_cycle >= recv_last_cycle[0])
+      fail("the commit did not end before the last result of symbol 0");
+
+    matched = 0;
+    for (int b = 1; b <= candidates && matched == 0; b++) begin
+      same = 1;
+      for (int i = 0; i < length0; i++)
+        if (recv_mem[i] !== out_mem[(b - 1) * length0 + i][41:0])
+          same = 0;
+      if (same)
+        matched = b;
+    end
+    if (matched == 0) begin
+      for (int i = 0; i < length0; i++)
+        if (recv_mem[i] !== out_mem[(candidates - 1) * length0 + i][41:0]) begin
+          $display("symbol 0 result %0d: got %s, all-old candidate %s, all-new candidate %s", i,
+                   result_text(recv_mem[i]), result_text(out_mem[(candidates - 1) * length0 + i][41:0]),
+                   result_text(out_mem[i][41:0]));
+          break;
+        end
+      fail($sformatf("symbol 0 matches none of its %0d candidates", candidates));
+    end
+    $display("commit: symbol 0 matches candidate %0d of %0d (commit ended %0d cycles before its last result)",
+             matched, candidates, recv_last_cycle[0] - commit_cycle);
+
+    phase = "symbol 1 after the commit";
+    wait_idle(200);
+    out_offset = (candidates - 1) * length0;
+    exp_limit = length0 + length1;
+    live_compare = 1;
+    send_range(sym_first[1], sym_last[1], GAP_NONE);
+    finish_case(1);
+  endtask
+
+  // Compute reset in the middle of symbol 1 while a write waits
+  task automatic test_compute_reset();
+    bit        reset_asserted;
+    bit        writes_done;
+    reg [11:0] inflight_addr;
+    bit        inflight_error;
+    bit        inflight_seen;
+    int        target_waits;
+    int        polls;
+    bit        error;
+    reg [31:0] data;
+    longint    release_edge;
+    longint    poll_taken [0:39];
+    bit        poll_error [0:39];
+    bit        reset_read_error;
+
+    start_case("reset", SINK_MOSTLY, 1);
+    require_clean_case("reset");
+    if (sym_count < 2)
+      fail("reset case holds fewer than 2 symbols");
+
+    phase = "traffic before the compute reset";
+    stream_abort = 0;
+    reset_asserted = 0;
+    writes_done = 0;
+    inflight_seen = 0;
+    target_waits = $urandom_range(0, 3);
+    fork
+      send_range(0, in_count - 1, GAP_SHORT);
+      begin
+        int s;
+        s = 0;
+        while (!reset_asserted) begin
+          ahb_write_ok_or_reset(ADDR_SHADOW + 12'(4 * s), ($urandom & COEF_MASK) | 32'h0000_0001, error);
+          s = (s + 1) % slots;
+        end
+        writes_done = 1;
+      end
+      begin
+        wait (sent_count >= sym_first[1] + symbol_length(1) / 2);
+        forever begin
+          @(negedge hclk);
+          if (ahb_in_data && ahb_data_write && !ahb_hreadyout && ahb_data_waits >= target_waits)
+            break;
+        end
+        #1.9;
+        rst_n = 1'b0;
+        reset_asserted = 1;
+        stream_abort = 1;
+        inflight_addr = ahb_data_addr;
+        phase = "compute reset";
+        wait (writes_done);
+        inflight_error = last_write_error;
+        ahb_single(1'b0, ADDR_ID, 3'd2, 32'h0, reset_read_error, data);
+        if (!reset_read_error)
+          fail("read of ID while rst_n is low ended OKAY");
+        if (rst_n !== 1'b0)
+          fail("rst_n rose before the read during the reset ended");
+        repeat (20) @(posedge clk);
+        #(clk_period * 0.41);
+      end
+    join
+    $display("compute reset: write to 0x%03x waiting at the reset ended with %s", inflight_addr,
+             inflight_error ? "ERROR" : "OKAY");
+
+    // Accesses from the moment rst_n rises. The fabric side learns of the
+    // release through a two-flop synchronizer, so an ERROR is accepted only
+    // for a transfer taken within four hclk edges of the internal release.
+    phase = "first access after the compute reset";
+    rst_n = 1'b1;
+    fork
+      begin
+        repeat (2) @(posedge clk);
+        release_edge = hclk_cycles;
+      end
+      begin
+        polls = 0;
+        forever begin
+          ahb_single(1'b0, inflight_addr, 3'd2, 32'h0, error, data);
+          poll_taken[polls] = rsp_taken[0];
+          poll_error[polls] = error;
+          polls++;
+          if (!error)
+            break;
+          if (polls == 40)
+            fail("no OKAY transfer within 40 accesses after the compute reset");
+        end
+      end
+    join
+    for (int p = 0; p < polls; p++)
+      if (poll_error[p] && poll_taken[p] >= release_edge + 4)
+        fail($sformatf("access taken %0d hclk edges after the compute reset ended got ERROR",
+                       poll_taken[p] - release_edge));
+    if (data !== (inflight_addr == ADDR_CTRL ? CTRL_RESET : 32'd0))
+      fail($sformatf("register 0x%03x written during the reset reads 0x%08x afterwards", inflight_addr, data));
+    $display("compute reset: first OKAY access taken %0d hclk edges after the internal release, after %0d polls",
+             poll_taken[polls - 1] - release_edge, polls);
+    check_reset_values();
+
+    phase = "clean symbols after the compute reset";
+    stream_abort = 0;
+    ctrl_now = 8'(CTRL_RESET);
+    load_banks(0);
+    write_ctrl(in_mem[sym_first[0]][79:72]);
+    reset_receiver();
+    exp_limit = out_count;
+    send_range(0, in_count - 1, GAP_SHORT);
+    finish_case(1);
+  endtask
+
+  bit last_write_error;
+
+  // A write that may meet a compute reset: ERROR is allowed, not a failure.
+  task automatic ahb_write_ok_or_reset(input [11:0] addr, input [31:0] data, output bit error);
+    reg [31:0] rdata;
+    ahb_single(1'b1, addr, 3'd2, data, error, rdata);
+    last_write_error = error;
+    if (error && rst_n)
+      fail($sformatf("write of 0x%08x to 0x%03x ended with ERROR outside a compute reset", data, addr));
+  endtask
+
+  // Fabric resets while SHADOW writes are in flight and symbols stream. Each
+  // round puts the reset after another number of wait states, to meet the
+  // crossing in a different state.
+  task automatic test_fabric_reset();
+    reg [31:0] old_value [0:7];
+    reg [31:0] new_value [0:7];
+    int        state     [0:7];
+    longint    present_cycle;
+    reg [31:0] probe;
+    reg [31:0] data;
+
+    start_case("reset", SINK_MOSTLY, 1);
+    require_clean_case("reset");
+    if (sym_count < 2)
+      fail("reset case holds fewer than 2 symbols");
+    for (int s = 0; s < slots; s++)
+      old_value[s] = coef_mem[24 + s][31:0] & COEF_MASK;
+
+    phase = "traffic";
+    fork
+      send_range(0, in_count - 1, GAP_SHORT);
+      begin
+        wait (sent_count >= sym_first[1]);
+        for (int round = 0; round < 6; round++) begin
+          phase = $sformatf("SHADOW writes in flight, round %0d", round);
+          for (int s = 0; s < slots; s++)
+            new_value[s] = old_value[s] ^ COEF_MASK;
+          ahb_lock();
+          for (int s = 0; s < slots; s++)
+            set_request(s, 1'b1, TRANS_NONSEQ, 1'b1, 3'd2, ADDR_SHADOW + 12'(4 * s), new_value[s]);
+          fork
+            ahb_run(slots, 0);
+            begin
+              forever begin
+                @(negedge hclk);
+                if (ahb_in_data && ahb_data_index >= 1 && !ahb_hreadyout && ahb_data_waits >= round)
+                  break;
+              end
+              #2.3;
+              hresetn = 1'b0;
+            end
+          join
+          if (!ahb_aborted)
+            fail("SHADOW writes ended before the fabric reset");
+
+          // 0 not written, 1 written, 2 in flight
+          for (int s = 0; s < slots; s++) begin
+            state[s] = rsp_done[s] ? 1 : 0;
+            if (rsp_done[s] && rsp_error[s])
+              fail($sformatf("SHADOW[%0d] write ended with ERROR before the fabric reset", s));
+          end
+          if (ahb_abort_index >= 0)
+            state[ahb_abort_index] = 2;
+
+          // Address phase on the bus as hresetn rises, taken at the next edge
+          phase = $sformatf("first access after the fabric reset, round %0d", round);
+          probe = {24'd0, ctrl_now ^ 8'h07};
+          set_request(0, 1'b1, TRANS_NONSEQ, 1'b1, 3'd2, ADDR_CTRL, probe);
+          repeat (4) @(posedge hclk);
+          present_cycle = hclk_cycles;
+          #(DRIVE_DELAY);
+          ahb_present(0);
+          #(hclk_period * 0.27);
+          hresetn = 1'b1;
+          ahb_run(1, 1);
+          if (ahb_aborted || !rsp_done[0])
+            fail("access after the fabric reset did not end");
+          if (rsp_taken[0] != present_cycle + 1)
+            fail($sformatf("address phase after the fabric reset taken %0d hclk edges late",
+                           rsp_taken[0] - present_cycle - 1));
+          if (!rsp_error[0])
+            fail("access in the first hclk cycle after hresetn rose ended OKAY, expected ERROR");
+          if (round == 0)
+            $display("fabric reset: first access ended with ERROR after %0d cycles with ahb_hreadyout low",
+                     rsp_waits[0]);
+
+          // Still holding the bus, so the source cannot write CTRL in between
+          phase = $sformatf("accesses after the fabric reset, round %0d", round);
+          set_request(0, 1'b1, TRANS_NONSEQ, 1'b0, 3'd2, ADDR_CTRL, 32'h0);
+          for (int s = 0; s < slots; s++)
+            set_request(s + 1, 1'b1, TRANS_NONSEQ, 1'b0, 3'd2, ADDR_SHADOW + 12'(4 * s), 32'h0);
+          ahb_run(slots + 1, 0);
+          if (rsp_error[0] || rsp_rdata[0] !== {24'd0, ctrl_now})
+            fail($sformatf("CTRL after the ERROR access: error %0d, read 0x%08x, expected 0x%08x", rsp_error[0],
+                           rsp_rdata[0], {24'd0, ctrl_now}));
+          ahb_unlock();
+          for (int s = 0; s < slots; s++) begin
+            if (rsp_error[s + 1])
+              fail($sformatf("read of SHADOW[%0d] after the fabric reset ended with ERROR", s));
+            data = rsp_rdata[s + 1] & COEF_MASK;
+            if (state[s] == 1 && data !== new_value[s])
+              fail($sformatf("SHADOW[%0d] written before the reset reads 0x%08x, expected 0x%08x", s, data,
+                             new_value[s]));
+            if (state[s] == 0 && data !== old_value[s])
+              fail($sformatf("SHADOW[%0d] never written reads 0x%08x, expected 0x%08x", s, data, old_value[s]));
+            if (state[s] == 2 && data !== old_value[s] && data !== new_value[s])
+              fail($sformatf("SHADOW[%0d] written in flight reads 0x%08x, neither 0x%08x nor 0x%08x", s, data,
+                             old_value[s], new_value[s]));
+            if (state[s] == 2)
+              $display("fabric reset round %0d: SHADOW[%0d] in flight holds its %s value", round, s,
+                       data === new_value[s] ? "new" : "old");
+            old_value[s] = data;
+          end
+        end
+        ahb_expect(ADDR_ID, 32'hFFFF_FFFF, ID_BASE + q_value, "ID after the fabric resets");
+      end
+    join
+    finish_case(1);
+  endtask
+
+  // Main sequence
+  initial begin
+    reg [31:0] id;
+
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    si_valid = 1'b0;
+    si_data = 64'd0;
+    si_start = 1'b0;
+    si_last = 1'b0;
+    so_ready = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = 12'd0;
+    ahb_htrans = TRANS_IDLE;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = 32'd0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 9'd0;
+    clk_cycles = 0;
+    hclk_cycles = 0;
+    watchdog_cycles = 400000;
+    monitor_armed = 0;
+    ahb_armed = 0;
+    phase = "reset";
+    sink_mode = SINK_READY;
+    stall_state = 0;
+    stall_left = 0;
+    live_compare = 0;
+    exp_limit = 0;
+    reset_receiver();
+    reset_touched = 0;
+    reset_fell = 0;
+    edges_after_reset = 0;
+    result_held = 0;
+    held_result = 42'd0;
+    monitor_data = 0;
+    monitor_read = 0;
+    monitor_error_first = 0;
+    ahb_next_ticket = 0;
+    ahb_serving = 0;
+    ahb_aborted = 0;
+    ahb_abort_index = -1;
+    ahb_in_data = 0;
+    ahb_data_write = 0;
+    ahb_data_addr = 12'd0;
+    ahb_data_value = 32'd0;
+    ahb_data_index = -1;
+    ahb_data_waits = 0;
+    scramble_idle = 0;
+    sent_count = 0;
+    stall_edges = 0;
+    stream_abort = 0;
+    ctrl_now = 8'(CTRL_RESET);
+    gap_after_index = -1;
+    gap_after_length = 0;
+    last_write_error = 0;
+    q_value = 3;
+    slots = 6;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "";
+    if (test_name == "")
+      fail("no +test=NAME given");
+
+    case (test_name)
+      "smoke":         watchdog_cycles = 150000;
+      "workload":      watchdog_cycles = 110000;
+      "partial":       watchdog_cycles = 110000;
+      "idle":          watchdog_cycles = 30000;
+      "latency8k":     watchdog_cycles = 60000;
+      "backpressure":  watchdog_cycles = 300000;
+      "framing":       watchdog_cycles = 250000;
+      "registers":     watchdog_cycles = 150000;
+      "compute_reset": watchdog_cycles = 80000;
+      "fabric_reset":  watchdog_cycles = 60000;
+      default:         fail($sformatf("unknown test %s", test_name));
+    endcase
+    read_q();
+
+    // Both resets, released apart and off the clock edges
+    repeat (3) @(posedge clk);
+    monitor_armed = 1;
+    repeat (2) @(posedge hclk);
+    ahb_armed = 1;
+    repeat (6) @(posedge clk);
+    #(clk_period * 0.3);
+    hresetn = 1'b1;
+    repeat (3) @(posedge clk);
+    #(clk_period * 0.63);
+    rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+
+    phase = "ID";
+    ahb_read_ok(ADDR_ID, id);
+    if (id[3:0] != 4'(q_value))
+      fail($sformatf("ID[3:0] reads %0d, the cases are for Q = %0d", id[3:0], q_value));
+
+    case (test_name)
+      "smoke":         test_smoke();
+      "workload":      test_workload("workload", 1);
+      "partial":       test_workload("partial", 0);
+      "idle":          test_idle();
+      "latency8k":     test_latency();
+      "backpressure":  test_backpressure();
+      "framing":       test_framing();
+      "registers":     test_registers();
+      "compute_reset": test_compute_reset();
+      "fabric_reset":  test_fabric_reset();
+      default:         fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("%s: %0d results checked in %0d clk cycles", test_name, recv_count, clk_cycles);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
