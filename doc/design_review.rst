@@ -159,3 +159,13 @@ made, and the test or run that covers it. Bench runs are named by their
        not yet written; issue waits for it.
      - ``framing`` (the 12-carrier symbol with a gap after its 11th
        carrier).
+   * - R6
+     - Measured on the first routed layout: the ungated part of the compute
+       clock tree spans the whole strip to reach about 66 region gates and
+       260 flops, and idle power is 23.8% of full load (24.9 pJ a cycle).
+     - serious
+     - A root gate at the clock entry stops the whole compute tree while no
+       carrier, result or register access is in the block; only the
+       bridge's request side, the reset synchronizer and the root gate's own
+       two flops stay on the raw clock.
+     - The power script (idle against full load) on the routed database.

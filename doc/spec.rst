@@ -446,6 +446,9 @@ meets setup at full clock.
 
    * - Region
      - Enable
+   * - Whole compute tree (root gate at the clock entry)
+     - ``si_valid``, any unit busy, a register access under way, or the
+       compute reset; held two cycles after the activity ends
    * - Input stage
      - ``si_valid`` at a leaf gate, or a queued write
    * - Each SRAM clock pin
@@ -461,9 +464,13 @@ meets setup at full clock.
    * - Trunk beyond the engine, per half
      - Any access to a macro in that half
 
-What stays clocked in idle (the first part of the trunk, the sequencer's
-state, the register file and the fabric side) has a budget of 12 pJ a cycle at
-the typical corner.
+The region gates hang below a root gate at the clock entry, so in idle only
+the root gate, its two enable flops, the reset synchronizer and the bridge's
+request side see ``clk``, besides the fabric side on ``hclk``. The first
+routed layout had no root gate, and there the tree that reaches the region
+gates across the strip alone took about 17 pJ a cycle. What stays clocked in
+idle has a budget of 12 pJ a cycle at the typical corner, and idle power must
+stay within 15% of full load, partial load within 40%.
 
 Floorplan
 ---------

@@ -31,7 +31,9 @@ module ici_ahb_bridge #(
     output        reg_write,
     output [11:0] reg_addr,
     output [31:0] reg_wdata,
-    input  [31:0] reg_rdata
+    input  [31:0] reg_rdata,
+    output        reg_active,
+    input         scan_en
 );
 
     localparam SLOTS = 2 * Q;
@@ -241,10 +243,22 @@ module ici_ahb_bridge #(
     assign refuse = refuse_level;
 
     // Read data, stable from the acknowledge until the next served read
-    always @(posedge clk) begin
-        if (valid && !hold_write)
-            read_data <= reg_rdata;
+    wire read_data_clk;
+
+    ici_clock_gate u_gate_read_data (
+        .clk         (clk),
+        .enable      (valid && !hold_write),
+        .test_enable (scan_en),
+        .gclk        (read_data_clk)
+    );
+
+    always @(posedge read_data_clk) begin
+        read_data <= reg_rdata;
     end
+
+    // The compute clock beyond the bridge may stop while no handshake is
+    // under way, so a raised request opens it before reg_valid.
+    assign reg_active = request_sync || valid || acknowledge_level;
 
     // Register file access, held by the fabric side while the request is up
     assign reg_valid = valid;

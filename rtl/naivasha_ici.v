@@ -136,6 +136,33 @@ module naivasha_ici #(
     wire        dw_take;
     wire        out_pop;
 
+    // Compute clock root gate
+    // Every unit but the bridge's request side runs on clk_active, which
+    // stops while no carrier, result or register access is anywhere in the
+    // block. The enable stays up for two cycles after the activity ends, so
+    // that event pulses registered on the last active edge are counted.
+    wire       clk_active;
+    wire       compute_active;
+    wire       reg_active;
+    reg  [1:0] active_tail;
+
+    assign compute_active = si_valid | writer_busy | engine_busy | out_busy | reg_active | ~compute_rst_n;
+
+    always @(posedge clk or negedge compute_rst_n) begin
+        if (!compute_rst_n) begin
+            active_tail <= 2'b11;
+        end else begin
+            active_tail <= {active_tail[0], compute_active};
+        end
+    end
+
+    ici_clock_gate u_gate_compute (
+        .clk         (clk),
+        .enable      (compute_active | active_tail[0] | active_tail[1]),
+        .test_enable (scan_en),
+        .gclk        (clk_active)
+    );
+
     ici_ahb_bridge #(
         .Q (Q)
     ) u_ahb_bridge (
@@ -157,13 +184,15 @@ module naivasha_ici #(
         .reg_write     (reg_write),
         .reg_addr      (reg_addr),
         .reg_wdata     (reg_wdata),
-        .reg_rdata     (reg_rdata)
+        .reg_rdata     (reg_rdata),
+        .reg_active    (reg_active),
+        .scan_en       (scan_en)
     );
 
     ici_regfile #(
         .Q (Q)
     ) u_regfile (
-        .clk             (clk),
+        .clk             (clk_active),
         .rst_n           (compute_rst_n),
         .scan_en         (scan_en),
         .reg_valid       (reg_valid),
@@ -184,7 +213,7 @@ module naivasha_ici #(
     );
 
     ici_input_writer u_input_writer (
-        .clk             (clk),
+        .clk             (clk_active),
         .rst_n           (compute_rst_n),
         .scan_en         (scan_en),
         .si_valid        (si_valid),
@@ -216,7 +245,7 @@ module naivasha_ici #(
     );
 
     ici_ring u_ring (
-        .clk       (clk),
+        .clk       (clk_active),
         .rst_n     (compute_rst_n),
         .scan_en   (scan_en),
         .rd_valid  (rd_valid),
@@ -233,7 +262,7 @@ module naivasha_ici #(
     ici_pass_sequencer #(
         .Q (Q)
     ) u_pass_sequencer (
-        .clk             (clk),
+        .clk             (clk_active),
         .rst_n           (compute_rst_n),
         .scan_en         (scan_en),
         .rec_valid       (rec_valid),
@@ -271,7 +300,7 @@ module naivasha_ici #(
     ici_leakage_regen #(
         .Q (Q)
     ) u_leakage_regen (
-        .clk        (clk),
+        .clk        (clk_active),
         .rst_n      (compute_rst_n),
         .scan_en    (scan_en),
         .pos_valid  (pos_valid),
@@ -289,7 +318,7 @@ module naivasha_ici #(
     ici_cancel_equalize #(
         .Q (Q)
     ) u_cancel_equalize (
-        .clk        (clk),
+        .clk        (clk_active),
         .rst_n      (compute_rst_n),
         .scan_en    (scan_en),
         .pos_valid  (pos_valid),
@@ -315,7 +344,7 @@ module naivasha_ici #(
     );
 
     ici_slicer u_slicer (
-        .clk       (clk),
+        .clk       (clk_active),
         .rst_n     (compute_rst_n),
         .scan_en   (scan_en),
         .eq_valid  (eq_valid),
@@ -335,7 +364,7 @@ module naivasha_ici #(
     );
 
     ici_output_stage u_output_stage (
-        .clk           (clk),
+        .clk           (clk_active),
         .rst_n         (compute_rst_n),
         .scan_en       (scan_en),
         .eq_valid      (eq_valid),
