@@ -270,7 +270,9 @@ Responses
        before the reset may instead end with OKAY, and a read then returns
        the value read before the reset. A reset that begins and ends while
        the transfer still waits for the previous acknowledge to drop is not
-       seen by it, and the transfer is served after the reset.
+       seen by it: its request is raised only after the reset, so the
+       transfer is served then, and a write lands on the cleared
+       registers.
    * - Address phase taken while the fabric side is in reset, which lasts
        two ``hclk`` edges after ``hresetn`` rises
      - ``ahb_hreadyout`` stays low until the internal reset ends, then a
@@ -286,7 +288,7 @@ Registers
 ~~~~~~~~~
 
 Every register is in the compute domain and is cleared by the compute reset.
-Unlisted addresses are unmapped.
+Unlisted addresses are unmapped, and bits outside the listed fields read 0.
 
 .. list-table::
    :header-rows: 1
@@ -408,7 +410,13 @@ Each reset acts on its own domain alone.
 
 After either reset, a transfer that starts in the first cycle after the
 internal reset ends is served normally; it may wait a few extra cycles while
-an acknowledge from before the reset drops. A transfer in its data phase when
+an acknowledge from before the reset drops. After a compute reset, the
+refusal of a request seen during the reset takes a synchronizer to reach the
+fabric side, so a transfer taken within four ``hclk`` edges of the compute
+domain's release may still end with ERROR, with no effect; later ones are
+served. ``si_ready`` rises in the first cycle after the two ``clk`` edges of
+the release, and ``STATUS.BUSY`` falls within 200 cycles of the last result's
+transfer. A transfer in its data phase when
 ``hresetn`` falls ends at once with ``ahb_hreadyout`` high and ``ahb_hresp``
 0; the master is in the same reset and discards it.
 

@@ -32,6 +32,8 @@ module naivasha_ici_tb;
   localparam int LATENCY_LIMIT  = 35200;
   localparam int SYMBOL_PERIOD  = 21120;
   localparam int AHB_WAIT_LIMIT = 400;
+  localparam int OKAY_WAITS_MIN = 5;
+  localparam int OKAY_WAITS_MAX = 8;
 
   // Every input is driven this long after the clock edge that the bench
   // samples on, so the design never sees a drive and its own edge together.
@@ -146,22 +148,6 @@ module naivasha_ici_tb;
   int     q_value;
   int     slots;
 
-  task automatic fail(input string message);
-    $display("[%0.3f ns] %s, %s, clk cycle %0d: %s", $realtime, test_name, phase, clk_cycles, message);
-    $fatal(1, "BENCH FAIL: %s: %s", test_name, message);
-  endtask
-
-  // Cycle counts move on the falling edges, so they are stable at the rising ones
-  always @(negedge clk) begin
-    clk_cycles = clk_cycles + 1;
-    if (clk_cycles > watchdog_cycles)
-      fail($sformatf("watchdog after %0d clk cycles (%0d of %0d results, %0d carriers sent)",
-                     watchdog_cycles, recv_count, exp_limit, sent_count));
-  end
-
-  always @(negedge hclk)
-    hclk_cycles = hclk_cycles + 1;
-
   // Case files
   reg [80:0] in_mem       [0:MAX_CARRIERS-1];
   reg [44:0] out_mem      [0:MAX_RESULTS-1];
@@ -179,6 +165,127 @@ module naivasha_ici_tb;
   int out_symbols;
   int out_end     [0:MAX_SYMBOLS-1];
 
+  // Demapper and result checker
+  int     sink_mode;
+  int     stall_state;
+  int     stall_left;
+  bit     live_compare;
+  int     exp_limit;
+  int     out_offset;
+  int     recv_count;
+  int     recv_symbols;
+  int     recv_in_symbol;
+  longint recv_last_cycle [0:MAX_SYMBOLS-1];
+  reg [41:0] recv_mem [0:MAX_RESULTS-1];
+
+  // Stream port checks
+  bit        reset_touched;
+  bit        reset_fell;
+  int        edges_after_reset;
+  bit        result_held;
+  reg [41:0] held_result;
+
+  // AHB port checks
+  bit ahb_armed;
+  bit monitor_data;
+  bit monitor_read;
+  bit monitor_error_first;
+  int fabric_reset_edges;
+
+  // AHB-Lite master
+  reg        req_sel   [0:AHB_SLOTS-1];
+  reg [1:0]  req_trans [0:AHB_SLOTS-1];
+  reg        req_write [0:AHB_SLOTS-1];
+  reg [2:0]  req_size  [0:AHB_SLOTS-1];
+  reg [11:0] req_addr  [0:AHB_SLOTS-1];
+  reg [31:0] req_wdata [0:AHB_SLOTS-1];
+  bit        rsp_done  [0:AHB_SLOTS-1];
+  bit        rsp_error [0:AHB_SLOTS-1];
+  reg [31:0] rsp_rdata [0:AHB_SLOTS-1];
+  int        rsp_waits [0:AHB_SLOTS-1];
+  longint    rsp_taken [0:AHB_SLOTS-1];
+  int        ahb_next_ticket;
+  int        ahb_serving;
+  bit        ahb_aborted;
+  int        ahb_abort_index;
+  bit        ahb_in_data;
+  bit        ahb_data_write;
+  reg [11:0] ahb_data_addr;
+  int        ahb_data_index;
+  int        ahb_data_waits;
+  bit        scramble_idle;
+  bit        check_waits;
+
+  // AHB master process
+  bit ahb_request = 1'b0;
+  int ahb_request_count;
+  bit ahb_request_preloaded;
+
+  // Register operations
+  bit        op_request = 1'b0;
+  int        op_kind;
+  bit        op_write;
+  reg [11:0] op_addr;
+  reg [2:0]  op_size;
+  reg [31:0] op_wdata;
+  reg [31:0] op_mask;
+  string     op_what;
+  bit        op_error;
+  reg [31:0] op_rdata;
+
+  // Carrier source
+  int        sent_count;
+  int        stall_edges;
+  bit        stream_abort;
+  reg [7:0]  ctrl_now;
+  longint    carrier_cycle [0:MAX_CARRIERS-1];
+  int        gap_after_index;
+  int        gap_after_length;
+
+  // Carrier source process
+  bit stream_request = 1'b0;
+  int stream_first;
+  int stream_last;
+  int stream_gap_mode;
+
+  // Register check table
+  reg [11:0] check_addr  [0:63];
+  reg [31:0] check_mask  [0:63];
+  reg [31:0] check_value [0:63];
+  string     check_name  [0:63];
+  int        check_count;
+
+  // Registers test model
+  reg [31:0] model_ctrl;
+  reg [1:0]  model_commit;
+  reg [31:0] model_shadow [0:7];
+  reg [31:0] model_bank   [0:31];
+
+  // Compute reset writes
+  bit last_write_error;
+
+  // Test processes
+  bit test_started = 1'b0;
+  int test_number = -1;
+  bit test_finished = 1'b0;
+
+  task automatic fail(input string message);
+    $display("[%0.3f ns] %s, %s, clk cycle %0d: %s", $realtime, test_name, phase, clk_cycles, message);
+    $fatal(1, "BENCH FAIL: %s: %s", test_name, message);
+  endtask
+
+  // Cycle counts move on the falling edges, so they are stable at the rising ones
+  always @(negedge clk) begin
+    clk_cycles = clk_cycles + 1;
+    if (clk_cycles > watchdog_cycles)
+      fail($sformatf("watchdog after %0d clk cycles (%0d of %0d results, %0d carriers sent)",
+                     watchdog_cycles, recv_count, exp_limit, sent_count));
+  end
+
+  always @(negedge hclk)
+    hclk_cycles = hclk_cycles + 1;
+
+  // Case files
   task automatic require_file(input string path);
     int fd;
     fd = $fopen(path, "r");
@@ -218,21 +325,22 @@ module naivasha_ici_tb;
   endtask
 
   task automatic read_coefficients(input string path, input bit new_set);
-    int count;
+    reg [32:0] lines [0:32];
+    int        count;
     require_file(path);
-    for (int i = 0; i < 33; i++) begin
-      coef_mem[i] = new_set ? coef_mem[i] : {1'b1, 32'd0};
-      coef_new_mem[i] = new_set ? {1'b1, 32'd0} : coef_new_mem[i];
-    end
-    if (new_set)
-      $readmemh(path, coef_new_mem);
-    else
-      $readmemh(path, coef_mem);
+    for (int i = 0; i < 33; i++)
+      lines[i] = {1'b1, 32'd0};
+    $readmemh(path, lines);
     count = 0;
-    while (count < 33 && !(new_set ? coef_new_mem[count][32] : coef_mem[count][32]))
+    while (count < 33 && !lines[count][32])
       count++;
     if (count != 32)
       fail($sformatf("%s holds %0d coefficient lines, not 32", path, count));
+    for (int i = 0; i < 33; i++)
+      if (new_set)
+        coef_new_mem[i] = lines[i];
+      else
+        coef_mem[i] = lines[i];
   endtask
 
   task automatic read_registers_file(input string path);
@@ -321,23 +429,16 @@ module naivasha_ici_tb;
     return int'(in_mem[sym_first[k]][74:72]);
   endfunction
 
+  function automatic string response_name(input bit error);
+    return error ? "ERROR" : "OKAY";
+  endfunction
+
   function automatic string result_text(input [41:0] value);
     return $sformatf("start %0d last %0d csi %0d q %0d i %0d", value[41], value[40], value[39:28],
                      $signed(value[27:14]), $signed(value[13:0]));
   endfunction
 
   // Demapper and result checker
-  int     sink_mode;
-  int     stall_state;
-  int     stall_left;
-  bit     live_compare;
-  int     exp_limit;
-  int     out_offset;
-  int     recv_count;
-  int     recv_symbols;
-  int     recv_in_symbol;
-  longint recv_last_cycle [0:MAX_SYMBOLS-1];
-  reg [41:0] recv_mem [0:MAX_RESULTS-1];
 
   task automatic reset_receiver();
     recv_count = 0;
@@ -406,11 +507,6 @@ module naivasha_ici_tb;
   end
 
   // Stream port checks
-  bit        reset_touched;
-  bit        reset_fell;
-  int        edges_after_reset;
-  bit        result_held;
-  reg [41:0] held_result;
 
   always @(negedge rst_n)
     reset_fell = 1;
@@ -450,16 +546,17 @@ module naivasha_ici_tb;
   end
 
   // AHB port checks
-  bit ahb_armed;
-  bit monitor_data;
-  bit monitor_read;
-  bit monitor_error_first;
 
   always @(posedge hclk) begin
     if (ahb_armed) begin
       if ((^{ahb_hreadyout, ahb_hresp, ahb_hrdata}) === 1'bx)
         fail("unknown value on an AHB output");
+      // An address phase taken at the first edge of the fabric reset may hold
+      // ahb_hreadyout low for the next two cycles. After that it stays high
+      // until the reset ends.
       if (!hresetn) begin
+        if (fabric_reset_edges >= 3 && ahb_hreadyout !== 1'b1)
+          fail($sformatf("ahb_hreadyout low %0d hclk edges into the fabric reset", fabric_reset_edges + 1));
         if (ahb_hresp !== 1'b0)
           fail("ahb_hresp high during the fabric reset");
         if (ahb_hrdata !== 32'd0)
@@ -484,31 +581,8 @@ module naivasha_ici_tb;
         end
       end
     end
+    fabric_reset_edges = hresetn ? 0 : fabric_reset_edges + 1;
   end
-
-  // AHB-Lite master
-  reg        req_sel   [0:AHB_SLOTS-1];
-  reg [1:0]  req_trans [0:AHB_SLOTS-1];
-  reg        req_write [0:AHB_SLOTS-1];
-  reg [2:0]  req_size  [0:AHB_SLOTS-1];
-  reg [11:0] req_addr  [0:AHB_SLOTS-1];
-  reg [31:0] req_wdata [0:AHB_SLOTS-1];
-  bit        rsp_done  [0:AHB_SLOTS-1];
-  bit        rsp_error [0:AHB_SLOTS-1];
-  reg [31:0] rsp_rdata [0:AHB_SLOTS-1];
-  int        rsp_waits [0:AHB_SLOTS-1];
-  longint    rsp_taken [0:AHB_SLOTS-1];
-  int        ahb_next_ticket;
-  int        ahb_serving;
-  bit        ahb_aborted;
-  int        ahb_abort_index;
-  bit        ahb_in_data;
-  bit        ahb_data_write;
-  reg [11:0] ahb_data_addr;
-  reg [31:0] ahb_data_value;
-  int        ahb_data_index;
-  int        ahb_data_waits;
-  bit        scramble_idle;
 
   // Threads take the bus in the order they asked for it
   task automatic ahb_lock();
@@ -584,6 +658,7 @@ module naivasha_ici_tb;
         ahb_in_data = 0;
         #(DRIVE_DELAY);
         ahb_bus_idle();
+        ahb_hwdata = scramble_idle ? $urandom : 32'd0;
         return;
       end
       if (ahb_hready) begin
@@ -591,6 +666,10 @@ module naivasha_ici_tb;
           rsp_done[data_index] = 1;
           rsp_error[data_index] = ahb_hresp;
           rsp_rdata[data_index] = ahb_hrdata;
+          if (check_waits && !ahb_hresp &&
+              (rsp_waits[data_index] < OKAY_WAITS_MIN || rsp_waits[data_index] > OKAY_WAITS_MAX))
+            fail($sformatf("OKAY transfer to 0x%03x after %0d wait states, expected %0d to %0d",
+                           req_addr[data_index], rsp_waits[data_index], OKAY_WAITS_MIN, OKAY_WAITS_MAX));
         end
         data_index = -1;
         ahb_in_data = 0;
@@ -601,7 +680,6 @@ module naivasha_ici_tb;
             ahb_in_data = 1;
             ahb_data_write = req_write[data_index];
             ahb_data_addr = req_addr[data_index];
-            ahb_data_value = req_wdata[data_index];
             ahb_data_index = data_index;
             ahb_data_waits = 0;
           end else
@@ -635,59 +713,116 @@ module naivasha_ici_tb;
     end
   endtask
 
-  task automatic ahb_single(input bit write, input [11:0] addr, input [2:0] size, input [31:0] wdata,
-                            output bit error, output [31:0] rdata);
-    ahb_lock();
-    set_request(0, 1'b1, TRANS_NONSEQ, write, size, addr, wdata);
-    ahb_run(1, 0);
+  // Every transfer on the bus is run by this one process, so the master
+  // exists once in the compiled bench. A request names how many of the
+  // prepared requests to run.
+
+  initial
+    forever begin
+      wait (ahb_request);
+      ahb_run(ahb_request_count, ahb_request_preloaded);
+      ahb_request = 1'b0;
+    end
+
+  task automatic ahb_execute(input int count, input bit preloaded);
+    ahb_request_count = count;
+    ahb_request_preloaded = preloaded;
+    ahb_request = 1'b1;
+    wait (!ahb_request);
+  endtask
+
+  // Single transfers with their checks are run by one process as well. The
+  // caller holds the bus lock while it fills in the operation.
+  localparam int OP_SINGLE       = 0;
+  localparam int OP_WRITE        = 1;
+  localparam int OP_READ         = 2;
+  localparam int OP_EXPECT       = 3;
+  localparam int OP_EXPECT_ERROR = 4;
+
+  initial
+    forever begin
+      wait (op_request);
+      run_operation();
+      op_request = 1'b0;
+    end
+
+  task automatic run_operation();
+    string direction;
+    direction = op_write ? "write" : "read";
+    set_request(0, 1'b1, TRANS_NONSEQ, op_write, op_size, op_addr, op_wdata);
+    ahb_execute(1, 0);
     if (ahb_aborted)
-      fail($sformatf("AHB transfer to 0x%03x cut by a fabric reset", addr));
-    error = rsp_error[0];
-    rdata = rsp_rdata[0];
+      fail($sformatf("AHB %s of 0x%03x cut by a fabric reset", direction, op_addr));
+    op_error = rsp_error[0];
+    op_rdata = rsp_rdata[0];
+    case (op_kind)
+      OP_WRITE:
+        if (op_error)
+          fail($sformatf("write of 0x%08x to 0x%03x ended with ERROR", op_wdata, op_addr));
+      OP_READ:
+        if (op_error)
+          fail($sformatf("read of 0x%03x ended with ERROR", op_addr));
+      OP_EXPECT: begin
+        if (op_error)
+          fail($sformatf("read of %s (0x%03x) ended with ERROR", op_what, op_addr));
+        if ((op_rdata & op_mask) !== (op_wdata & op_mask))
+          fail($sformatf("%s (0x%03x): expected 0x%08x under mask 0x%08x, read 0x%08x", op_what, op_addr,
+                         op_wdata, op_mask, op_rdata));
+      end
+      OP_EXPECT_ERROR: begin
+        if (!op_error)
+          fail($sformatf("%s %s at 0x%03x (hsize %0d) ended OKAY, expected ERROR", op_what, direction, op_addr,
+                         op_size));
+        if (rsp_waits[0] != 1)
+          fail($sformatf("%s %s at 0x%03x (hsize %0d): ERROR after %0d cycles with ahb_hreadyout low, expected 1",
+                         op_what, direction, op_addr, op_size, rsp_waits[0]));
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic ahb_operation(input int kind, input bit write, input [11:0] addr, input [2:0] size,
+                               input [31:0] wdata, input [31:0] mask, input string what);
+    ahb_lock();
+    op_kind = kind;
+    op_write = write;
+    op_addr = addr;
+    op_size = size;
+    op_wdata = wdata;
+    op_mask = mask;
+    op_what = what;
+    op_request = 1'b1;
+    wait (!op_request);
     ahb_unlock();
   endtask
 
+  task automatic ahb_single(input bit write, input [11:0] addr, input [2:0] size, input [31:0] wdata,
+                            output bit error, output [31:0] rdata);
+    ahb_operation(OP_SINGLE, write, addr, size, wdata, 32'd0, "");
+    error = op_error;
+    rdata = op_rdata;
+  endtask
+
   task automatic ahb_write_ok(input [11:0] addr, input [31:0] data);
-    bit        error;
-    reg [31:0] rdata;
-    ahb_single(1'b1, addr, 3'd2, data, error, rdata);
-    if (error)
-      fail($sformatf("write of 0x%08x to 0x%03x ended with ERROR", data, addr));
+    ahb_operation(OP_WRITE, 1'b1, addr, 3'd2, data, 32'd0, "");
   endtask
 
   task automatic ahb_read_ok(input [11:0] addr, output [31:0] data);
-    bit error;
-    ahb_single(1'b0, addr, 3'd2, 32'd0, error, data);
-    if (error)
-      fail($sformatf("read of 0x%03x ended with ERROR", addr));
+    ahb_operation(OP_READ, 1'b0, addr, 3'd2, 32'd0, 32'd0, "");
+    data = op_rdata;
   endtask
 
+  // Reads addr and compares the bits under mask with value
   task automatic ahb_expect(input [11:0] addr, input [31:0] mask, input [31:0] value, input string what);
-    reg [31:0] data;
-    ahb_read_ok(addr, data);
-    if ((data & mask) !== (value & mask))
-      fail($sformatf("%s (0x%03x): expected 0x%08x under mask 0x%08x, read 0x%08x", what, addr, value, mask,
-                     data));
+    ahb_operation(OP_EXPECT, 1'b0, addr, 3'd2, value, mask, what);
   endtask
 
   task automatic ahb_expect_error(input bit write, input [11:0] addr, input [2:0] size, input [31:0] wdata,
                                   input string what);
-    bit        error;
-    reg [31:0] rdata;
-    ahb_single(write, addr, size, wdata, error, rdata);
-    if (!error)
-      fail($sformatf("%s %s at 0x%03x (hsize %0d) ended OKAY, expected ERROR", what, write ? "write" : "read",
-                     addr, size));
+    ahb_operation(OP_EXPECT_ERROR, write, addr, size, wdata, 32'd0, what);
   endtask
 
   // Carrier source
-  int        sent_count;
-  int        stall_edges;
-  bit        stream_abort;
-  reg [7:0]  ctrl_now;
-  longint    carrier_cycle [0:MAX_CARRIERS-1];
-  int        gap_after_index;
-  int        gap_after_length;
 
   task automatic stream_idle();
     si_valid = 1'b0;
@@ -741,7 +876,24 @@ module naivasha_ici_tb;
     accepted = 1;
   endtask
 
+  // Carriers are likewise sent by one process
+
+  initial
+    forever begin
+      wait (stream_request);
+      send_carriers(stream_first, stream_last, stream_gap_mode);
+      stream_request = 1'b0;
+    end
+
   task automatic send_range(input int first, input int last, input int gap_mode);
+    stream_first = first;
+    stream_last = last;
+    stream_gap_mode = gap_mode;
+    stream_request = 1'b1;
+    wait (!stream_request);
+  endtask
+
+  task automatic send_carriers(input int first, input int last, input int gap_mode);
     bit accepted;
     int gap;
     @(posedge clk);
@@ -778,20 +930,41 @@ module naivasha_ici_tb;
     end
   endtask
 
-  task automatic check_reset_values();
-    ahb_expect(ADDR_ID, 32'hFFFF_FFFF, ID_BASE + q_value, "ID");
-    ahb_expect(ADDR_CTRL, 32'hFFFF_FFFF, CTRL_RESET, "CTRL reset value");
-    ahb_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'd0, "STATUS reset value");
-    ahb_expect(ADDR_COMMIT, 32'hFFFF_FFFF, 32'd0, "COMMIT reset value");
-    ahb_expect(ADDR_SYMBOLS_IN, 32'hFFFF_FFFF, 32'd0, "SYMBOLS_IN reset value");
-    ahb_expect(ADDR_SYMBOLS_OUT, 32'hFFFF_FFFF, 32'd0, "SYMBOLS_OUT reset value");
-    ahb_expect(ADDR_DISCARDED, 32'hFFFF_FFFF, 32'd0, "DISCARDED reset value");
+  // Register checks are collected in a table and read in one loop
+
+  function automatic void add_check(input [11:0] addr, input [31:0] mask, input [31:0] value, input string name);
+    check_addr[check_count] = addr;
+    check_mask[check_count] = mask;
+    check_value[check_count] = value;
+    check_name[check_count] = name;
+    check_count++;
+  endfunction
+
+  task automatic run_checks();
+    for (int i = 0; i < check_count; i++)
+      ahb_expect(check_addr[i], check_mask[i], check_value[i], check_name[i]);
+    check_count = 0;
+  endtask
+
+  function automatic void add_reset_checks();
+    add_check(ADDR_ID, 32'hFFFF_FFFF, ID_BASE + q_value, "ID");
+    add_check(ADDR_CTRL, 32'hFFFF_FFFF, CTRL_RESET, "CTRL reset value");
+    add_check(ADDR_STATUS, 32'hFFFF_FFFF, 32'd0, "STATUS reset value");
+    add_check(ADDR_COMMIT, 32'hFFFF_FFFF, 32'd0, "COMMIT reset value");
+    add_check(ADDR_SYMBOLS_IN, 32'hFFFF_FFFF, 32'd0, "SYMBOLS_IN reset value");
+    add_check(ADDR_SYMBOLS_OUT, 32'hFFFF_FFFF, 32'd0, "SYMBOLS_OUT reset value");
+    add_check(ADDR_DISCARDED, 32'hFFFF_FFFF, 32'd0, "DISCARDED reset value");
     for (int s = 0; s < slots; s++)
-      ahb_expect(ADDR_SHADOW + 12'(4 * s), 32'hFFFF_FFFF, 32'd0, $sformatf("SHADOW[%0d] reset value", s));
+      add_check(ADDR_SHADOW + 12'(4 * s), 32'hFFFF_FFFF, 32'd0, $sformatf("SHADOW[%0d] reset value", s));
     for (int bank = 0; bank < 4; bank++)
       for (int s = 0; s < slots; s++)
-        ahb_expect(ADDR_BANK + 12'(32 * bank + 4 * s), 32'hFFFF_FFFF, 32'd0,
-                   $sformatf("BANK[%0d][%0d] reset value", bank, s));
+        add_check(ADDR_BANK + 12'(32 * bank + 4 * s), 32'hFFFF_FFFF, 32'd0,
+                  $sformatf("BANK[%0d][%0d] reset value", bank, s));
+  endfunction
+
+  task automatic check_reset_values();
+    add_reset_checks();
+    run_checks();
   endtask
 
   task automatic wait_results(input int count, input int quiet_limit);
@@ -827,13 +1000,14 @@ module naivasha_ici_tb;
     phase = "draining results";
     wait_results(exp_limit, 80000);
     repeat (200) @(posedge clk);
-    ahb_expect(ADDR_STATUS, 32'h2, 32'h0, "STATUS.BUSY after the last result");
+    add_check(ADDR_STATUS, 32'h2, 32'h0, "STATUS.BUSY after the last result");
     if (check_counters) begin
-      ahb_expect(ADDR_SYMBOLS_IN, 32'hFFFF, regs_mem[0][31:0], "SYMBOLS_IN");
-      ahb_expect(ADDR_SYMBOLS_OUT, 32'hFFFF, regs_mem[1][31:0], "SYMBOLS_OUT");
-      ahb_expect(ADDR_DISCARDED, 32'hFFFF, regs_mem[2][31:0], "DISCARDED");
-      ahb_expect(ADDR_STATUS, 32'h1, regs_mem[3][31:0], "STATUS.FRAMING");
+      add_check(ADDR_SYMBOLS_IN, 32'hFFFF, regs_mem[0][31:0], "SYMBOLS_IN");
+      add_check(ADDR_SYMBOLS_OUT, 32'hFFFF, regs_mem[1][31:0], "SYMBOLS_OUT");
+      add_check(ADDR_DISCARDED, 32'hFFFF, regs_mem[2][31:0], "DISCARDED");
+      add_check(ADDR_STATUS, 32'h1, regs_mem[3][31:0], "STATUS.FRAMING");
     end
+    run_checks();
   endtask
 
   task automatic start_case(input string name, input int sink, input bit scramble);
@@ -917,7 +1091,10 @@ module naivasha_ici_tb;
     write_ctrl(in_mem[sym_first[0]][79:72]);
     @(posedge clk);
     phase = "sending";
+    stall_edges = 0;
     send_range(0, in_count - 1, GAP_NONE);
+    if (stall_edges != 0)
+      fail($sformatf("si_ready low in %0d cycles while the symbol entered an empty ring", stall_edges));
     finish_case(1);
     latency = recv_last_cycle[0] - carrier_cycle[sym_last[0]];
     $display("FIGURE latency_cycles %0d", latency);
@@ -941,8 +1118,8 @@ module naivasha_ici_tb;
       fail($sformatf("backpressure case holds %0d symbols, at least 6 needed", sym_count));
     burst = sym_count - 6;
 
-    // Symbols whose record can already be released while nothing is taken
-    // only fit the 32-result output buffer, so at most this many starts go in.
+    // While no result is taken, a symbol is released only if all its results
+    // fit the output buffer, so at most four symbols plus those can start.
     bound = HELD_SYMBOLS;
     total = 0;
     for (int k = burst; k < sym_count; k++) begin
@@ -1029,32 +1206,31 @@ module naivasha_ici_tb;
     ahb_expect(ADDR_STATUS, 32'h3, 32'h0, "STATUS after writing 1 to FRAMING");
   endtask
 
-  // Registers test model
-  reg [31:0] model_ctrl;
-  reg [1:0]  model_commit;
-  reg [31:0] model_shadow [0:7];
-  reg [31:0] model_bank   [0:31];
-
-  task automatic check_model();
-    ahb_expect(ADDR_ID, 32'hFFFF_FFFF, ID_BASE + q_value, "ID");
-    ahb_expect(ADDR_CTRL, 32'hFFFF_FFFF, model_ctrl, "CTRL");
-    ahb_expect(ADDR_STATUS, 32'h3, 32'h0, "STATUS");
-    ahb_expect(ADDR_COMMIT, 32'h3, {30'd0, model_commit}, "COMMIT");
-    ahb_expect(ADDR_SYMBOLS_IN, 32'hFFFF_FFFF, 32'd0, "SYMBOLS_IN");
-    ahb_expect(ADDR_SYMBOLS_OUT, 32'hFFFF_FFFF, 32'd0, "SYMBOLS_OUT");
-    ahb_expect(ADDR_DISCARDED, 32'hFFFF_FFFF, 32'd0, "DISCARDED");
+  // Registers test: every register against the model
+  function automatic void add_model_checks();
+    add_check(ADDR_ID, 32'hFFFF_FFFF, ID_BASE + q_value, "ID");
+    add_check(ADDR_CTRL, 32'hFFFF_FFFF, model_ctrl, "CTRL");
+    add_check(ADDR_STATUS, 32'h3, 32'h0, "STATUS");
+    add_check(ADDR_COMMIT, 32'h3, {30'd0, model_commit}, "COMMIT");
+    add_check(ADDR_SYMBOLS_IN, 32'hFFFF_FFFF, 32'd0, "SYMBOLS_IN");
+    add_check(ADDR_SYMBOLS_OUT, 32'hFFFF_FFFF, 32'd0, "SYMBOLS_OUT");
+    add_check(ADDR_DISCARDED, 32'hFFFF_FFFF, 32'd0, "DISCARDED");
     for (int s = 0; s < slots; s++)
-      ahb_expect(ADDR_SHADOW + 12'(4 * s), COEF_MASK, model_shadow[s], $sformatf("SHADOW[%0d]", s));
+      add_check(ADDR_SHADOW + 12'(4 * s), COEF_MASK, model_shadow[s], $sformatf("SHADOW[%0d]", s));
     for (int bank = 0; bank < 4; bank++)
       for (int s = 0; s < slots; s++)
-        ahb_expect(ADDR_BANK + 12'(32 * bank + 4 * s), COEF_MASK, model_bank[8 * bank + s],
-                   $sformatf("BANK[%0d][%0d]", bank, s));
+        add_check(ADDR_BANK + 12'(32 * bank + 4 * s), COEF_MASK, model_bank[8 * bank + s],
+                  $sformatf("BANK[%0d][%0d]", bank, s));
+  endfunction
+
+  task automatic check_model();
+    add_model_checks();
+    run_checks();
   endtask
 
   task automatic test_registers();
     reg [31:0] value;
     reg [31:0] patterns [0:3];
-    int        count;
     reg [11:0] unmapped [$];
 
     phase = "reset values";
@@ -1164,7 +1340,7 @@ module naivasha_ici_tb;
     set_request(4, 1'b0, TRANS_NONSEQ, 1'b1, 3'd2, ADDR_CTRL, 32'h0000_0033);
     set_request(5, 1'b1, TRANS_NONSEQ, 1'b0, 3'd2, ADDR_SHADOW, 32'h0);
     set_request(6, 1'b1, TRANS_IDLE, 1'b1, 3'd2, ADDR_COMMIT, 32'h1);
-    ahb_run(7, 0);
+    ahb_execute(7, 0);
     if (rsp_error[2] || rsp_rdata[2] !== model_ctrl)
       fail($sformatf("CTRL read between IDLE transfers: error %0d data 0x%08x", rsp_error[2], rsp_rdata[2]));
     if (rsp_error[5] || (rsp_rdata[5] & COEF_MASK) !== model_shadow[0])
@@ -1186,8 +1362,7 @@ module naivasha_ici_tb;
     set_request(7, 1'b1, TRANS_NONSEQ, 1'b1, 3'd2, ADDR_CTRL, CTRL_RESET);
     set_request(8, 1'b1, TRANS_NONSEQ, 1'b0, 3'd2, ADDR_CTRL, 32'h0);
     set_request(9, 1'b1, TRANS_NONSEQ, 1'b0, 3'd2, ADDR_SHADOW + 12'(4 * (slots - 1)), 32'h0);
-    ahb_run(10, 0);
-    count = 0;
+    ahb_execute(10, 0);
     for (int i = 0; i < 10; i++)
       if (rsp_error[i] != (i == 4 || i == 6))
         fail($sformatf("back-to-back transfer %0d to 0x%03x: ERROR %0d", i, req_addr[i], rsp_error[i]));
@@ -1289,21 +1464,58 @@ module naivasha_ici_tb;
     finish_case(1);
   endtask
 
-  // Compute reset in the middle of symbol 1 while a write waits
+  // Releases rst_n and polls addr until an access ends OKAY, which must read
+  // the reset value. The fabric side learns of the release through a
+  // two-flop synchronizer, so an ERROR is accepted only for a transfer taken
+  // within four hclk edges of the internal release.
+  task automatic release_compute_reset(input [11:0] addr);
+    longint    release_edge;
+    longint    poll_taken [0:39];
+    bit        poll_error [0:39];
+    int        polls;
+    bit        error;
+    reg [31:0] data;
+    rst_n = 1'b1;
+    fork
+      begin
+        repeat (2) @(posedge clk);
+        release_edge = hclk_cycles;
+      end
+      begin
+        polls = 0;
+        forever begin
+          ahb_single(1'b0, addr, 3'd2, 32'h0, error, data);
+          poll_taken[polls] = rsp_taken[0];
+          poll_error[polls] = error;
+          polls++;
+          if (!error)
+            break;
+          if (polls == 40)
+            fail("no OKAY transfer within 40 accesses after the compute reset");
+        end
+      end
+    join
+    for (int p = 0; p < polls; p++)
+      if (poll_error[p] && poll_taken[p] >= release_edge + 4)
+        fail($sformatf("access taken %0d hclk edges after the compute reset ended got ERROR",
+                       poll_taken[p] - release_edge));
+    if (data !== (addr == ADDR_CTRL ? CTRL_RESET : 32'd0))
+      fail($sformatf("register 0x%03x written around the reset reads 0x%08x afterwards", addr, data));
+    $display("compute reset: first OKAY access taken %0d hclk edges after the internal release, after %0d polls",
+             poll_taken[polls - 1] - release_edge, polls);
+  endtask
+
+  // Compute reset in the middle of symbol 1 while a write waits, then a
+  // second one while a read waits
   task automatic test_compute_reset();
     bit        reset_asserted;
     bit        writes_done;
     reg [11:0] inflight_addr;
     bit        inflight_error;
-    bit        inflight_seen;
     int        target_waits;
-    int        polls;
     bit        error;
     reg [31:0] data;
-    longint    release_edge;
-    longint    poll_taken [0:39];
-    bit        poll_error [0:39];
-    bit        reset_read_error;
+    reg [31:0] value;
 
     start_case("reset", SINK_MOSTLY, 1);
     require_clean_case("reset");
@@ -1314,7 +1526,6 @@ module naivasha_ici_tb;
     stream_abort = 0;
     reset_asserted = 0;
     writes_done = 0;
-    inflight_seen = 0;
     target_waits = $urandom_range(0, 3);
     fork
       send_range(0, in_count - 1, GAP_SHORT);
@@ -1338,12 +1549,13 @@ module naivasha_ici_tb;
         rst_n = 1'b0;
         reset_asserted = 1;
         stream_abort = 1;
+        check_waits = 0;
         inflight_addr = ahb_data_addr;
         phase = "compute reset";
         wait (writes_done);
         inflight_error = last_write_error;
-        ahb_single(1'b0, ADDR_ID, 3'd2, 32'h0, reset_read_error, data);
-        if (!reset_read_error)
+        ahb_single(1'b0, ADDR_ID, 3'd2, 32'h0, error, data);
+        if (!error)
           fail("read of ID while rst_n is low ended OKAY");
         if (rst_n !== 1'b0)
           fail("rst_n rose before the read during the reset ended");
@@ -1352,41 +1564,36 @@ module naivasha_ici_tb;
       end
     join
     $display("compute reset: write to 0x%03x waiting at the reset ended with %s", inflight_addr,
-             inflight_error ? "ERROR" : "OKAY");
+             response_name(inflight_error));
 
-    // Accesses from the moment rst_n rises. The fabric side learns of the
-    // release through a two-flop synchronizer, so an ERROR is accepted only
-    // for a transfer taken within four hclk edges of the internal release.
     phase = "first access after the compute reset";
-    rst_n = 1'b1;
+    release_compute_reset(inflight_addr);
+    check_reset_values();
+
+    // A read that meets the reset may end OKAY only with the value before it
+    phase = "compute reset during a read";
+    value = ($urandom & COEF_MASK) | 32'h0000_0001;
+    ahb_write_ok(ADDR_SHADOW, value);
+    target_waits = $urandom_range(0, 4);
     fork
+      ahb_single(1'b0, ADDR_SHADOW, 3'd2, 32'h0, error, data);
       begin
-        repeat (2) @(posedge clk);
-        release_edge = hclk_cycles;
-      end
-      begin
-        polls = 0;
         forever begin
-          ahb_single(1'b0, inflight_addr, 3'd2, 32'h0, error, data);
-          poll_taken[polls] = rsp_taken[0];
-          poll_error[polls] = error;
-          polls++;
-          if (!error)
+          @(negedge hclk);
+          if (ahb_in_data && !ahb_data_write && !ahb_hreadyout && ahb_data_waits >= target_waits)
             break;
-          if (polls == 40)
-            fail("no OKAY transfer within 40 accesses after the compute reset");
         end
+        #2.7;
+        rst_n = 1'b0;
       end
     join
-    for (int p = 0; p < polls; p++)
-      if (poll_error[p] && poll_taken[p] >= release_edge + 4)
-        fail($sformatf("access taken %0d hclk edges after the compute reset ended got ERROR",
-                       poll_taken[p] - release_edge));
-    if (data !== (inflight_addr == ADDR_CTRL ? CTRL_RESET : 32'd0))
-      fail($sformatf("register 0x%03x written during the reset reads 0x%08x afterwards", inflight_addr, data));
-    $display("compute reset: first OKAY access taken %0d hclk edges after the internal release, after %0d polls",
-             poll_taken[polls - 1] - release_edge, polls);
-    check_reset_values();
+    if (!error && (data & COEF_MASK) !== value)
+      fail($sformatf("read that met the compute reset ended OKAY with 0x%08x, the value before it was 0x%08x",
+                     data, value));
+    $display("compute reset: read waiting at the reset ended with %s", response_name(error));
+    repeat (12) @(posedge clk);
+    #(clk_period * 0.23);
+    release_compute_reset(ADDR_SHADOW);
 
     phase = "clean symbols after the compute reset";
     stream_abort = 0;
@@ -1399,9 +1606,7 @@ module naivasha_ici_tb;
     finish_case(1);
   endtask
 
-  bit last_write_error;
-
-  // A write that may meet a compute reset: ERROR is allowed, not a failure.
+  // A write that may meet a compute reset, where ERROR is allowed only while rst_n is low
   task automatic ahb_write_ok_or_reset(input [11:0] addr, input [31:0] data, output bit error);
     reg [31:0] rdata;
     ahb_single(1'b1, addr, 3'd2, data, error, rdata);
@@ -1410,9 +1615,10 @@ module naivasha_ici_tb;
       fail($sformatf("write of 0x%08x to 0x%03x ended with ERROR outside a compute reset", data, addr));
   endtask
 
-  // Fabric resets while SHADOW writes are in flight and symbols stream. Each
-  // round puts the reset after another number of wait states, to meet the
-  // crossing in a different state.
+  // Fabric resets while SHADOW writes are in flight and symbols stream. Round
+  // r asserts hresetn r sixths of an hclk period into the data phase of the
+  // second write, so the rounds sweep its whole crossing and the start of
+  // the next write.
   task automatic test_fabric_reset();
     reg [31:0] old_value [0:7];
     reg [31:0] new_value [0:7];
@@ -1433,7 +1639,7 @@ module naivasha_ici_tb;
       send_range(0, in_count - 1, GAP_SHORT);
       begin
         wait (sent_count >= sym_first[1]);
-        for (int round = 0; round < 6; round++) begin
+        for (int round = 0; round < 48; round++) begin
           phase = $sformatf("SHADOW writes in flight, round %0d", round);
           for (int s = 0; s < slots; s++)
             new_value[s] = old_value[s] ^ COEF_MASK;
@@ -1441,15 +1647,12 @@ module naivasha_ici_tb;
           for (int s = 0; s < slots; s++)
             set_request(s, 1'b1, TRANS_NONSEQ, 1'b1, 3'd2, ADDR_SHADOW + 12'(4 * s), new_value[s]);
           fork
-            ahb_run(slots, 0);
+            ahb_execute(slots, 0);
             begin
-              forever begin
-                @(negedge hclk);
-                if (ahb_in_data && ahb_data_index >= 1 && !ahb_hreadyout && ahb_data_waits >= round)
-                  break;
-              end
-              #2.3;
+              wait (ahb_in_data && ahb_data_index == 1);
+              #(1.3 + round * hclk_period / 6.0);
               hresetn = 1'b0;
+              check_waits = 0;
             end
           join
           if (!ahb_aborted)
@@ -1474,7 +1677,7 @@ module naivasha_ici_tb;
           ahb_present(0);
           #(hclk_period * 0.27);
           hresetn = 1'b1;
-          ahb_run(1, 1);
+          ahb_execute(1, 1);
           if (ahb_aborted || !rsp_done[0])
             fail("access after the fabric reset did not end");
           if (rsp_taken[0] != present_cycle + 1)
@@ -1491,7 +1694,7 @@ module naivasha_ici_tb;
           set_request(0, 1'b1, TRANS_NONSEQ, 1'b0, 3'd2, ADDR_CTRL, 32'h0);
           for (int s = 0; s < slots; s++)
             set_request(s + 1, 1'b1, TRANS_NONSEQ, 1'b0, 3'd2, ADDR_SHADOW + 12'(4 * s), 32'h0);
-          ahb_run(slots + 1, 0);
+          ahb_execute(slots + 1, 0);
           if (rsp_error[0] || rsp_rdata[0] !== {24'd0, ctrl_now})
             fail($sformatf("CTRL after the ERROR access: error %0d, read 0x%08x, expected 0x%08x", rsp_error[0],
                            rsp_rdata[0], {24'd0, ctrl_now}));
@@ -1510,7 +1713,7 @@ module naivasha_ici_tb;
                              old_value[s], new_value[s]));
             if (state[s] == 2)
               $display("fabric reset round %0d: SHADOW[%0d] in flight holds its %s value", round, s,
-                       data === new_value[s] ? "new" : "old");
+                       (data === new_value[s]) ? "new" : "old");
             old_value[s] = data;
           end
         end
@@ -1519,6 +1722,69 @@ module naivasha_ici_tb;
     join
     finish_case(1);
   endtask
+
+  // Each test runs in a process of its own, which keeps every compiled
+  // process small.
+
+  initial begin
+    wait (test_started && test_number == 0);
+    test_smoke();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (test_started && test_number == 1);
+    test_workload("workload", 1);
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (test_started && test_number == 2);
+    test_workload("partial", 0);
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (test_started && test_number == 3);
+    test_idle();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (test_started && test_number == 4);
+    test_latency();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (test_started && test_number == 5);
+    test_backpressure();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (test_started && test_number == 6);
+    test_framing();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (test_started && test_number == 7);
+    test_registers();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (test_started && test_number == 8);
+    test_compute_reset();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (test_started && test_number == 9);
+    test_fabric_reset();
+    test_finished = 1;
+  end
 
   // Main sequence
   initial begin
@@ -1560,6 +1826,7 @@ module naivasha_ici_tb;
     monitor_data = 0;
     monitor_read = 0;
     monitor_error_first = 0;
+    fabric_reset_edges = 0;
     ahb_next_ticket = 0;
     ahb_serving = 0;
     ahb_aborted = 0;
@@ -1567,10 +1834,11 @@ module naivasha_ici_tb;
     ahb_in_data = 0;
     ahb_data_write = 0;
     ahb_data_addr = 12'd0;
-    ahb_data_value = 32'd0;
     ahb_data_index = -1;
     ahb_data_waits = 0;
     scramble_idle = 0;
+    check_waits = 1;
+    check_count = 0;
     sent_count = 0;
     stall_edges = 0;
     stream_abort = 0;
@@ -1587,16 +1855,16 @@ module naivasha_ici_tb;
       fail("no +test=NAME given");
 
     case (test_name)
-      "smoke":         watchdog_cycles = 150000;
-      "workload":      watchdog_cycles = 110000;
-      "partial":       watchdog_cycles = 110000;
-      "idle":          watchdog_cycles = 30000;
-      "latency8k":     watchdog_cycles = 60000;
-      "backpressure":  watchdog_cycles = 300000;
-      "framing":       watchdog_cycles = 250000;
-      "registers":     watchdog_cycles = 150000;
-      "compute_reset": watchdog_cycles = 80000;
-      "fabric_reset":  watchdog_cycles = 60000;
+      "smoke":         begin test_number = 0; watchdog_cycles = 150000; end
+      "workload":      begin test_number = 1; watchdog_cycles = 110000; end
+      "partial":       begin test_number = 2; watchdog_cycles = 110000; end
+      "idle":          begin test_number = 3; watchdog_cycles = 30000; end
+      "latency8k":     begin test_number = 4; watchdog_cycles = 60000; end
+      "backpressure":  begin test_number = 5; watchdog_cycles = 300000; end
+      "framing":       begin test_number = 6; watchdog_cycles = 250000; end
+      "registers":     begin test_number = 7; watchdog_cycles = 150000; end
+      "compute_reset": begin test_number = 8; watchdog_cycles = 80000; end
+      "fabric_reset":  begin test_number = 9; watchdog_cycles = 60000; end
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     read_q();
@@ -1619,19 +1887,8 @@ module naivasha_ici_tb;
     if (id[3:0] != 4'(q_value))
       fail($sformatf("ID[3:0] reads %0d, the cases are for Q = %0d", id[3:0], q_value));
 
-    case (test_name)
-      "smoke":         test_smoke();
-      "workload":      test_workload("workload", 1);
-      "partial":       test_workload("partial", 0);
-      "idle":          test_idle();
-      "latency8k":     test_latency();
-      "backpressure":  test_backpressure();
-      "framing":       test_framing();
-      "registers":     test_registers();
-      "compute_reset": test_compute_reset();
-      "fabric_reset":  test_fabric_reset();
-      default:         fail($sformatf("unknown test %s", test_name));
-    endcase
+    test_started = 1;
+    wait (test_finished);
 
     $display("%s: %0d results checked in %0d clk cycles", test_name, recv_count, clk_cycles);
     $display("BENCH PASS");
