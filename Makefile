@@ -8,6 +8,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC_FILE := constraints/naivasha_ici.sdc
 SIGNOFF_CONFIG := signoff/naivasha_ici.toml
 PICTURE := doc/naivasha_ici_placement.png
+ROUTED_PICTURE := doc/naivasha_ici_routed.png
 PLACED_DEF ?= $(BUILD)/place.def
 
 include flow/config.mk
@@ -19,6 +20,10 @@ LOGS = $(BUILD)/logs
 SYNTH_NETLIST = $(BUILD)/synth/$(DESIGN_TOP).v
 SYNTH_STAGES = $(BUILD)/synth/stages
 SYNTH_REPORTS = $(BUILD)/synth
+FINAL = $(BUILD)/final
+
+# Project checks that sign-off runs with, as make targets
+OWN_CHECKS ?=
 
 # The layout reads the SDC in its flow mode, with scan_en and test_mode free.
 SIGNOFF_MODE = flow
@@ -28,7 +33,7 @@ export $(FLOW_SETTINGS)
 export Q THREADS DESIGN_TOP RTL_FILES SDC_FILE SIGNOFF_MODE
 export RESULTS_DIR REPORTS_DIR SYNTH_NETLIST SYNTH_STAGES SYNTH_REPORTS
 
-KIT_FILES = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(CELL_SLOW_LIB) $(SRAM_SLOW_LIB) $(WIRE_RC)
+KIT_FILES = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(CELL_SLOW_LIB) $(SRAM_SLOW_LIB) $(CELL_FAST_LIB) $(SRAM_FAST_LIB) $(WIRE_RC) $(RCX_RULES)
 LAYOUT_FILES = flow/setup.tcl flow/config.mk $(SDC_FILE) $(KIT_FILES)
 
 # Stage control
@@ -36,7 +41,7 @@ LAYOUT_FILES = flow/setup.tcl flow/config.mk $(SDC_FILE) $(KIT_FILES)
 # the one kept at its last good run, or an output is missing. Dates are not
 # looked at. $(call stage,NAME,INPUTS,OUTPUTS,COMMAND)
 stage = mkdir -p $(LOGS); \
-	sum=$$( (sha256sum $(2); echo '$(TOOL_VERSIONS) THREADS=$(THREADS) Q=$(Q)') | sha256sum | cut -c1-64); \
+	sum=$$( (sha256sum $(2); echo '$(TOOL_VERSIONS) $(TOOL_OPTIONS) THREADS=$(THREADS) Q=$(Q)') | sha256sum | cut -c1-64); \
 	if [ "$$(cat $(BUILD)/$(1).sum 2>/dev/null)" = "$$sum" ] && ls $(3) >/dev/null 2>&1; then \
 		echo "$(1): inputs unchanged"; \
 	else \
@@ -49,9 +54,10 @@ stage = mkdir -p $(LOGS); \
 layout_stage = $(call stage,$(1),$(2) $(LAYOUT_FILES) $(BUILD)/$(3).odb,$(BUILD)/$(1).odb $(BUILD)/$(1).def,\
 	STAGE_INPUT=$(3) $(call run_layout,$(2),$(LOGS)/$(1).log))
 
-.PHONY: all cases synth floorplan pdn scan global_place place picture ci-flow equivalence early check-floorplan
+.PHONY: all cases synth floorplan pdn scan global_place stitch place cts global_route detail_route eco final gds \
+	picture routed-picture signoff ci-flow equivalence early check-floorplan
 
-all: place
+all: gds
 
 cases:
 	python3 model/gen_cases.py --q $(Q) --out tests/cases
@@ -76,14 +82,56 @@ scan: pdn
 global_place: scan
 	@$(call layout_stage,global_place,flow/global_place.tcl,scan)
 
-place: global_place
-	@$(call layout_stage,place,flow/detail_place.tcl,global_place)
+stitch: global_place
+	@$(call layout_stage,stitch,flow/scan_stitch.tcl,global_place)
+	@cat $(REPORTS_DIR)/scan_stitch.txt
+
+place: stitch
+	@$(call layout_stage,place,flow/detail_place.tcl,stitch)
 	@head -4 $(REPORTS_DIR)/place_timing.txt
+
+cts: place
+	@$(call layout_stage,cts,flow/clock_tree.tcl,place)
+	@cat $(REPORTS_DIR)/cts_timing.txt
+
+global_route: cts
+	@$(call layout_stage,global_route,flow/global_route.tcl,cts)
+	@cat $(REPORTS_DIR)/global_route.txt
+
+detail_route: global_route
+	@$(call layout_stage,detail_route,flow/detail_route.tcl,global_route)
+	@cat $(REPORTS_DIR)/detail_route.txt
+
+eco: detail_route
+	@$(call layout_stage,eco,flow/eco.tcl,detail_route)
+	@cat $(REPORTS_DIR)/eco.txt
+
+final: eco
+	@$(call stage,final,flow/final.tcl $(LAYOUT_FILES) $(BUILD)/eco.odb,$(BUILD)/final.odb $(FINAL)/$(DESIGN_TOP).def $(FINAL)/$(DESIGN_TOP).v,\
+		STAGE_INPUT=eco $(call run_layout,flow/final.tcl,$(LOGS)/final.log))
+	@cat $(REPORTS_DIR)/final.txt
+
+gds: final
+	@$(call stage,gds,flow/stream_gds.py $(FINAL)/$(DESIGN_TOP).def $(KIT_FILES) $(CELL_GDS) $(SRAM_GDS) $(GDS_LAYER_MAP),$(FINAL)/$(DESIGN_TOP).gds,\
+		klayout -zz -r flow/stream_gds.py -rd def_file=$(FINAL)/$(DESIGN_TOP).def -rd top=$(DESIGN_TOP) \
+		-rd out=$(FINAL)/$(DESIGN_TOP).gds -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" \
+		-rd layouts="$(CELL_GDS) $(SRAM_GDS)" -rd layer_map=$(GDS_LAYER_MAP) -rd empty='$(GDS_EMPTY_CELLS)' \
+		> $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; false; })
+	@tail -1 $(LOGS)/gds.log
 
 picture: place
 	@$(call stage,picture,flow/picture.tcl $(BUILD)/place.def $(KIT_FILES),$(PICTURE),\
 		PICTURE=$(PICTURE) DEF_FILE=$(BUILD)/place.def QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1)
+
+routed-picture: final
+	@$(call stage,routed_picture,flow/picture.tcl $(FINAL)/$(DESIGN_TOP).def $(KIT_FILES),$(ROUTED_PICTURE),\
+		PICTURE=$(ROUTED_PICTURE) DEF_FILE=$(FINAL)/$(DESIGN_TOP).def QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/routed_picture.log 2>&1)
+
+# Sign-off of the final layout, after the project's own checks
+signoff: gds $(OWN_CHECKS)
+	env -u SIGNOFF_MODE signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff
 
 # CI: synthesis through global placement, then the checks that stop on any finding
 ci-flow: global_place
@@ -104,3 +152,118 @@ early: place
 
 check-floorplan: place
 	PLACED_DEF=$(PLACED_DEF) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Checks on the layout
+# They read the routed database and fail while it is missing. CHECK_DEF and
+# CHECK_NETLIST point them at another stage, such as the placed one, and
+# SPEF_FILE, when given, replaces the extraction of a routed database.
+CHECK_DEF ?= $(BUILD)/final/$(DESIGN_TOP).def
+CHECK_NETLIST ?= $(BUILD)/final/$(DESIGN_TOP).v
+CELL_TYP_LIB ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_TYP_LIB ?= $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_typ_1p20V_25C.lib
+RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+KIT_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/,sg13g2_stdcell/verilog/sg13g2_udp.v \
+	sg13g2_stdcell/verilog/sg13g2_stdcell.v sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	sg13g2_sram/verilog/$(SRAM_CELL).v)
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+export CHECK_DEF CHECK_NETLIST RCX_RULES
+
+.PHONY: power scan-sim xcheck clock-report
+
+require_layout = @for file in $(1); do \
+		[ -f "$$file" ] || { echo "$$file is missing: build the layout first, or name another stage"; exit 1; }; \
+	done
+
+# Power
+# Each run goes twice through the simulator. The first run is whole, so the
+# bench must pass, and the window module finds the window. The second records
+# activity from the window's start, and the window module stops it at the
+# end. Both start from random flop values, as silicon does, so that no net
+# is unknown in the window and drops out of the activity.
+POWER_DIR = $(BUILD)/power
+POWER_ACTIVITY_WORKLOAD ?= $(POWER_DIR)/workload.saif
+POWER_ACTIVITY_PARTIAL ?= $(POWER_DIR)/partial.saif
+POWER_ACTIVITY_IDLE ?= $(POWER_DIR)/idle.saif
+export POWER_ACTIVITY_WORKLOAD POWER_ACTIVITY_PARTIAL POWER_ACTIVITY_IDLE
+POWER_SIM_FILES = $(KIT_MODELS) $(CHECK_NETLIST) $(BENCH_FILES) tests/power_window.sv
+
+# $(call power_activity,TEST)
+power_activity = \
+	echo "power: $(1) run, logs in $(POWER_DIR)"; \
+	$(call run_netlist_sim,naivasha_ici_tb power_window,$(POWER_SIM_FILES) $(SIM_RANDOM_START) +test=$(1),$(POWER_DIR)/$(1)_bench.log) \
+		&& grep -q '^BENCH PASS' $(POWER_DIR)/$(1)_bench.log \
+		|| { tail -5 $(POWER_DIR)/$(1)_bench.log; echo "power: the $(1) run failed on the netlist"; exit 1; }; \
+	from=$$(sed -n 's/^POWER WINDOW $(1) from \([0-9]*\) ps$$/\1/p' $(POWER_DIR)/$(1)_bench.log); \
+	[ -n "$$from" ] || { echo "power: the $(1) run shows no window"; exit 1; }; \
+	$(call run_netlist_sim,naivasha_ici_tb power_window,$(POWER_SIM_FILES) $(SIM_RANDOM_START) \
+		$(call sim_activity,$(POWER_DIR)/$(1).saif,naivasha_ici_tb.dut,$$from) +test=$(1) +window_from=$$from,$(POWER_DIR)/$(1).log) \
+		&& grep -q '^POWER WINDOW $(1) to' $(POWER_DIR)/$(1).log \
+		|| { tail -5 $(POWER_DIR)/$(1).log; echo "power: the $(1) activity run failed"; exit 1; }
+
+power:
+	$(call require_layout,$(CHECK_DEF) $(CHECK_NETLIST))
+	@mkdir -p $(POWER_DIR) && rm -f $(POWER_DIR)/power.txt
+	@$(call power_activity,workload)
+	@$(call power_activity,partial)
+	@$(call power_activity,idle)
+	@CHECK_LIBS="$(CELL_TYP_LIB) $(SRAM_TYP_LIB)" CHECK_WORK=$(POWER_DIR) POWER_REPORT=$(POWER_DIR)/power.txt \
+		$(call run_layout,scripts/power.tcl,$(POWER_DIR)/power.log); \
+		status=$$?; cat $(POWER_DIR)/power.txt 2>/dev/null; exit $$status
+
+# Clock tree at the slow and fast corners
+CLOCK_DIR = $(BUILD)/clock
+CELL_FAST_LIB ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_FAST_LIB ?= $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib
+
+# $(call clock_corner,CORNER,LIBRARIES)
+clock_corner = CHECK_LIBS="$(2)" CLOCK_CORNER=$(1) CHECK_WORK=$(CLOCK_DIR) CLOCK_REPORT_PART=$(CLOCK_DIR)/$(1).txt \
+	$(call run_layout,scripts/clock_report.tcl,$(CLOCK_DIR)/$(1).log)
+
+clock-report:
+	$(call require_layout,$(CHECK_DEF))
+	@mkdir -p $(CLOCK_DIR)
+	@rm -f $(CLOCK_DIR)/slow.txt $(CLOCK_DIR)/fast.txt
+	@$(call clock_corner,slow,$(CELL_SLOW_LIB) $(SRAM_SLOW_LIB)); slow=$$?; \
+	$(call clock_corner,fast,$(CELL_FAST_LIB) $(SRAM_FAST_LIB)); fast=$$?; \
+	{ echo "Clock insertion delay, skew and SRAM clock lead"; echo; \
+	  cat $(CLOCK_DIR)/slow.txt; echo; cat $(CLOCK_DIR)/fast.txt; } > $(CLOCK_DIR)/clock.txt; \
+	cat $(CLOCK_DIR)/clock.txt; \
+	[ $$slow -eq 0 ] && [ $$fast -eq 0 ] && [ -s $(CLOCK_DIR)/slow.txt ] && [ -s $(CLOCK_DIR)/fast.txt ]
+
+# Scan shift
+# The chains are traced in the netlist first, which gives the bench their
+# lengths and polarity and checks that every scan flop is in the chain of its
+# clock.
+SCAN_DIR = $(BUILD)/scan_sim
+
+scan-sim:
+	$(call require_layout,$(CHECK_NETLIST))
+	@mkdir -p $(SCAN_DIR)
+	@python3 scripts/scan_chains.py $(CHECK_NETLIST) --lef $(CELL_LEF) $(SRAM_LEF) \
+		--plusargs $(SCAN_DIR)/chains.args > $(SCAN_DIR)/chains.txt 2>&1; \
+		status=$$?; cat $(SCAN_DIR)/chains.txt; [ $$status -eq 0 ]
+	@$(call run_netlist_sim,scan_shift_tb,$(KIT_MODELS) $(CHECK_NETLIST) tests/scan_shift_tb.sv \
+		$$(cat $(SCAN_DIR)/chains.args),$(SCAN_DIR)/shift.log); \
+		status=$$?; grep -E '^(chain|SCAN)' $(SCAN_DIR)/shift.log; \
+		[ $$status -eq 0 ] && grep -q '^SCAN PASS' $(SCAN_DIR)/shift.log
+
+# Four-state start
+# Three runs start from an all-X state with the compute reset, the fabric
+# reset or both together. The other resets follow alone in each run.
+XCHECK_DIR = $(BUILD)/xcheck
+
+xcheck:
+	$(call require_layout,$(CHECK_NETLIST))
+	@mkdir -p $(XCHECK_DIR)
+	@failed=0; for first in compute fabric both; do \
+		$(call run_netlist_sim,xcheck_tb,$(KIT_MODELS) $(CHECK_NETLIST) tests/xcheck_tb.sv +first=$$first,$(XCHECK_DIR)/$$first.log); \
+		status=$$?; grep -E 'unknown|first:|XCHECK' $(XCHECK_DIR)/$$first.log | head -8; \
+		[ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(XCHECK_DIR)/$$first.log || failed=1; \
+	done; [ $$failed -eq 0 ]
+
+# Continuous integration: the model check, lock, design, bench and mutants,
+# the flow through placement with its checks, equivalence, the early
+# sign-off and the floorplan check.
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

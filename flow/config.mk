@@ -7,7 +7,10 @@ CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SRAM_LEF = $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef
 CELL_SLOW_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_SLOW_LIB = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib
+CELL_FAST_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_FAST_LIB = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib
 WIRE_RC = $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 SITE = CoreSite
 SRAM_CELL = RM_IHPSG13_1P_2048x64_c2_bm_bist
 
@@ -37,6 +40,11 @@ TRACK_PITCH_Y = 0.42
 
 # Scan
 SCAN_TWINS = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
+# Chains by clock port, and the register names of the synchronizers' first
+# stages (ici_sync and ici_reset_sync), which must never end a chain.
+SCAN_CHAINS = clk:0-7 hclk:8
+SCAN_SYNC_FIRST_STAGES = *.capture* *.stages?0?*
+SCAN_OUT_GATE = sg13g2_and2_1
 
 # Power grid
 RAIL_WIDTH = 0.44
@@ -49,6 +57,33 @@ STRAP_WIDTH = 2.2
 STRAP_PITCH = 75.6
 
 # Placement
+TIE_HIGH = sg13g2_tiehi/L_HI
+TIE_LOW = sg13g2_tielo/L_LO
 PLACE_DENSITY = 0.55
 PLACE_SEED = 1
 PLACE_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# Clock tree
+# IHP's Liberty limits every fanout to 8, the tree's leaves included.
+CTS_CLUSTER_SIZE = 8
+# The SRAM's input hold at the slow corner is up to 1.2 ns on A_DIN and 1.4 ns
+# on A_ADDR, so its clock leads the interface registers by at least 0.9 ns,
+# with 0.1 ns to spare for what routing takes back.
+SRAM_CLOCK_PIN = A_CLK
+SRAM_CLOCK_LEAD = 1.0
+# Repair after the tree, at the slow and fast corners. The SRAMs' inputs
+# want hold margin, since their hold time is long against the estimate.
+HOLD_MARGIN = 0.1
+
+# Global route
+ROUTE_LAYER_ADJUSTMENTS = Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15 TopMetal1:0.15
+ROUTE_ITERATIONS = 100
+ANTENNA_DIODE = sg13g2_antennanp
+ANTENNA_MARGIN = 10
+
+# Fill and GDS
+FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+CELL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_2048x64_c2_bm_bist.gds
+GDS_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+GDS_EMPTY_CELLS = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)

@@ -4,6 +4,69 @@ source [file dirname [info script]]/setup.tcl
 open_stage $env(STAGE_INPUT)
 
 set_dont_use $env(PLACE_DONT_USE)
+set block [ord::get_db_block]
+
+# Constant nets
+# Timing-driven placement buffers the tie nets, inverters included, and
+# repair_design splits no constant behind an inverter, so one tie drove resets
+# across the die with slews of several ns at sign-off. The buffers and
+# inverters behind the ties go, each load joins one tie of its value, and
+# repair_design then splits the tie nets by place.
+set tie_ports [dict create 1 [split $env(TIE_HIGH) /] 0 [split $env(TIE_LOW) /]]
+set loads [dict create 0 {} 1 {}]
+set ties {}
+set repeaters {}
+foreach inst [$block getInsts] {
+    dict for {value port} $tie_ports {
+        if {[[$inst getMaster] getName] ne [lindex $port 0]} continue
+        set net [[$inst findITerm [lindex $port 1]] getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+        lappend ties $inst
+        set pending [list $net $value]
+        while {[llength $pending]} {
+            set pending [lassign $pending net level]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set load [$iterm getInst]
+                set name [[$load getMaster] getName]
+                set output [lindex [lmap pin [$load getITerms] { if {![$pin isOutputSignal]} continue; set pin }] 0]
+                if {[regexp {^sg13g2_(buf|inv)_} $name] && ![llength [[$output getNet] getBTerms]]} {
+                    lappend repeaters $load
+                    lappend pending [$output getNet] [expr {[string match sg13g2_inv_* $name] ? !$level : $level}]
+                } else {
+                    dict lappend loads $level $iterm
+                }
+            }
+        }
+    }
+}
+foreach inst [lsort -unique $repeaters] {
+    set output [lindex [lmap pin [$inst getITerms] { if {![$pin isOutputSignal]} continue; $pin getNet }] 0]
+    odb::dbInst_destroy $inst
+    if {![llength [$output getITerms]]} { odb::dbNet_destroy $output }
+}
+dict for {value pins} $loads {
+    if {![llength $pins]} continue
+    lassign [dict get $tie_ports $value] master port
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] "tie_$value"]
+    $tie setLocation {*}[[lindex $ties 0] getLocation]
+    $tie setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "constant_$value"]
+    [$tie findITerm $port] connect $net
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+foreach inst $ties {
+    set net [[lindex [lmap pin [$inst getITerms] { if {![$pin isOutputSignal]} continue; set pin }] 0] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL" && ![llength [$net getITerms]]} { odb::dbNet_destroy $net }
+}
+puts "constant nets: [llength [lsort -unique $repeaters]] buffers and inverters removed, [llength [dict get $loads 0]] loads tied low, [llength [dict get $loads 1]] high"
+
+# Every port that switches gets a buffer of its own.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -36,8 +36,14 @@ set strap_start [expr {$channel_middle - $env(STRAP_PITCH) / 4 - $env(STRAP_WIDT
 set strap_offset [expr {fmod($strap_start, $env(STRAP_PITCH))}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $env(STRAP_WIDTH) -pitch $env(STRAP_PITCH) -starts_with POWER \
     -offset $strap_offset
+
+# The rails meet the Metal5 stripes above them in one short via stack each,
+# and otherwise through the TopMetal1 straps. A Metal1 to Metal5 connection
+# along the whole rail lays via arrays on Metal2 to Metal4 over the full core
+# width, which no vertical route can cross. The short stacks keep the rails in
+# the centre channel and at the east end, which reach no strap, on the grid.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal1 Metal5}
+add_pdn_connect -grid core -layers {Metal1 Metal5} -max_columns 4
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM grid

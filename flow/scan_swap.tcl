@@ -14,30 +14,6 @@ foreach pair $env(SCAN_TWINS) {
     dict set twins $plain $master
 }
 
-# The clock port behind a clock pin, through buffers, inverters and clock gates
-proc clock_port {iterm} {
-    set net [$iterm getNet]
-    while {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-        }
-        set driver NULL
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} { set driver $other; break }
-        }
-        if {$driver eq "NULL"} { return "" }
-        set cell [$driver getInst]
-        set input NULL
-        foreach name {CLK A} {
-            set input [$cell findITerm $name]
-            if {$input ne "NULL"} break
-        }
-        if {$input eq "NULL"} { return "" }
-        set net [$input getNet]
-    }
-    return ""
-}
-
 set scan_enable [[$block findBTerm scan_en] getNet]
 set domains [dict create clk compute hclk fabric]
 set swapped [dict create compute 0 fabric 0]

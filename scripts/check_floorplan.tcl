@@ -174,7 +174,13 @@ proc source_of {net} {
         }
         if {$driver eq "NULL"} { return "" }
         set inst [$driver getInst]
-        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} { return [list cell $inst] }
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_and2_} $master] && [source_of [[$inst findITerm B] getNet]] eq {port scan_en}} {
+            # The gate that holds scan_out at 0 outside shift
+            set net [[$inst findITerm A] getNet]
+            continue
+        }
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} { return [list cell $inst] }
         set net [[$inst findITerm A] getNet]
     }
     return ""
