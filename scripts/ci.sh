@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# Runs every CI check in turn, whatever an earlier one gave, and fails if any did.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+
+check() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    local start=$SECONDS
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
+    fi
+    tail -n 15 "build/ci/$name.log"
+}
+
+# A sign-off verdict counts only when the command exits 0 and prints one of
+# the verdicts that allow landing.
+signoff_check() {
+    local log=$1
+    shift
+    signoff "$@" > "$log" 2>&1
+    local status=$?
+    cat "$log"
+    [ $status -eq 0 ] && grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)' "$log"
+}
+
+check model python3 model/check_model.py
+check function signoff_check build/ci/function.out \
+    run signoff/naivasha_ici.toml --only lock,design,bench,mutants --out build/signoff_ci
+check flow make ci-flow THREADS=4
+check equivalence make equivalence THREADS=4
+check early make early THREADS=4
+check floorplan make check-floorplan THREADS=4
+
+echo "ci: ${failures[*]:-no} failures"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
