@@ -57,9 +57,8 @@ if {$mode eq "func"} {
 }
 
 # Interfaces
-# The streams and the AHB slave keep their budgets in every mode. The scan
-# ports have theirs in shift, and in the flow mode, which carries all paths.
-set scanning [expr {$mode in {shift flow}}]
+# Every port keeps its budget in every mode. In func the scan inputs still
+# reach the scan flops' data pins, which the held scan_en only deselects.
 
 set stream_inputs [get_ports {si_valid si_data[*] si_start si_last so_ready}]
 set stream_outputs [get_ports {si_ready so_valid so_i[*] so_q[*] so_csi[*] so_start so_last}]
@@ -95,16 +94,14 @@ set_output_delay {*}$hclk_outside -min 0.0 $ahb_outputs
 
 # Scan ports at 40% of the period. Chains 0 to 7 hold the compute flops and
 # chain 8 the fabric flops.
-if {$scanning} {
-    set_input_delay {*}$clk_outside -max [expr {0.4 * $clk_period}] $compute_scan_in
-    set_input_delay {*}$clk_outside -min 0.0 $compute_scan_in
-    set_output_delay {*}$clk_outside -max [expr {0.4 * $clk_period}] $compute_scan_out
-    set_output_delay {*}$clk_outside -min 0.0 $compute_scan_out
-    set_input_delay {*}$hclk_outside -max [expr {0.4 * $hclk_period}] $fabric_scan_in
-    set_input_delay {*}$hclk_outside -min 0.0 $fabric_scan_in
-    set_output_delay {*}$hclk_outside -max [expr {0.4 * $hclk_period}] $fabric_scan_out
-    set_output_delay {*}$hclk_outside -min 0.0 $fabric_scan_out
-}
+set_input_delay {*}$clk_outside -max [expr {0.4 * $clk_period}] $compute_scan_in
+set_input_delay {*}$clk_outside -min 0.0 $compute_scan_in
+set_output_delay {*}$clk_outside -max [expr {0.4 * $clk_period}] $compute_scan_out
+set_output_delay {*}$clk_outside -min 0.0 $compute_scan_out
+set_input_delay {*}$hclk_outside -max [expr {0.4 * $hclk_period}] $fabric_scan_in
+set_input_delay {*}$hclk_outside -min 0.0 $fabric_scan_in
+set_output_delay {*}$hclk_outside -max [expr {0.4 * $hclk_period}] $fabric_scan_out
+set_output_delay {*}$hclk_outside -min 0.0 $fabric_scan_out
 
 # Asynchronous inputs
 # The resets are asserted without a clock and released through ici_reset_sync,
