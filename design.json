@@ -40,7 +40,8 @@
       "+test=framing",
       "+test=registers",
       "+test=compute_reset",
-      "+test=fabric_reset"
+      "+test=fabric_reset",
+      "+test=ring_full"
     ]
   },
   "spec": "doc/spec.rst",

@@ -336,6 +336,38 @@ def commit_case(q):
     return {"stream": stream, "expected": expected, "new_banks": new_banks}
 
 
+def full_scale_words(count):
+    """Carriers whose pass 0 decisions sit on the outer 256-QAM levels, with
+    slopes of full scale and one sign per half of the symbol. Against the
+    full-scale 1K bank the leakage then saturates both ways."""
+    words = []
+    for index in range(count):
+        slope = 511 if index < count // 2 else -512
+        words.append(model.encode_carrier(1023, 1023, 64, 0, slope, slope))
+    return words
+
+
+def maxsym_case(q):
+    """Two 8K symbols of the full 8,192 carriers with their last flags, which
+    together overfill the ring, two 2K symbols without cancellation, and a
+    short 1K symbol against a bank of full-scale coefficients."""
+    rng = random.Random(1008)
+    stream = []
+    channel = Channel(rng, 3)
+    ctrl = model.encode_ctrl(1, 3, 2)
+    for _ in range(2):
+        stream.extend(symbol_stream(ctrl, channel.symbol(8192, 2)[0]))
+    channel = Channel(rng, 1)
+    ctrl = model.encode_ctrl(0, 1, 1)
+    for _ in range(2):
+        stream.extend(symbol_stream(ctrl, channel.symbol(1705, 1)[0]))
+    stream.extend(symbol_stream(model.encode_ctrl(1, 0, 3), full_scale_words(48)))
+
+    banks = ici_banks(q)
+    banks[0] = [(2047, -2048)] * (2 * q)
+    return {"stream": stream, "banks": banks}
+
+
 def reset_case():
     rng = random.Random(1007)
     plan = [(300, 4, 1, 2), (288, 2, 1, 1), (312, 0, 1, 3), (296, 6, 0, 0)]
@@ -395,7 +427,7 @@ def write_case(out, name, q, banks, case):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--q", type=int, default=3, choices=(2, 3, 4))
+    parser.add_argument("--q", type=int, default=2, choices=(2, 3, 4))
     parser.add_argument("--out", default=os.path.join(
         os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     args = parser.parse_args()
@@ -413,6 +445,7 @@ def main():
         ("framing", framing_case()),
         ("commit", commit_case(q)),
         ("reset", reset_case()),
+        ("maxsym", maxsym_case(q)),
     ]
     for name, case in cases:
         write_case(args.out, name, q, banks, case)

@@ -98,6 +98,11 @@ modes = ["shift"]
 from = ["rst_n", "hresetn"]
 reason = "in test mode the reset synchronizers pass the reset pins straight through, which the tester holds inactive while it shifts"
 
+[[coverage.exclude]]
+module = "ici_ahb_bridge"
+text = ["default: begin"]
+reason = "the fabric state holds only its six coded values 0 to 5 after hrst_n, so no input reaches codes 6 and 7"
+
 [power]
 workload = "test=workload"
 

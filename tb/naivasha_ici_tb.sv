@@ -30,6 +30,8 @@ module naivasha_ici_tb;
   localparam int HELD_SYMBOLS   = 4;
   localparam int OUTPUT_BUFFER  = 32;
   localparam int LATENCY_LIMIT  = 35200;
+  localparam int RING_WORDS     = 10240;
+  localparam int SYMBOL_LIMIT   = 8192;
   localparam int SYMBOL_PERIOD  = 21120;
   localparam int AHB_WAIT_LIMIT = 400;
   localparam int OKAY_WAITS_MIN = 5;
@@ -247,6 +249,7 @@ module naivasha_ici_tb;
   int stream_first;
   int stream_last;
   int stream_gap_mode;
+  int sent_target;
 
   // Register check table
   reg [11:0] check_addr  [0:63];
@@ -261,8 +264,15 @@ module naivasha_ici_tb;
   reg [31:0] model_shadow [0:7];
   reg [31:0] model_bank   [0:31];
 
-  // Compute reset writes
-  bit last_write_error;
+  // Compute resets
+  bit     last_write_error;
+  bit     writer_request = 1'b0;
+  bit     reset_asserted;
+  int     compute_releases = 0;
+  int     release_target;
+  longint release_edge;
+  int     resets_swept;
+  int     reads_served;
 
   // Test processes
   bit test_started = 1'b0;
@@ -724,11 +734,22 @@ module naivasha_ici_tb;
       ahb_request = 1'b0;
     end
 
-  task automatic ahb_execute(input int count, input bit preloaded);
+  // A test that acts while transfers run launches them and joins them
+  // later, with no fork. Verilator's coverage build splits the long test
+  // processes and loses a fork's join variable in the split.
+  task automatic ahb_launch(input int count, input bit preloaded);
     ahb_request_count = count;
     ahb_request_preloaded = preloaded;
     ahb_request = 1'b1;
+  endtask
+
+  task automatic ahb_join();
     wait (!ahb_request);
+  endtask
+
+  task automatic ahb_execute(input int count, input bit preloaded);
+    ahb_launch(count, preloaded);
+    ahb_join();
   endtask
 
   // Single transfers with their checks are run by one process as well. The
@@ -885,12 +906,28 @@ module naivasha_ici_tb;
       stream_request = 1'b0;
     end
 
-  task automatic send_range(input int first, input int last, input int gap_mode);
+  task automatic stream_launch(input int first, input int last, input int gap_mode);
     stream_first = first;
     stream_last = last;
     stream_gap_mode = gap_mode;
     stream_request = 1'b1;
+  endtask
+
+  task automatic stream_join();
     wait (!stream_request);
+  endtask
+
+  // Waits for the source to have sent count carriers. A wait on an
+  // expression with locals or function calls would get a trigger variable
+  // of its own, which the coverage build's function split can lose.
+  task automatic wait_sent(input int count);
+    sent_target = count;
+    wait (sent_count >= sent_target);
+  endtask
+
+  task automatic send_range(input int first, input int last, input int gap_mode);
+    stream_launch(first, last, gap_mode);
+    stream_join();
   endtask
 
   task automatic send_carriers(input int first, input int last, input int gap_mode);
@@ -1111,7 +1148,6 @@ module naivasha_ici_tb;
     int  starts_held;
     int  stuck;
     bit  fell;
-    bit  burst_sent;
     start_case("backpressure", SINK_STALL, 1);
     require_clean_case("backpressure");
     if (sym_count < 6)
@@ -1144,28 +1180,21 @@ module naivasha_ici_tb;
     repeat (2) @(posedge clk);
     starts_held = 0;
     fell = 0;
-    burst_sent = 0;
-    fork
-      begin
-        send_range(sym_first[burst], sym_last[sym_count - 1], GAP_NONE);
-        burst_sent = 1;
-      end
-      begin
+    stream_launch(sym_first[burst], sym_last[sym_count - 1], GAP_NONE);
+    stuck = 0;
+    while (stream_request && stuck < 2000) begin
+      @(posedge clk);
+      if (si_valid && !si_ready) begin
+        stuck++;
+        fell = 1;
+      end else
         stuck = 0;
-        while (!burst_sent && stuck < 2000) begin
-          @(posedge clk);
-          if (si_valid && !si_ready) begin
-            stuck++;
-            fell = 1;
-          end else
-            stuck = 0;
-        end
-        for (int k = burst; k < sym_count; k++)
-          if (sent_count > sym_first[k])
-            starts_held++;
-        sink_mode = SINK_STALL;
-      end
-    join
+    end
+    for (int k = burst; k < sym_count; k++)
+      if (sent_count > sym_first[k])
+        starts_held++;
+    sink_mode = SINK_STALL;
+    stream_join();
     if (!fell)
       fail("si_ready never fell while so_ready was held low during the burst");
     if (starts_held > bound)
@@ -1204,6 +1233,83 @@ module naivasha_ici_tb;
     ahb_expect(ADDR_STATUS, 32'h1, 32'h1, "STATUS.FRAMING after writing 0");
     ahb_write_ok(ADDR_STATUS, 32'h1);
     ahb_expect(ADDR_STATUS, 32'h3, 32'h0, "STATUS after writing 1 to FRAMING");
+  endtask
+
+  // Two 8,192-carrier symbols sent back to back while so_ready is held low
+  // fill the ring, since the first cannot be released before its last pass
+  // has issued every carrier. Two 2K symbols without cancellation follow,
+  // again back to back, and each must leave within 200 cycles of its last
+  // carrier although the next one is still streaming in. A short symbol
+  // against the case's full-scale 1K bank ends the run.
+  task automatic test_ring_full();
+    int stuck;
+    int stall_carrier;
+    int span;
+    int bound;
+
+    start_case("maxsym", SINK_HOLD, 0);
+    require_clean_case("maxsym");
+    if (sym_count != 5 || symbol_length(0) != SYMBOL_LIMIT || symbol_length(1) != SYMBOL_LIMIT)
+      fail("maxsym case must hold five symbols, the first two of 8,192 carriers");
+    if (in_mem[sym_first[0]][79:72] !== in_mem[sym_first[1]][79:72] ||
+        in_mem[sym_first[2]][79:72] !== in_mem[sym_first[3]][79:72])
+      fail("maxsym case must send each pair of symbols with one CTRL value");
+    if (symbol_iterations(2) != 0 || symbol_iterations(3) != 0)
+      fail("maxsym case must send its 2K symbols without cancellation");
+
+    phase = "filling the ring with so_ready held low";
+    write_ctrl(in_mem[sym_first[0]][79:72]);
+    @(posedge clk);
+    stream_launch(sym_first[0], sym_last[1], GAP_NONE);
+    stuck = 0;
+    while (stream_request && stuck < 2000) begin
+      @(posedge clk);
+      if (si_valid && !si_ready)
+        stuck++;
+      else
+        stuck = 0;
+    end
+    if (stuck < 2000)
+      fail($sformatf("si_ready did not stay low with so_ready held low, %0d carriers accepted", sent_count));
+    if (si_start)
+      fail("si_ready stays low on a start carrier, not for a full ring");
+    if (sent_count - sym_first[0] != RING_WORDS)
+      fail($sformatf("ring full after %0d carriers, expected %0d", sent_count - sym_first[0], RING_WORDS));
+    if (recv_count != 0)
+      fail("a result was taken while so_ready was held low");
+    stall_carrier = sent_count - sym_first[1];
+    $display("ring full: si_ready low at carrier %0d of symbol 1, %0d carriers held", stall_carrier, RING_WORDS);
+
+    phase = "draining the full ring";
+    sink_mode = SINK_MOSTLY;
+    stream_join();
+    wait_results(out_end[1], 80000);
+    repeat (200) @(posedge clk);
+    add_check(ADDR_STATUS, 32'h3, 32'h0, "STATUS after two 8,192-carrier symbols");
+    add_check(ADDR_SYMBOLS_IN, 32'hFFFF, 32'd2, "SYMBOLS_IN after two 8,192-carrier symbols");
+    add_check(ADDR_SYMBOLS_OUT, 32'hFFFF, 32'd2, "SYMBOLS_OUT after two 8,192-carrier symbols");
+    add_check(ADDR_DISCARDED, 32'hFFFF, 32'd0, "DISCARDED after two 8,192-carrier symbols");
+    run_checks();
+
+    phase = "two 2K symbols back to back";
+    sink_mode = SINK_READY;
+    write_ctrl(in_mem[sym_first[2]][79:72]);
+    @(posedge clk);
+    stall_edges = 0;
+    send_range(sym_first[2], sym_last[3], GAP_NONE);
+    if (stall_edges != 0)
+      fail($sformatf("si_ready low in %0d cycles while two 2K symbols entered an empty ring", stall_edges));
+
+    phase = "full-scale coefficients";
+    send_range(sym_first[4], sym_last[4], GAP_SHORT);
+    finish_case(1);
+    for (int k = 2; k < 4; k++) begin
+      span = int'(recv_last_cycle[k] - carrier_cycle[sym_last[k]]);
+      bound = symbol_iterations(k) * symbol_length(k) + 200;
+      if (span > bound)
+        fail($sformatf("symbol %0d: last result %0d cycles after its last carrier, limit %0d", k, span, bound));
+      $display("symbol %0d: last result %0d cycles after its last carrier", k, span);
+    end
   endtask
 
   // Registers test: every register against the model
@@ -1418,17 +1524,14 @@ module naivasha_ici_tb;
 
     phase = "commit during symbol 0";
     commit_cycle = -1;
-    fork
-      send_range(sym_first[0], sym_last[0], GAP_NONE);
-      begin
-        wait (sent_count > sym_first[0]);
-        repeat ($urandom_range(0, symbol_iterations(0) * length0 / 2)) @(posedge clk);
-        for (int s = 0; s < slots; s++)
-          ahb_write_ok(ADDR_SHADOW + 12'(4 * s), coef_new_mem[8 * bank + s][31:0]);
-        ahb_write_ok(ADDR_COMMIT, bank);
-        commit_cycle = clk_cycles;
-      end
-    join
+    stream_launch(sym_first[0], sym_last[0], GAP_NONE);
+    wait_sent(sym_first[0] + 1);
+    repeat ($urandom_range(0, symbol_iterations(0) * length0 / 2)) @(posedge clk);
+    for (int s = 0; s < slots; s++)
+      ahb_write_ok(ADDR_SHADOW + 12'(4 * s), coef_new_mem[8 * bank + s][31:0]);
+    ahb_write_ok(ADDR_COMMIT, bank);
+    commit_cycle = clk_cycles;
+    stream_join();
     wait_results(length0, 40000);
     if (commit_cycle < 0 || commit_cycle >= recv_last_cycle[0])
       fail("the commit did not end before the last result of symbol 0");
@@ -1464,146 +1567,47 @@ module naivasha_ici_tb;
     finish_case(1);
   endtask
 
+  // The hclk count at the second clk edge after rst_n rises, where the
+  // compute domain leaves its reset
+  always @(posedge rst_n) begin
+    repeat (2) @(posedge clk);
+    release_edge = hclk_cycles;
+    compute_releases++;
+  end
+
   // Releases rst_n and polls addr until an access ends OKAY, which must read
   // the reset value. The fabric side learns of the release through a
   // two-flop synchronizer, so an ERROR is accepted only for a transfer taken
   // within four hclk edges of the internal release.
-  task automatic release_compute_reset(input [11:0] addr);
-    longint    release_edge;
+  task automatic release_compute_reset(input [11:0] addr, input bit report);
     longint    poll_taken [0:39];
     bit        poll_error [0:39];
     int        polls;
     bit        error;
     reg [31:0] data;
+    release_target = compute_releases + 1;
     rst_n = 1'b1;
-    fork
-      begin
-        repeat (2) @(posedge clk);
-        release_edge = hclk_cycles;
-      end
-      begin
-        polls = 0;
-        forever begin
-          ahb_single(1'b0, addr, 3'd2, 32'h0, error, data);
-          poll_taken[polls] = rsp_taken[0];
-          poll_error[polls] = error;
-          polls++;
-          if (!error)
-            break;
-          if (polls == 40)
-            fail("no OKAY transfer within 40 accesses after the compute reset");
-        end
-      end
-    join
+    polls = 0;
+    forever begin
+      ahb_single(1'b0, addr, 3'd2, 32'h0, error, data);
+      poll_taken[polls] = rsp_taken[0];
+      poll_error[polls] = error;
+      polls++;
+      if (!error)
+        break;
+      if (polls == 40)
+        fail("no OKAY transfer within 40 accesses after the compute reset");
+    end
+    wait (compute_releases >= release_target);
     for (int p = 0; p < polls; p++)
       if (poll_error[p] && poll_taken[p] >= release_edge + 4)
         fail($sformatf("access taken %0d hclk edges after the compute reset ended got ERROR",
                        poll_taken[p] - release_edge));
     if (data !== (addr == ADDR_CTRL ? CTRL_RESET : 32'd0))
       fail($sformatf("register 0x%03x written around the reset reads 0x%08x afterwards", addr, data));
-    $display("compute reset: first OKAY access taken %0d hclk edges after the internal release, after %0d polls",
-             poll_taken[polls - 1] - release_edge, polls);
-  endtask
-
-  // Compute reset in the middle of symbol 1 while a write waits, then a
-  // second one while a read waits
-  task automatic test_compute_reset();
-    bit        reset_asserted;
-    bit        writes_done;
-    reg [11:0] inflight_addr;
-    bit        inflight_error;
-    int        target_waits;
-    bit        error;
-    reg [31:0] data;
-    reg [31:0] value;
-
-    start_case("reset", SINK_MOSTLY, 1);
-    require_clean_case("reset");
-    if (sym_count < 2)
-      fail("reset case holds fewer than 2 symbols");
-
-    phase = "traffic before the compute reset";
-    stream_abort = 0;
-    reset_asserted = 0;
-    writes_done = 0;
-    target_waits = $urandom_range(0, 3);
-    fork
-      send_range(0, in_count - 1, GAP_SHORT);
-      begin
-        int s;
-        s = 0;
-        while (!reset_asserted) begin
-          ahb_write_ok_or_reset(ADDR_SHADOW + 12'(4 * s), ($urandom & COEF_MASK) | 32'h0000_0001, error);
-          s = (s + 1) % slots;
-        end
-        writes_done = 1;
-      end
-      begin
-        wait (sent_count >= sym_first[1] + symbol_length(1) / 2);
-        forever begin
-          @(negedge hclk);
-          if (ahb_in_data && ahb_data_write && !ahb_hreadyout && ahb_data_waits >= target_waits)
-            break;
-        end
-        #1.9;
-        rst_n = 1'b0;
-        reset_asserted = 1;
-        stream_abort = 1;
-        check_waits = 0;
-        inflight_addr = ahb_data_addr;
-        phase = "compute reset";
-        wait (writes_done);
-        inflight_error = last_write_error;
-        ahb_single(1'b0, ADDR_ID, 3'd2, 32'h0, error, data);
-        if (!error)
-          fail("read of ID while rst_n is low ended OKAY");
-        if (rst_n !== 1'b0)
-          fail("rst_n rose before the read during the reset ended");
-        repeat (20) @(posedge clk);
-        #(clk_period * 0.41);
-      end
-    join
-    $display("compute reset: write to 0x%03x waiting at the reset ended with %s", inflight_addr,
-             response_name(inflight_error));
-
-    phase = "first access after the compute reset";
-    release_compute_reset(inflight_addr);
-    check_reset_values();
-
-    // A read that meets the reset may end OKAY only with the value before it
-    phase = "compute reset during a read";
-    value = ($urandom & COEF_MASK) | 32'h0000_0001;
-    ahb_write_ok(ADDR_SHADOW, value);
-    target_waits = $urandom_range(0, 4);
-    fork
-      ahb_single(1'b0, ADDR_SHADOW, 3'd2, 32'h0, error, data);
-      begin
-        forever begin
-          @(negedge hclk);
-          if (ahb_in_data && !ahb_data_write && !ahb_hreadyout && ahb_data_waits >= target_waits)
-            break;
-        end
-        #2.7;
-        rst_n = 1'b0;
-      end
-    join
-    if (!error && (data & COEF_MASK) !== value)
-      fail($sformatf("read that met the compute reset ended OKAY with 0x%08x, the value before it was 0x%08x",
-                     data, value));
-    $display("compute reset: read waiting at the reset ended with %s", response_name(error));
-    repeat (12) @(posedge clk);
-    #(clk_period * 0.23);
-    release_compute_reset(ADDR_SHADOW);
-
-    phase = "clean symbols after the compute reset";
-    stream_abort = 0;
-    ctrl_now = 8'(CTRL_RESET);
-    load_banks(0);
-    write_ctrl(in_mem[sym_first[0]][79:72]);
-    reset_receiver();
-    exp_limit = out_count;
-    send_range(0, in_count - 1, GAP_SHORT);
-    finish_case(1);
+    if (report)
+      $display("compute reset: first OKAY access taken %0d hclk edges after the internal release, after %0d polls",
+               poll_taken[polls - 1] - release_edge, polls);
   endtask
 
   // A write that may meet a compute reset, where ERROR is allowed only while rst_n is low
@@ -1613,6 +1617,246 @@ module naivasha_ici_tb;
     last_write_error = error;
     if (error && rst_n)
       fail($sformatf("write of 0x%08x to 0x%03x ended with ERROR outside a compute reset", data, addr));
+  endtask
+
+  // SHADOW writes back to back beside the stream until the reset
+  initial
+    forever begin
+      wait (writer_request);
+      write_until_reset();
+      writer_request = 1'b0;
+    end
+
+  task automatic write_until_reset();
+    int s;
+    bit error;
+    s = 0;
+    while (!reset_asserted) begin
+      ahb_write_ok_or_reset(ADDR_SHADOW + 12'(4 * s), ($urandom & COEF_MASK) | 32'h0000_0001, error);
+      s = (s + 1) % slots;
+    end
+  endtask
+
+  function automatic int out_first(input int k);
+    return k == 0 ? 0 : out_end[k - 1];
+  endfunction
+
+  // Checks the results of symbol k live, as they arrive
+  task automatic expect_symbol(input int k);
+    reset_receiver();
+    out_offset = out_first(k);
+    exp_limit = symbol_length(k);
+    live_compare = 1;
+  endtask
+
+  // Sends symbol k of the reset case alone and checks it bit-exact, with
+  // the counters that a reset has cleared before it
+  task automatic clean_symbol(input int k);
+    write_ctrl(in_mem[sym_first[k]][79:72]);
+    expect_symbol(k);
+    send_range(sym_first[k], sym_last[k], GAP_SHORT);
+    wait_results(exp_limit, 80000);
+    repeat (200) @(posedge clk);
+    add_check(ADDR_STATUS, 32'h3, 32'h0, "STATUS after a clean symbol");
+    add_check(ADDR_SYMBOLS_IN, 32'hFFFF, 32'd1, "SYMBOLS_IN after a clean symbol");
+    add_check(ADDR_SYMBOLS_OUT, 32'hFFFF, 32'd1, "SYMBOLS_OUT after a clean symbol");
+    add_check(ADDR_DISCARDED, 32'hFFFF, 32'd0, "DISCARDED after a clean symbol");
+    run_checks();
+  endtask
+
+  // One reset of the sweep. Symbol victim is sent, and rst_n falls either
+  // while carrier at_carrier is offered, or at_cycle cycles after its last
+  // carrier when at_carrier is negative. Results that leave before the
+  // reset must match the symbol's own. The reset is released, the banks and
+  // CTRL are loaded again and a clean symbol must come out bit-exact.
+  task automatic reset_round(input int round, input int victim, input int at_carrier, input int at_cycle,
+                             input real fraction, input int sink);
+    int held;
+    phase = $sformatf("reset sweep round %0d", round);
+    sink_mode = sink;
+    write_ctrl(in_mem[sym_first[victim]][79:72]);
+    expect_symbol(victim);
+    stream_abort = 0;
+    stream_launch(sym_first[victim], sym_last[victim], GAP_NONE);
+    if (at_carrier >= 0) begin
+      wait_sent(at_carrier + 1);
+    end else begin
+      stream_join();
+      while (clk_cycles < carrier_cycle[sym_last[victim]] + at_cycle)
+        @(posedge clk);
+    end
+    #(clk_period * fraction);
+    rst_n = 1'b0;
+    stream_abort = 1;
+    held = recv_count;
+    stream_join();
+    repeat (3 + round % 5) @(posedge clk);
+    #(clk_period * 0.37);
+    release_compute_reset(ADDR_CTRL, 0);
+    stream_abort = 0;
+    if (recv_count != held)
+      fail("a result of the symbol lost in the compute reset left the block");
+    sink_mode = SINK_MOSTLY;
+
+    phase = $sformatf("clean symbol after reset sweep round %0d", round);
+    ctrl_now = 8'(CTRL_RESET);
+    load_banks(0);
+    clean_symbol(1);
+    resets_swept++;
+  endtask
+
+  // One reset of the bus sweep. A SHADOW[0] read is put on the bus, and
+  // rst_n falls step half hclk periods into its data phase, so the rounds
+  // walk the reset from the first wait state to past the drop of the
+  // acknowledge. The read may end OKAY only with the value before the
+  // reset, and a read of ID while rst_n is low must end with ERROR.
+  task automatic bus_reset_round(input int step, input [31:0] value);
+    bit        error;
+    reg [31:0] data;
+    phase = $sformatf("compute reset %0d half hclk periods into a read", step);
+    ahb_lock();
+    set_request(0, 1'b1, TRANS_NONSEQ, 1'b0, 3'd2, ADDR_SHADOW, 32'h0);
+    ahb_launch(1, 0);
+    wait (ahb_in_data);
+    #(1.1 + step * hclk_period / 2.0);
+    rst_n = 1'b0;
+    ahb_join();
+    if (ahb_aborted)
+      fail("read of SHADOW[0] cut by a fabric reset");
+    error = rsp_error[0];
+    data = rsp_rdata[0];
+    ahb_unlock();
+    if (!error && (data & COEF_MASK) !== value)
+      fail($sformatf("read that met the compute reset ended OKAY with 0x%08x, the value before it was 0x%08x",
+                     data, value));
+    if (!error)
+      reads_served++;
+    ahb_single(1'b0, ADDR_ID, 3'd2, 32'h0, error, data);
+    if (!error)
+      fail("read of ID while rst_n is low ended OKAY");
+    if (rst_n !== 1'b0)
+      fail("rst_n rose before the read during the reset ended");
+    repeat (4) @(posedge clk);
+    #(clk_period * 0.29);
+    release_compute_reset(ADDR_SHADOW, 0);
+    ahb_write_ok(ADDR_SHADOW, value);
+    resets_swept++;
+  endtask
+
+  // Compute reset in the middle of symbol 1 while a write waits, sweeps of
+  // resets through the traffic and through a read, then one while a read
+  // waits
+  task automatic test_compute_reset();
+    reg [11:0] inflight_addr;
+    bit        inflight_error;
+    int        target_waits;
+    bit        error;
+    reg [31:0] data;
+    reg [31:0] value;
+
+    start_case("reset", SINK_MOSTLY, 1);
+    require_clean_case("reset");
+    if (sym_count != 4 || symbol_iterations(0) < 2 || symbol_iterations(1) < 1 || symbol_iterations(3) < 1)
+      fail("reset case must hold 4 symbols, cancelling in symbols 0, 1 and 3");
+
+    phase = "traffic before the compute reset";
+    stream_abort = 0;
+    reset_asserted = 0;
+    target_waits = $urandom_range(0, 3);
+    stream_launch(0, in_count - 1, GAP_SHORT);
+    writer_request = 1'b1;
+    wait_sent(sym_first[1] + symbol_length(1) / 2);
+    forever begin
+      @(negedge hclk);
+      if (ahb_in_data && ahb_data_write && !ahb_hreadyout && ahb_data_waits >= target_waits)
+        break;
+    end
+    #1.9;
+    rst_n = 1'b0;
+    reset_asserted = 1;
+    stream_abort = 1;
+    check_waits = 0;
+    inflight_addr = ahb_data_addr;
+    phase = "compute reset";
+    wait (!writer_request);
+    inflight_error = last_write_error;
+    ahb_single(1'b0, ADDR_ID, 3'd2, 32'h0, error, data);
+    if (!error)
+      fail("read of ID while rst_n is low ended OKAY");
+    if (rst_n !== 1'b0)
+      fail("rst_n rose before the read during the reset ended");
+    stream_join();
+    repeat (20) @(posedge clk);
+    #(clk_period * 0.41);
+    $display("compute reset: write to 0x%03x waiting at the reset ended with %s", inflight_addr,
+             response_name(inflight_error));
+
+    phase = "first access after the compute reset";
+    release_compute_reset(inflight_addr, 1);
+    check_reset_values();
+
+    // Eight resets one cycle apart in pass 1 of symbol 0 meet every byte of a
+    // decision word. Four more fall while symbol 3 streams, with ring writes
+    // and pass 0 reads under way, and two while the last pass of symbol 1
+    // waits on a full output buffer.
+    for (int round = 0; round < 8; round++)
+      reset_round(round, 0, -1, symbol_length(0) / 2 + round, 0.3, SINK_MOSTLY);
+    for (int round = 8; round < 12; round++)
+      reset_round(round, 3, sym_first[3] + 40 + 61 * (round - 8), 0, 0.15 + 0.2 * (round - 8), SINK_MOSTLY);
+    for (int round = 12; round < 14; round++)
+      reset_round(round, 1, -1, (symbol_iterations(1) + 1) * (symbol_length(1) + q_value) + 100 * (round - 11),
+                  0.55, SINK_HOLD);
+    $display("compute reset: %0d resets swept through the traffic, each followed by a clean symbol", resets_swept);
+
+    value = ($urandom & COEF_MASK) | 32'h0000_0001;
+    ahb_write_ok(ADDR_SHADOW, value);
+    resets_swept = 0;
+    reads_served = 0;
+    for (int step = 0; step < 24; step++)
+      bus_reset_round(step, value);
+    $display("compute reset: %0d resets swept through a read and the drop of its acknowledge, %0d reads ended OKAY",
+             resets_swept, reads_served);
+
+    // A read that meets the reset may end OKAY only with the value before it
+    phase = "compute reset during a read";
+    value = ($urandom & COEF_MASK) | 32'h0000_0001;
+    ahb_write_ok(ADDR_SHADOW, value);
+    target_waits = $urandom_range(0, 4);
+    ahb_lock();
+    set_request(0, 1'b1, TRANS_NONSEQ, 1'b0, 3'd2, ADDR_SHADOW, 32'h0);
+    ahb_launch(1, 0);
+    forever begin
+      @(negedge hclk);
+      if (ahb_in_data && !ahb_data_write && !ahb_hreadyout && ahb_data_waits >= target_waits)
+        break;
+    end
+    #2.7;
+    rst_n = 1'b0;
+    ahb_join();
+    if (ahb_aborted)
+      fail("read of SHADOW[0] cut by a fabric reset");
+    error = rsp_error[0];
+    data = rsp_rdata[0];
+    ahb_unlock();
+    if (!error && (data & COEF_MASK) !== value)
+      fail($sformatf("read that met the compute reset ended OKAY with 0x%08x, the value before it was 0x%08x",
+                     data, value));
+    $display("compute reset: read waiting at the reset ended with %s", response_name(error));
+    repeat (12) @(posedge clk);
+    #(clk_period * 0.23);
+    release_compute_reset(ADDR_SHADOW, 1);
+
+    phase = "clean symbols after the compute reset";
+    stream_abort = 0;
+    ctrl_now = 8'(CTRL_RESET);
+    load_banks(0);
+    write_ctrl(in_mem[sym_first[0]][79:72]);
+    reset_receiver();
+    out_offset = 0;
+    exp_limit = out_count;
+    live_compare = 1;
+    send_range(0, in_count - 1, GAP_SHORT);
+    finish_case(1);
   endtask
 
   // Fabric resets while SHADOW writes are in flight and symbols stream. Round
@@ -1635,91 +1879,85 @@ module naivasha_ici_tb;
       old_value[s] = coef_mem[24 + s][31:0] & COEF_MASK;
 
     phase = "traffic";
-    fork
-      send_range(0, in_count - 1, GAP_SHORT);
-      begin
-        wait (sent_count >= sym_first[1]);
-        for (int round = 0; round < 48; round++) begin
-          phase = $sformatf("SHADOW writes in flight, round %0d", round);
-          for (int s = 0; s < slots; s++)
-            new_value[s] = old_value[s] ^ COEF_MASK;
-          ahb_lock();
-          for (int s = 0; s < slots; s++)
-            set_request(s, 1'b1, TRANS_NONSEQ, 1'b1, 3'd2, ADDR_SHADOW + 12'(4 * s), new_value[s]);
-          fork
-            ahb_execute(slots, 0);
-            begin
-              wait (ahb_in_data && ahb_data_index == 1);
-              #(1.3 + round * hclk_period / 6.0);
-              hresetn = 1'b0;
-              check_waits = 0;
-            end
-          join
-          if (!ahb_aborted)
-            fail("SHADOW writes ended before the fabric reset");
+    stream_launch(0, in_count - 1, GAP_SHORT);
+    wait_sent(sym_first[1]);
+    for (int round = 0; round < 48; round++) begin
+      phase = $sformatf("SHADOW writes in flight, round %0d", round);
+      for (int s = 0; s < slots; s++)
+        new_value[s] = old_value[s] ^ COEF_MASK;
+      ahb_lock();
+      for (int s = 0; s < slots; s++)
+        set_request(s, 1'b1, TRANS_NONSEQ, 1'b1, 3'd2, ADDR_SHADOW + 12'(4 * s), new_value[s]);
+      ahb_launch(slots, 0);
+      wait (ahb_in_data && ahb_data_index == 1);
+      #(1.3 + round * hclk_period / 6.0);
+      hresetn = 1'b0;
+      check_waits = 0;
+      ahb_join();
+      if (!ahb_aborted)
+        fail("SHADOW writes ended before the fabric reset");
 
-          // 0 not written, 1 written, 2 in flight
-          for (int s = 0; s < slots; s++) begin
-            state[s] = rsp_done[s] ? 1 : 0;
-            if (rsp_done[s] && rsp_error[s])
-              fail($sformatf("SHADOW[%0d] write ended with ERROR before the fabric reset", s));
-          end
-          if (ahb_abort_index >= 0)
-            state[ahb_abort_index] = 2;
-
-          // Address phase on the bus as hresetn rises, taken at the next edge
-          phase = $sformatf("first access after the fabric reset, round %0d", round);
-          probe = {24'd0, ctrl_now ^ 8'h07};
-          set_request(0, 1'b1, TRANS_NONSEQ, 1'b1, 3'd2, ADDR_CTRL, probe);
-          repeat (4) @(posedge hclk);
-          present_cycle = hclk_cycles;
-          #(DRIVE_DELAY);
-          ahb_present(0);
-          #(hclk_period * 0.27);
-          hresetn = 1'b1;
-          ahb_execute(1, 1);
-          if (ahb_aborted || !rsp_done[0])
-            fail("access after the fabric reset did not end");
-          if (rsp_taken[0] != present_cycle + 1)
-            fail($sformatf("address phase after the fabric reset taken %0d hclk edges late",
-                           rsp_taken[0] - present_cycle - 1));
-          if (!rsp_error[0])
-            fail("access in the first hclk cycle after hresetn rose ended OKAY, expected ERROR");
-          if (round == 0)
-            $display("fabric reset: first access ended with ERROR after %0d cycles with ahb_hreadyout low",
-                     rsp_waits[0]);
-
-          // Still holding the bus, so the source cannot write CTRL in between
-          phase = $sformatf("accesses after the fabric reset, round %0d", round);
-          set_request(0, 1'b1, TRANS_NONSEQ, 1'b0, 3'd2, ADDR_CTRL, 32'h0);
-          for (int s = 0; s < slots; s++)
-            set_request(s + 1, 1'b1, TRANS_NONSEQ, 1'b0, 3'd2, ADDR_SHADOW + 12'(4 * s), 32'h0);
-          ahb_execute(slots + 1, 0);
-          if (rsp_error[0] || rsp_rdata[0] !== {24'd0, ctrl_now})
-            fail($sformatf("CTRL after the ERROR access: error %0d, read 0x%08x, expected 0x%08x", rsp_error[0],
-                           rsp_rdata[0], {24'd0, ctrl_now}));
-          ahb_unlock();
-          for (int s = 0; s < slots; s++) begin
-            if (rsp_error[s + 1])
-              fail($sformatf("read of SHADOW[%0d] after the fabric reset ended with ERROR", s));
-            data = rsp_rdata[s + 1] & COEF_MASK;
-            if (state[s] == 1 && data !== new_value[s])
-              fail($sformatf("SHADOW[%0d] written before the reset reads 0x%08x, expected 0x%08x", s, data,
-                             new_value[s]));
-            if (state[s] == 0 && data !== old_value[s])
-              fail($sformatf("SHADOW[%0d] never written reads 0x%08x, expected 0x%08x", s, data, old_value[s]));
-            if (state[s] == 2 && data !== old_value[s] && data !== new_value[s])
-              fail($sformatf("SHADOW[%0d] written in flight reads 0x%08x, neither 0x%08x nor 0x%08x", s, data,
-                             old_value[s], new_value[s]));
-            if (state[s] == 2)
-              $display("fabric reset round %0d: SHADOW[%0d] in flight holds its %s value", round, s,
-                       (data === new_value[s]) ? "new" : "old");
-            old_value[s] = data;
-          end
-        end
-        ahb_expect(ADDR_ID, 32'hFFFF_FFFF, ID_BASE + q_value, "ID after the fabric resets");
+      // 0 not written, 1 written, 2 in flight
+      for (int s = 0; s < slots; s++) begin
+        state[s] = rsp_done[s] ? 1 : 0;
+        if (rsp_done[s] && rsp_error[s])
+          fail($sformatf("SHADOW[%0d] write ended with ERROR before the fabric reset", s));
       end
-    join
+      if (ahb_abort_index >= 0)
+        state[ahb_abort_index] = 2;
+
+      // Address phase on the bus as hresetn rises, taken at the next edge
+      phase = $sformatf("first access after the fabric reset, round %0d", round);
+      probe = {24'd0, ctrl_now ^ 8'h07};
+      set_request(0, 1'b1, TRANS_NONSEQ, 1'b1, 3'd2, ADDR_CTRL, probe);
+      repeat (4) @(posedge hclk);
+      present_cycle = hclk_cycles;
+      #(DRIVE_DELAY);
+      ahb_present(0);
+      #(hclk_period * 0.27);
+      hresetn = 1'b1;
+      ahb_execute(1, 1);
+      if (ahb_aborted || !rsp_done[0])
+        fail("access after the fabric reset did not end");
+      if (rsp_taken[0] != present_cycle + 1)
+        fail($sformatf("address phase after the fabric reset taken %0d hclk edges late",
+                       rsp_taken[0] - present_cycle - 1));
+      if (!rsp_error[0])
+        fail("access in the first hclk cycle after hresetn rose ended OKAY, expected ERROR");
+      if (round == 0)
+        $display("fabric reset: first access ended with ERROR after %0d cycles with ahb_hreadyout low",
+                 rsp_waits[0]);
+
+      // Still holding the bus, so the source cannot write CTRL in between
+      phase = $sformatf("accesses after the fabric reset, round %0d", round);
+      set_request(0, 1'b1, TRANS_NONSEQ, 1'b0, 3'd2, ADDR_CTRL, 32'h0);
+      for (int s = 0; s < slots; s++)
+        set_request(s + 1, 1'b1, TRANS_NONSEQ, 1'b0, 3'd2, ADDR_SHADOW + 12'(4 * s), 32'h0);
+      ahb_execute(slots + 1, 0);
+      if (rsp_error[0] || rsp_rdata[0] !== {24'd0, ctrl_now})
+        fail($sformatf("CTRL after the ERROR access: error %0d, read 0x%08x, expected 0x%08x", rsp_error[0],
+                       rsp_rdata[0], {24'd0, ctrl_now}));
+      ahb_unlock();
+      for (int s = 0; s < slots; s++) begin
+        if (rsp_error[s + 1])
+          fail($sformatf("read of SHADOW[%0d] after the fabric reset ended with ERROR", s));
+        data = rsp_rdata[s + 1] & COEF_MASK;
+        if (state[s] == 1 && data !== new_value[s])
+          fail($sformatf("SHADOW[%0d] written before the reset reads 0x%08x, expected 0x%08x", s, data,
+                         new_value[s]));
+        if (state[s] == 0 && data !== old_value[s])
+          fail($sformatf("SHADOW[%0d] never written reads 0x%08x, expected 0x%08x", s, data, old_value[s]));
+        if (state[s] == 2 && data !== old_value[s] && data !== new_value[s])
+          fail($sformatf("SHADOW[%0d] written in flight reads 0x%08x, neither 0x%08x nor 0x%08x", s, data,
+                         old_value[s], new_value[s]));
+        if (state[s] == 2)
+          $display("fabric reset round %0d: SHADOW[%0d] in flight holds its %s value", round, s,
+                   (data === new_value[s]) ? "new" : "old");
+        old_value[s] = data;
+      end
+    end
+    ahb_expect(ADDR_ID, 32'hFFFF_FFFF, ID_BASE + q_value, "ID after the fabric resets");
+    stream_join();
     finish_case(1);
   endtask
 
@@ -1786,6 +2024,12 @@ module naivasha_ici_tb;
     test_finished = 1;
   end
 
+  initial begin
+    wait (test_started && test_number == 10);
+    test_ring_full();
+    test_finished = 1;
+  end
+
   // Main sequence
   initial begin
     reg [31:0] id;
@@ -1846,6 +2090,8 @@ module naivasha_ici_tb;
     gap_after_index = -1;
     gap_after_length = 0;
     last_write_error = 0;
+    reset_asserted = 0;
+    resets_swept = 0;
     q_value = 3;
     slots = 6;
 
@@ -1863,8 +2109,9 @@ module naivasha_ici_tb;
       "backpressure":  begin test_number = 5; watchdog_cycles = 300000; end
       "framing":       begin test_number = 6; watchdog_cycles = 250000; end
       "registers":     begin test_number = 7; watchdog_cycles = 150000; end
-      "compute_reset": begin test_number = 8; watchdog_cycles = 80000; end
+      "compute_reset": begin test_number = 8; watchdog_cycles = 150000; end
       "fabric_reset":  begin test_number = 9; watchdog_cycles = 60000; end
+      "ring_full":     begin test_number = 10; watchdog_cycles = 120000; end
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     read_q();
