@@ -23,7 +23,7 @@ SYNTH_REPORTS = $(BUILD)/synth
 FINAL = $(BUILD)/final
 
 # Project checks that sign-off runs with, as make targets
-OWN_CHECKS ?=
+OWN_CHECKS ?= power scan-sim xcheck clock-report
 
 # The layout reads the SDC in its flow mode, with scan_en and test_mode free.
 SIGNOFF_MODE = flow
@@ -129,9 +129,19 @@ routed-picture: final
 		PICTURE=$(ROUTED_PICTURE) DEF_FILE=$(FINAL)/$(DESIGN_TOP).def QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/routed_picture.log 2>&1)
 
-# Sign-off of the final layout, after the project's own checks
-signoff: gds $(OWN_CHECKS)
-	env -u SIGNOFF_MODE signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff
+# Sign-off of the final layout and the project's own checks. Every check
+# runs whatever an earlier one gave, and the target fails if any failed.
+# SIGNOFF_ARGS may add --record after a change that moves the main figures.
+SIGNOFF_ARGS ?=
+
+signoff: gds routed-picture
+	@status=0; \
+	env -u SIGNOFF_MODE signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+		echo "=== $$check"; \
+		make --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
 
 # CI: synthesis through global placement, then the checks that stop on any finding
 ci-flow: global_place
