@@ -536,3 +536,14 @@ Cell count. The plan counted about 33,000 cells, with 0.6 mm2 of cells with
 scan and 0.7 mm2 after the clock tree and repair, including about 1,900
 repeaters for the read and write buses. The first synthesis gave 35,785 cells
 and 0.55 mm2 of standard cells at Q = 2.
+
+RTL freeze
+----------
+
+The RTL is frozen from the first full pass to GDS and sign-off. The
+floorplan netlist at Q = 2 holds 3,503,972 um2 of cells and macros, which at
+53% utilization and 4:1 gives a core of 5,142.72 x 1,288.98 um (52.86%) and a
+die of 5,162.88 x 1,311.66 um with the 10 um margin. This outline is now
+fixed. From here on an RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
+

@@ -17,10 +17,16 @@ foreach pair $env(ROUTE_LAYER_ADJUSTMENTS) {
 # The router stops the stage where a gcell is short of tracks. It may end
 # with a few gcells over the capacity that the adjustments leave, which the
 # report counts.
+# The router writes the report only when some gcell is over, so it is
+# removed first and a missing one means none.
+file delete -force $reports/congestion.rpt
 global_route -congestion_iterations $env(ROUTE_ITERATIONS) -congestion_report_file $reports/congestion.rpt -verbose
-set congestion [open $reports/congestion.rpt]
-set crowded [regexp -all {violation type} [read $congestion]]
-close $congestion
+set crowded 0
+if {[file exists $reports/congestion.rpt]} {
+    set congestion [open $reports/congestion.rpt]
+    set crowded [regexp -all {violation type} [read $congestion]]
+    close $congestion
+}
 
 set report [open $reports/global_route.txt w]
 estimate_parasitics -global_routing
