@@ -55,7 +55,7 @@ layout_stage = $(call stage,$(1),$(2) $(LAYOUT_FILES) $(BUILD)/$(3).odb,$(BUILD)
 	STAGE_INPUT=$(3) $(call run_layout,$(2),$(LOGS)/$(1).log))
 
 .PHONY: all cases synth floorplan pdn scan global_place stitch place cts global_route detail_route eco final gds \
-	picture routed-picture signoff ci-flow equivalence early check-floorplan
+	picture routed-picture views signoff ci-flow equivalence early check-floorplan
 
 all: gds
 
@@ -129,12 +129,48 @@ routed-picture: final
 		PICTURE=$(ROUTED_PICTURE) DEF_FILE=$(FINAL)/$(DESIGN_TOP).def QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/routed_picture.log 2>&1)
 
+# Hand-off views
+# They come from the routed block. Each corner's Liberty is written in a
+# session of its own, and the corners run from slow to fast, which the
+# read-back check of the Liberty files relies on.
+VIEWS_DIR = $(BUILD)/views
+VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_LIBS_slow_1p08V_125C = $(CELL_SLOW_LIB) $(SRAM_SLOW_LIB)
+VIEW_LIBS_typ_1p20V_25C = $(CELL_TYP_LIB) $(SRAM_TYP_LIB)
+VIEW_LIBS_fast_1p32V_m40C = $(CELL_FAST_LIB) $(SRAM_FAST_LIB)
+# Wire capacitance of the max, nominal and min RC against the platform's
+# nominal extraction, the spread that sign-off takes for this kit
+VIEW_CAP_SCALES = slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88
+export VIEWS_DIR VIEW_CAP_SCALES
+
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.lef .v .gds .sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+VIEW_INPUTS = Makefile flow/view_*.tcl $(SDC_FILE) $(BUILD)/final.odb $(FINAL)/$(DESIGN_TOP).v $(FINAL)/$(DESIGN_TOP).gds \
+	$(RCX_RULES) $(foreach corner,$(VIEW_CORNERS),$(VIEW_LIBS_$(corner)))
+
+# $(call view_session,SCRIPT,LOG,CORNERS,SETTINGS)
+view_session = { SIGNOFF_MODE=func VIEW_CORNER_LIBS='$(foreach corner,$(3),$(corner) {$(VIEW_LIBS_$(corner))})' $(4) \
+	$(call run_layout,flow/view_$(1).tcl,$(LOGS)/views_$(2).log); }
+
+views_command = rm -f $(REPORTS_DIR)/views.txt && mkdir -p $(VIEWS_DIR) \
+	&& cp $(FINAL)/$(DESIGN_TOP).v $(FINAL)/$(DESIGN_TOP).gds $(VIEWS_DIR) \
+	&& $(call view_session,spef,spef) \
+	&& $(call view_session,lef,lef) \
+	$(foreach corner,$(VIEW_CORNERS),&& $(call view_session,liberty,liberty_$(corner),$(corner))) \
+	&& $(call view_session,sdc,sdc,$(VIEW_CORNERS)) \
+	&& $(call view_session,check,check_lef,,VIEW_FILE=$(VIEWS_DIR)/$(DESIGN_TOP).lef) \
+	$(foreach corner,$(VIEW_CORNERS),&& $(call view_session,check,check_$(corner),,VIEW_FILE=$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib)) \
+	&& $(call view_session,check,check_sdc,$(firstword $(VIEW_CORNERS)),VIEW_FILE=$(VIEWS_DIR)/$(DESIGN_TOP).sdc)
+
+views: gds
+	@$(call stage,views,$(VIEW_INPUTS),$(VIEW_FILES) $(REPORTS_DIR)/views.txt,$(views_command))
+	@cat $(REPORTS_DIR)/views.txt
+
 # Sign-off of the final layout and the project's own checks. Every check
 # runs whatever an earlier one gave, and the target fails if any failed.
 # SIGNOFF_ARGS may add --record after a change that moves the main figures.
 SIGNOFF_ARGS ?=
 
-signoff: gds routed-picture
+signoff: gds routed-picture views
 	@status=0; \
 	env -u SIGNOFF_MODE signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \

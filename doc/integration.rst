@@ -1,0 +1,318 @@
+Naivasha-ICI chip integration
+=============================
+
+Naivasha-ICI is hardened flat as one block, ``naivasha_ici``, and the chip
+places it as a hard macro between channel estimation on the north side and
+the demapper on the south side. The chip sees the block through the views
+below: an abstract for placement and routing, a timing model for each corner,
+parasitics for flat timing, the netlist and the layout. Ports, registers and
+behaviour are given in the interface document, and this document covers what
+the chip must provide around the block.
+
+The figures here were read from one run of ``make views`` on the routed
+block, from the report that it writes (``reports/views.txt`` in the build
+folder), from the views themselves and from the files named in each section.
+A new layout moves pin positions and timing a little, so the views of the
+layout that is handed over always win over this text.
+
+Views
+-----
+
+``make views`` builds the routed block if needed and writes the views into
+``build/naivasha_ici/views/``. Every view comes from the final database of
+the layout. The Liberty files are written by the router's timing model
+command, each in a session of its own with only that corner's libraries and
+parasitics loaded. With several corners in one session the faster models get
+some of the slow corner's figures (a fast model written that way showed the
+slow minimum period of 10.20 ns). The models are also written from a copy of
+the constraints without ``set_driving_cell``, because the driving cell would
+otherwise be counted into every input arc.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Content
+   * - ``naivasha_ici.lef``
+     - Abstract with every port, the supply pins and obstructions
+   * - ``naivasha_ici_slow_1p08V_125C.lib``
+     - Timing model at 1.08 V and 125 C, with max RC
+   * - ``naivasha_ici_typ_1p20V_25C.lib``
+     - Timing model at 1.20 V and 25 C, with nominal RC
+   * - ``naivasha_ici_fast_1p32V_m40C.lib``
+     - Timing model at 1.32 V and -40 C, with min RC
+   * - ``naivasha_ici_CORNER.spef``
+     - Parasitics of every routed net for the same three corners
+   * - ``naivasha_ici.v``
+     - Final netlist, without fill cells
+   * - ``naivasha_ici.gds``
+     - Layout with the kit's cell and SRAM layouts merged in
+   * - ``naivasha_ici.sdc``
+     - Constraints of the functional mode as the timer holds them
+
+The kit characterizes the SRAM's fast view at -55 C, and the fast model uses
+it with the cells at -40 C.
+
+All three SPEF files come from one extraction with the platform's rules,
+which are nominal only. The kit's max and min rule sets give about 11% more
+and less wire capacitance than its nominal set, so the slow and fast files
+carry the same extraction with the capacitance unit scaled by 1.12 and 0.88,
+as the block's sign-off does. Resistance is the same in all three. Note that
+the kit's rule sets give about 2.6 times the platform's wire capacitance on
+this layout (1,141 against 442 pF in total at nominal), and the block is
+timed and signed off with the platform's rules.
+
+The target then reads each view back in a new session and fails if a check
+fails. The LEF must hold every port of the block with its direction, the
+supply pins only on TopMetal1 and the block's exact outline. Each Liberty file
+must parse, hold every signal port with its direction, carry setup, hold and
+clock-to-output arcs for both clocks, and match its corner's voltage and
+temperature. Both clocks' minimum periods and the clock-to-output of
+``so_valid`` must fall from slow to typical to fast. The SDC must define both
+clocks and hold ``scan_en`` and ``test_mode`` at 0. The SPEF files are read
+back by the sessions that write the models and the SDC. The netlist and the
+GDS are copies of the final ones and are not checked again. One run gave these
+figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slow
+     - typical
+     - fast
+   * - Pins
+     - 222
+     - 222
+     - 222
+   * - Arcs (122 setup, 120 hold, 220 clock to output, 2 combinational,
+       8 on the clock pins)
+     - 472
+     - 472
+     - 472
+   * - Minimum period of ``clk`` (ns)
+     - 10.197
+     - 6.383
+     - 4.235
+   * - Minimum period of ``hclk`` (ns)
+     - 4.570
+     - 3.040
+     - 2.176
+   * - Largest clock to ``so_valid`` in the tables (ns)
+     - 6.556
+     - 4.128
+     - 2.704
+   * - Block setup slack when the model was written, without the input
+       drivers (ns)
+     - 0.375
+     - 0.926
+     - 1.241
+   * - Block hold slack when the model was written (ns)
+     - 0.194
+     - 0.111
+     - 0.048
+
+The SPEF files hold 42,490 nets. The SDC read back at the slow corner gives a
+setup slack of 0.338 ns, with the drivers, and the same hold slack. The
+Liberty area, 6,469,738 um2, is the sum of the instances' areas with the fill
+cells, not the outline. OpenROAD's ``read_lef`` and ``read_liberty`` read the
+LEF and all three models as well, which we tried once by hand.
+
+The models are written in the functional mode, so a few ports carry no arcs.
+``scan_en`` and ``test_mode`` are held at 0, and ``scan_out`` is then
+constant, so these 11 ports have none. ``ahb_htrans[0]``,
+``ahb_hwdata[15:12]`` and ``ahb_hwdata[31:28]`` are not read by the block. The
+only path through the block runs from ``si_start`` to ``si_ready``, as the
+interface document describes under Carrier stream. ``ahb_hrdata`` has
+clock-to-output arcs from both clocks, because the read data register runs on
+``clk`` and is held stable while the fabric side drives it. The model leaves
+out exceptions with ``-to``, so the chip must bound that crossing as the
+block's SDC does, to one ``hclk`` period with no hold check. Scan shift is
+timed by the block's own sign-off in its shift mode, and these models do not
+cover it.
+
+Outline and pins
+----------------
+
+The outline is 5,162.88 by 1,311.66 um, from the LEF's ``SIZE`` and the DEF's
+``DIEAREA``. The abstract blocks Metal1 to TopMetal1 over the whole outline,
+since signals and straps use all of them, so the chip routes across the block
+on TopMetal2 only. Every signal pin is 0.20 um wide and reaches 0.72 um into
+the block from the edge. No pin is on the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 8 44 28
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+     - Position of the pins
+   * - North
+     - Metal2
+     - 68
+     - ``si_valid``, ``si_ready``, ``si_data[63:0]``, ``si_start``,
+       ``si_last``
+     - x from 1,991.42 to 2,459.90 um
+   * - South
+     - Metal2
+     - 44
+     - ``so_valid``, ``so_ready``, ``so_i``, ``so_q``, ``so_csi``,
+       ``so_start``, ``so_last``
+     - x from 2,554.94 to 2,608.70 um
+   * - West
+     - Metal3
+     - 110
+     - ``clk``, ``rst_n``, ``hclk``, ``hresetn``, the AHB ports, ``scan_en``,
+       ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - y from 2.00 to 1,309.04 um
+
+The south pins leave through the centre channel between ring 2 and the
+decision SRAM, inside its 10 um halos. The layout flow places the pins
+within these ranges, so the chip takes them from the LEF of the layout that
+it receives.
+
+Supplies
+--------
+
+The block's supply pins are its TopMetal1 straps, which run north to south
+over the whole height (y from about 11 to 1,301 um). Each strap is 2.2 um
+wide, and the straps of each net repeat every 75.6 um with VDD and VSS
+alternating 37.8 um apart. The LEF has 68 VDD straps, from x = 66.96 to
+5,132.16 um, and 67 VSS straps, from x = 104.76 to 5,094.36 um (strap
+centres). TopMetal2 belongs to the chip, which joins the straps from its own
+TopMetal2 grid with TopVia2.
+
+The block's static drop was analysed with feed points where an assumed chip
+TopMetal2 grid of 400 um pitch crosses the straps. That grid runs east to
+west with one VDD and one VSS strap per 400 um, VDD first at y = 250 um and
+each VSS strap 200 um above its VDD strap. This gives 204 VDD points (at
+y = 250, 650 and 1,050 um) and 201 VSS points (at y = 450, 850 and 1,250 um).
+``scripts/power_sources.py`` generates them from the routed DEF into
+``signoff/naivasha_ici.sources.toml``, and the pitch and the first VDD strap
+are set in that script.
+
+The requirement is a static drop of at most 3% per rail. In a hierarchy the
+drops of the levels add, so that budget is shared between the chip and the
+block. For example, a chip grid that drops 1% on the way to the feed points
+leaves the block 2%. A chip grid with another pitch or position needs the
+block's drop checked again with its real crossing points.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Port
+     - Period
+     - Notes
+   * - ``clk``
+     - 10.9375 ns
+     - Compute clock, 91.43 MHz, asynchronous to ``hclk``
+   * - ``hclk``
+     - 20.8333 ns
+     - Fabric clock, 48 MHz. At most 55 MHz, because the bridge's handshake
+       needs the compute side to see every low phase of its request
+       (interface document, Resets)
+
+Both clocks enter on the west edge (``clk`` at y = 1,045.28 um and ``hclk``
+at y = 1,012.52 um in this layout), and each port drives the root buffer of
+the block's own tree. Behind it, the compute root clock gate
+(``u_gate_compute``) stops the whole compute tree while no carrier, result or
+register access is in the block, and for two cycles after. Its enable
+includes ``si_valid``, so ``si_valid`` reaches the gate within the stream
+input budget.
+
+The models give the clock insertion delay as clock tree paths. At the
+smallest input transition they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``clk``, earliest to latest sink
+     - 1.44 to 2.73
+     - 0.93 to 1.72
+     - 0.64 to 1.13
+   * - ``hclk``
+     - 0.61 to 0.62
+     - 0.38 to 0.39
+     - 0.25 to 0.26
+
+The earliest ``clk`` sinks are the SRAM clock pins, which the tree sets about
+1 ns ahead of their interface registers (specification, Floorplan). The
+chip's tree should allow for these latencies, since the block's port budgets
+count from the mean clock arrival at its registers.
+
+Resets
+------
+
+``rst_n`` and ``hresetn`` are active low, asserted asynchronously and
+released through a two-stage synchronizer in their own clock. Each acts on
+its own domain alone, so the fabric side keeps running through a compute
+reset and the other way round. ``clk`` must keep running while ``rst_n`` is
+low, because an AHB transfer during the compute reset ends only when the
+compute side has refused its request (interface document, AHB-Lite slave).
+The block's SDC bounds the wire of ``rst_n`` to one ``clk`` period and that
+of ``hresetn`` to one ``hclk`` period, with no hold check.
+
+Port timing
+-----------
+
+The chip must meet these budgets at the block's pins. Each delay counts from
+the mean clock arrival at the block's registers, and the SDC (``-max``
+delays, with ``-min`` 0) states them against a register near that mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 18 38
+
+   * - Ports
+     - Clock
+     - Input and output delay
+     - Load and driver in the block's SDC
+   * - ``si_*`` and ``so_*``
+     - ``clk``
+     - 4.4 ns
+     - 10 fF on outputs, ``sg13g2_buf_2``
+   * - AHB ports
+     - ``hclk``
+     - 10.4 ns
+     - 20 fF on outputs, ``sg13g2_buf_2``
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk``
+     - 40% of the period
+     - 10 fF on outputs, ``sg13g2_buf_2``
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``hclk``
+     - 40% of the period
+     - 10 fF on outputs, ``sg13g2_buf_2``
+
+In shift both clocks run at 40 ns, so the scan ports have 16 ns. The
+neighbours abut the block on the north and south edges, which is what the
+stream budgets assume.
+
+Scan
+----
+
+The block has nine scan chains. Chains 0 to 7 hold the compute flops (618 or
+619 each in the final report of the layout) and chain 8 holds the 75 fabric
+flops. In shift mode ``scan_en`` and ``test_mode`` are 1. ``scan_en`` makes
+every clock gate pass the clock, and ``test_mode`` makes the reset
+synchronizers pass ``rst_n`` and ``hresetn`` straight through, so the tester
+holds both resets inactive while it shifts. Each ``scan_out`` is gated by
+``scan_en`` and reads 0 in functional mode. Functional mode needs
+``scan_en`` and ``test_mode`` tied or driven to 0.
+
+Status
+------
+
+The README holds the current sign-off status of the block and of these
+views.

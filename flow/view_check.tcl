@@ -1,0 +1,266 @@
+# Read-back check of one hand-off view
+
+set view $env(VIEW_FILE)
+set top $env(DESIGN_TOP)
+
+proc fail {message} {
+    error "$::view: $message"
+}
+
+proc microns {dbu} {
+    expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+# The group of one pin in a Liberty file
+proc pin_group {text pin} {
+    set start [string first "pin(\"$pin\")" $text]
+    set end [string first "\n    \}\n" $text $start]
+    if {$start < 0 || $end < 0} {
+        fail "no pin $pin"
+    }
+    string range $text $start $end
+}
+
+# The routed block and its ports, with a corner's libraries where the view
+# needs timing
+dict for {corner libs} $env(VIEW_CORNER_LIBS) {
+    foreach lib $libs {
+        read_liberty $lib
+    }
+}
+read_db $env(RESULTS_DIR)/final.odb
+set block [ord::get_db_block]
+set ports {}
+foreach bterm [$block getBTerms] {
+    dict set ports [$bterm getName] [list [$bterm getIoType] [$bterm getSigType]]
+}
+set signal_ports [dict filter $ports script {name kind} {
+    expr {[lindex $kind 1] ni {POWER GROUND}}
+}]
+
+set file [open $view]
+set text [read $file]
+close $file
+set report_file $env(REPORTS_DIR)/views.txt
+set earlier ""
+if {[file exists $report_file]} {
+    set file [open $report_file]
+    set earlier [read $file]
+    close $file
+}
+set report [open $report_file a]
+
+proc check_liberty {} {
+    global view top text earlier report signal_ports
+    read_liberty $view
+    set library [file rootname [file tail $view]]
+    set corner [string range $library [string length $top]+1 end]
+    set cell [get_lib_cells -quiet $library/$top]
+    if {$cell eq ""} {
+        fail "no cell $top in library $library"
+    }
+
+    # Pins against the signal ports
+    set pins {}
+    foreach pin [get_lib_pins $library/$top/*] {
+        dict set pins [get_name $pin] [string toupper [get_property $pin direction]]
+    }
+    dict for {name kind} $signal_ports {
+        if {![dict exists $pins $name]} {
+            fail "port $name has no pin"
+        }
+        if {[dict get $pins $name] ne [lindex $kind 0]} {
+            fail "pin $name is [dict get $pins $name] and the port [lindex $kind 0]"
+        }
+    }
+    if {[dict size $pins] != [dict size $signal_ports]} {
+        fail "[dict size $pins] pins for [dict size $signal_ports] signal ports"
+    }
+
+    # Arcs by kind, and each clock's checks and clock to output
+    set kinds {}
+    set clocked {}
+    set arcs [get_timing_edges -of_objects $cell]
+    foreach arc $arcs {
+        dict incr kinds [$arc role]
+        dict set clocked [list [$arc role] [[$arc from] name]] 1
+    }
+    foreach clock {clk hclk} {
+        foreach role {setup hold {Reg Clk to Q}} {
+            if {![dict exists $clocked [list $role $clock]]} {
+                fail "no $role arc from $clock"
+            }
+        }
+    }
+
+    set area [get_property $cell area]
+    if {!($area > 0)} {
+        fail "area $area"
+    }
+
+    # The corner's conditions, as its name gives them (1p08V_125C, 1p32V_m40C)
+    if {![regexp {_(\d+)p(\d+)V_(m?)(\d+)C$} $corner -> volts hundredths minus degrees]} {
+        fail "corner $corner names no voltage and temperature"
+    }
+    set expected_voltage $volts.$hundredths
+    set expected_temperature [expr {$minus eq "m" ? -$degrees : $degrees}]
+    if {![regexp {nom_voltage : ([-0-9.]+)} $text -> voltage]
+        || ![regexp {nom_temperature : ([-0-9.]+)} $text -> temperature]} {
+        fail "no nominal voltage or temperature"
+    }
+    if {abs($voltage - $expected_voltage) > 0.001 || abs($temperature - $expected_temperature) > 0.01} {
+        fail "conditions $voltage V and $temperature C for corner $corner"
+    }
+
+    # Each clock's minimum period and the slowest clock to output of so_valid
+    # must fall from one corner to the next faster one. A model written with
+    # several corners loaded breaks this.
+    set figures {}
+    foreach clock {clk hclk} {
+        set pattern {timing_type : minimum_period;\s*rise_constraint\(scalar\) \{\s*values\("([0-9.]+)"\)}
+        if {![regexp $pattern [pin_group $text $clock] -> period]} {
+            fail "no minimum period on $clock"
+        }
+        lappend figures "$clock minimum period" $period
+    }
+    set delay 0.0
+    foreach {table values} [regexp -all -inline {cell_rise\([^)]*\) \{\s*values\(([^)]*)\)} [pin_group $text so_valid]] {
+        foreach value [regexp -all -inline {[0-9.]+(?:e[-+]?[0-9]+)?} $values] {
+            set delay [expr {max($delay, $value)}]
+        }
+    }
+    lappend figures "clock to so_valid" $delay
+    dict for {figure value} $figures {
+        if {!($value > 0)} {
+            fail "no $figure"
+        }
+        set slower [regexp -all -inline -line "^liberty .* $figure (\[0-9.\]+) ns" $earlier]
+        if {[llength $slower] && $value >= [lindex $slower end]} {
+            fail "$figure $value ns is not below the slower corner's [lindex $slower end] ns"
+        }
+    }
+
+    set names {setup setup hold hold {Reg Clk to Q} {clock to output} combinational combinational}
+    set counts [lmap {role name} $names {
+        if {![dict exists $kinds $role]} continue
+        string cat [dict get $kinds $role] " " $name
+    }]
+    set others [expr {[llength $arcs] - [tcl::mathop::+ {*}[lmap count $counts {lindex $count 0}]]}]
+    puts $report [format "liberty %s: %d pins, %d arcs (%s, %d on the clock pins), area %.0f um2, %s V %s C, %s" \
+        $corner [dict size $pins] [llength $arcs] [join $counts ", "] $others $area $voltage $temperature \
+        [join [lmap {figure value} $figures {format "%s %.3f ns" $figure $value}] ", "]]
+}
+
+proc check_lef {} {
+    global view top report ports block
+    read_lef -library $view
+    set master [[ord::get_db] findMaster $top]
+    if {$master eq "NULL"} {
+        fail "no macro $top"
+    }
+    set die [$block getDieArea]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    if {$width != [$die dx] || $height != [$die dy]} {
+        fail "size [microns $width] x [microns $height] um, the die is [microns [$die dx]] x [microns [$die dy]] um"
+    }
+
+    # Pins against all ports, the supplies included
+    set found 0
+    set sides {}
+    set supplies {}
+    foreach mterm [$master getMTerms] {
+        set name [$mterm getName]
+        if {![dict exists $ports $name]} {
+            fail "pin $name is no port of the block"
+        }
+        lassign [dict get $ports $name] direction type
+        if {[$mterm getIoType] ne $direction || [$mterm getSigType] ne $type} {
+            fail "pin $name is [$mterm getIoType] [$mterm getSigType] and the port $direction $type"
+        }
+        incr found
+        set boxes [concat {*}[lmap mpin [$mterm getMPins] {$mpin getGeometry}]]
+        if {![llength $boxes]} {
+            fail "pin $name has no shape"
+        }
+        if {$type in {POWER GROUND}} {
+            foreach box $boxes {
+                if {[[$box getTechLayer] getName] ne "TopMetal1"} {
+                    fail "supply pin $name has a shape on [[$box getTechLayer] getName]"
+                }
+            }
+            dict set supplies $name [llength $boxes]
+            continue
+        }
+        foreach box $boxes {
+            if {[$box xMin] == 0} {
+                set side west
+                set along [$box yMin]
+            } elseif {[$box xMax] == $width} {
+                set side east
+                set along [$box yMin]
+            } elseif {[$box yMin] == 0} {
+                set side south
+                set along [$box xMin]
+            } elseif {[$box yMax] == $height} {
+                set side north
+                set along [$box xMin]
+            } else {
+                fail "pin $name lies off the edge"
+            }
+            dict lappend sides [list $side [[$box getTechLayer] getName]] [microns $along]
+        }
+    }
+    if {$found != [dict size $ports]} {
+        fail "$found pins for [dict size $ports] ports"
+    }
+    foreach net {VDD VSS} {
+        if {![dict exists $supplies $net]} {
+            fail "no supply pin $net"
+        }
+    }
+
+    set blocked [lsort -unique [lmap box [$master getObstructions] {[$box getTechLayer] getName}]]
+    puts $report [format "lef: %.2f x %.2f um, %d pins, obstructions on %s" \
+        [microns $width] [microns $height] $found [join $blocked ", "]]
+    puts $report "lef supply pins on TopMetal1: [join [lmap {net count} $supplies {list $net $count shapes}] ", "]"
+    dict for {key places} $sides {
+        lassign $key side layer
+        set places [lsort -real $places]
+        puts $report [format "lef %s edge: %d pins on %s, from %.2f to %.2f um" $side [llength $places] $layer \
+            [lindex $places 0] [lindex $places end]]
+    }
+}
+
+proc check_sdc {} {
+    global view text report env top
+    if {[dict size $env(VIEW_CORNER_LIBS)] != 1} {
+        fail "the constraints are read back at one corner"
+    }
+    set corner [lindex $env(VIEW_CORNER_LIBS) 0]
+    read_spef $env(VIEWS_DIR)/${top}_$corner.spef
+    read_sdc $view
+    set periods {}
+    foreach clock {clk hclk} {
+        set found [get_clocks -quiet $clock]
+        if {$found eq ""} {
+            fail "no clock $clock"
+        }
+        lappend periods [format "%s %.4f ns" $clock [get_property $found period]]
+    }
+    foreach port {scan_en test_mode} {
+        if {[string first "set_case_analysis 0 \[get_ports {$port}\]" $text] < 0} {
+            fail "$port is not held at 0"
+        }
+    }
+    puts $report [format "sdc: %s, read back at %s with setup slack %.3f ns and hold slack %.3f ns" \
+        [join $periods ", "] $corner [worst_slack -max] [worst_slack -min]]
+}
+
+switch -- [file extension $view] {
+    .lib { check_liberty }
+    .lef { check_lef }
+    .sdc { check_sdc }
+    default { fail "no check for this kind of file" }
+}
+close $report

@@ -1,0 +1,20 @@
+# Constraints of the func mode as the timer holds them
+
+set corners [dict keys $env(VIEW_CORNER_LIBS)]
+define_corners {*}$corners
+dict for {corner libs} $env(VIEW_CORNER_LIBS) {
+    foreach lib $libs {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $env(RESULTS_DIR)/final.odb
+foreach corner $corners {
+    read_spef -corner $corner $env(VIEWS_DIR)/$env(DESIGN_TOP)_$corner.spef
+}
+
+# Behind the tree the port budgets count from the register nearest the mean
+# clock arrival at every corner, and the written file names it as the
+# reference pin.
+set clock_tree_built 1
+read_sdc $env(SDC_FILE)
+write_sdc -no_timestamp $env(VIEWS_DIR)/$env(DESIGN_TOP).sdc
