@@ -307,7 +307,7 @@ xcheck:
 		[ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(XCHECK_DIR)/$$first.log || failed=1; \
 	done; [ $$failed -eq 0 ]
 
-# Continuous integration: the model check, lock, design, bench and mutants,
+# Continuous integration: the model check, lock, design, bench, coverage and mutants,
 # the flow through placement with its checks, equivalence, the early
 # sign-off and the floorplan check.
 .PHONY: ci

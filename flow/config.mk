@@ -1,6 +1,10 @@
 # Layout settings for naivasha_ici, by stage
 
 # Kit
+# The machine sets both; these are its install paths where a shell has not.
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef

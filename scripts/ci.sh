@@ -37,7 +37,7 @@ signoff_check() {
 
 check model python3 model/check_model.py
 check function signoff_check build/ci/function.out \
-    run signoff/naivasha_ici.toml --only lock,design,bench,mutants --out build/signoff_ci
+    run signoff/naivasha_ici.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 check flow make ci-flow THREADS=4
 check equivalence make equivalence THREADS=4
 check early make early THREADS=4
