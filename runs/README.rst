@@ -1,0 +1,83 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the slow
+corner for setup and the worse of both corners for hold, in ns; placed
+figures use ideal clocks. Area is the standard-cell area without fill. The
+records beside this file give the cause and fix of each run that changed the
+design or the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 8 8 8 10 8 10 12
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow (gcells)
+     - DRC
+     - Area (mm2)
+     - Record
+   * - Q trial
+     - f3d8589
+     - synthesis at Q = 2, 3, 4
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0.55 / 0.67 / 0.79
+     - ``q_choice.rst``
+   * - First placement (Q = 3)
+     - a3faecd
+     - detailed placement
+     - +0.38
+     - 0
+     - -0.67
+     - 
+     - 
+     - 0.79
+     - 
+   * - First global route
+     - f8f31fb (RTL), flow scripts before b35b361
+     - global route
+     - 
+     - 
+     - 
+     - 31,712
+     - 
+     - 
+     - ``grid_overflow.rst``
+   * - First routed layout (Q = 2)
+     - f8f31fb (RTL), flow scripts before b35b361
+     - GDS, whole sign-off
+     - +0.81 (global route)
+     - 0
+     - +0.10
+     - 1
+     - 0 (router), drc stopped
+     - 0.67
+     - ``first_signoff.rst``
+   * - Root clock gate
+     - 95aae68 (RTL), flow of b35b361
+     - GDS, power script
+     - +0.36
+     - 0
+     - +0.07
+     - 1
+     - 0 (router)
+     - 0.67
+     - ``root_gate_power.rst``
+   * - Release run
+     - 957ebe6
+     - GDS, whole sign-off
+     - +0.60
+     - 0
+     - +0.035
+     - 0
+     - 0 (router and kit deck)
+     - 0.68
+     - ``release.rst``
