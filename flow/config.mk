@@ -71,10 +71,12 @@ PLACE_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 # IHP's Liberty limits every fanout to 8, the tree's leaves included.
 CTS_CLUSTER_SIZE = 8
 # The SRAM's input hold at the slow corner is up to 1.2 ns on A_DIN and 1.4 ns
-# on A_ADDR, so its clock leads the interface registers by at least 0.9 ns,
-# with 0.1 ns to spare for what routing takes back.
+# on A_ADDR, so its clock leads the interface registers by at least 0.9 ns.
+# The tree builder lands the earliest register of the decision SRAM about
+# 0.11 ns short of the latency asked (0.886 ns at 1.0 in the release run), so
+# it is asked for 1.1 ns.
 SRAM_CLOCK_PIN = A_CLK
-SRAM_CLOCK_LEAD = 1.0
+SRAM_CLOCK_LEAD = 1.1
 # Repair after the tree, at the slow and fast corners. The SRAMs' inputs
 # want hold margin, since their hold time is long against the estimate.
 HOLD_MARGIN = 0.1
