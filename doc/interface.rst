@@ -215,7 +215,12 @@ last results may still wait in the 32-entry output buffer. A
 carrier with ``si_start`` is accepted only when a symbol record is free, so
 ``si_ready`` stays low on such a carrier until the oldest symbol's last pass
 has read all its carriers. ``si_ready`` is also low while the write queue or
-the 10,240-word ring is full, and while the compute domain is in reset.
+the 10,240-word ring is full, and while the compute domain is in reset. Into
+an empty block whose results are not taken, exactly 10,240 carriers of
+symbols that fit the records are accepted before ``si_ready`` falls for lack
+of ring room. Once the engine is free, a symbol of N carriers at I
+iterations sends its last result within I x N + 200 cycles of its last
+carrier while ``so_ready`` stays high.
 
 Result stream
 -------------
