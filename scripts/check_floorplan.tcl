@@ -1,4 +1,8 @@
 # Holds the placed layout and the flow's settings to the floorplan and scan targets
+#
+# Shown failing on a bad input: a copy of the placed DEF with u_ring2's macro
+# turned from FS to N (make check-floorplan PLACED_DEF=...) fails on its
+# orientation, and hand-stitched DEFs with eight chains fail the chain count.
 
 set utilization_target 53.0
 set aspect_target 4.0
