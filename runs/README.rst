@@ -81,3 +81,13 @@ design or the flow.
      - 0 (router and kit deck)
      - 0.68
      - ``release.rst``
+   * - SRAM lead 1.1 ns
+     - 3d20dcb
+     - GDS, whole sign-off
+     - +0.77
+     - 0
+     - +0.082
+     - 1
+     - 0 (router and kit deck)
+     - 0.68
+     - ``release.rst``

@@ -48,16 +48,64 @@ register, and by 0.886 to 1.051 ns in ``make clock-report``, which measures
 from the earliest one; the decision SRAM misses the plan's 0.9 ns there by
 14 ps while sign-off's hold is met.
 
-What failed and what is open
-----------------------------
+What failed on 957ebe6
+----------------------
 
-The VSS drop is 3.14% at the west end. The feed points (where an assumed chip
+The VSS drop was 3.14% at the west end (14.6, 1032.2 um), next to leaf
+clock buffers of the compute tree. The feed points (where an assumed chip
 TopMetal2 grid of 400 um pitch crosses the TopMetal1 straps) read 0 V in the
-solver's map, and the drop grows between the feed rows and along the strip
-toward the west end, where the clock root and the AHB bridge sit; VDD peaks at
-1.21%. The rails meet every TopMetal1 strap through a via stack, evenly along
-the strip, so the cause is not yet known. Both misses stand in
-``signoff/pending``. The kit's extra DRC rules and density were not run.
-The power figures of ``make power`` and the bench figures are the same as on
-the earlier layout of the same RTL, since the flow repeats exactly at a fixed
-thread count. ``runs/signoff.csv`` holds this run's main figures.
+solver's map, and the rails meet every TopMetal1 strap through a via stack,
+evenly along the strip. ``make clock-report`` found the decision SRAM's clock
+0.886 ns ahead of its earliest interface register against the plan's 0.9 ns,
+with 1.0 ns asked of the tree builder. Both misses went into
+``signoff/pending``.
+
+Second run on 3d20dcb
+---------------------
+
+Commit 3d20dcb asked the tree for 1.1 ns of SRAM lead. ``make signoff``
+rebuilt every stage (the settings file changed) and ran the command and the
+project's checks again.
+
+.. code-block:: text
+
+   FAIL  ir           2 of 3 items passed, 1553 s
+           fail pending/drop/VSS: nothing fails under the pending row
+           naivasha_ici:ir:drop/VSS: remove the row
+   VDD.log:Percentage drop  : 1.34 %
+   VSS.log:Percentage drop  : 2.07 %
+   SIGNOFF FAIL naivasha_ici (not signed off): 28 passed; failed: ir
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 957ebe6
+     - 3d20dcb
+   * - Setup slack, sign-off (ns)
+     - +0.60
+     - +0.77
+   * - Hold slack, sign-off (ns)
+     - +0.035
+     - +0.082
+   * - IR drop VSS / VDD
+     - 3.14% / 1.21%
+     - 2.07% / 1.34%
+   * - Decision SRAM lead, slow corner (ns)
+     - 0.886
+     - 1.023
+   * - Idle / partial against full load
+     - 6.1% / 21.0%
+     - 5.3% / 20.4%
+   * - Cells after layout
+     - 41,983
+     - 41,869
+
+The new tree moved the leaf buffers at the west end, and the drop there fell
+below the limit; we did not find out which part of the old tree drew the
+current, so a layout change can bring the drop back near 3%, and it should be
+watched. All four project checks passed. The command failed only the stale
+pending row, so both rows are removed and the pending list is empty. A whole
+run with the empty list has not been made; it is the next run. The kit's
+extra DRC rules and density were not run. ``runs/signoff.csv`` holds the
+3d20dcb run's main figures.
