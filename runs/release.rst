@@ -109,3 +109,16 @@ pending row, so both rows are removed and the pending list is empty. A whole
 run with the empty list has not been made; it is the next run. The kit's
 extra DRC rules and density were not run. ``runs/signoff.csv`` holds the
 3d20dcb run's main figures.
+
+Confirming run
+--------------
+
+``signoff run signoff/naivasha_ici.toml`` on the same layout, with the
+repository at commit fd8b644 and the pending list empty, gave the verdict:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1550 s
+   PASS  drc          3 of 3 items passed, 2118 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS naivasha_ici: 30 passed; not applicable: frozen, rebuilt, levels, faults
