@@ -544,6 +544,15 @@ The RTL is frozen from the first full pass to GDS and sign-off. The
 floorplan netlist at Q = 2 holds 3,503,972 um2 of cells and macros, which at
 53% utilization and 4:1 gives a core of 5,142.72 x 1,288.98 um (52.86%) and a
 die of 5,162.88 x 1,311.66 um with the 10 um margin. This outline is now
-fixed. From here on an RTL change needs a reason from a report, a review or a
-failing test, named in its commit.
+fixed, and the floorplan script takes the die and core boxes from the flow
+settings, not from the netlist. The die area of 6,771,943 um2 is a goal of
+the block's limits (at most 6,772,000 um2).
+
+The floorplan reports the utilization of the netlist that it reads and stops
+when that netlist takes more than 56% of the frozen core. That is about
+208,000 um2, or 38%, more standard-cell area than the frozen netlist, and
+above it the outline, the channels and the grid must be reviewed again. A
+netlist inside the bound keeps the frozen outline. From here on an RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit.
 

@@ -24,14 +24,18 @@ SRAM_CELL = RM_IHPSG13_1P_2048x64_c2_bm_bist
 SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*
 
 # Floorplan
-CORE_UTILIZATION = 53
-CORE_ASPECT = 0.25
-CORE_MARGIN = 10
+# The outline was frozen at RTL freeze from 53% utilization of the
+# synthesized netlist on a 4:1 core, with a margin of whole sites and rows.
+DIE_AREA = 0 0 5162.88 1311.66
+CORE_AREA = 10.08 11.34 5152.80 1300.32
+CORE_UTILIZATION_MAX = 56
 MACRO_ROW = u_ring0 u_ring1 u_ring2 u_dec u_ring3 u_ring4
 MACRO_ORIENT = MX
 CENTRE_CHANNEL = 75
 SIDE_CHANNEL = 30
 MACRO_HALO = 10
+PIN_BAND_HEIGHT = 30
+PIN_BAND_DENSITY = 30
 PINS_NORTH = si_*
 PINS_SOUTH = so_*
 PINS_WEST = clk rst_n hclk hresetn ahb_* scan_en test_mode scan_in* scan_out*

@@ -15,33 +15,30 @@ foreach lib [[ord::get_db] getLibs] {
     if {$site ne "NULL"} break
 }
 set site_width [microns [$site getWidth]]
-set row_height [microns [$site getHeight]]
 
 proc snap {value step} {
     expr {ceil($value / $step - 1e-9) * $step}
 }
 
 # Outline
-# The core is sized on the area of every instance of the synthesized netlist,
-# macros included, and then rounded up to whole sites and rows.
+# The die and core are frozen. The cell area of every instance of the
+# synthesized netlist, macros included, is reported against the core, and
+# the floorplan stops when the netlist no longer fits it.
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-set core_area [expr {$cell_area / ($env(CORE_UTILIZATION) / 100.0)}]
-set core_width [snap [expr {sqrt($core_area / $env(CORE_ASPECT))}] $site_width]
-set core_height [snap [expr {$core_width * $env(CORE_ASPECT)}] $row_height]
-set margin_x [snap $env(CORE_MARGIN) $site_width]
-set margin_y [snap $env(CORE_MARGIN) $row_height]
-set core_left $margin_x
-set core_bottom $margin_y
-set core_right [expr {$margin_x + $core_width}]
-set core_top [expr {$margin_y + $core_height}]
+lassign $env(CORE_AREA) core_left core_bottom core_right core_top
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+set utilization [expr {100.0 * $cell_area / ($core_width * $core_height)}]
+if {$utilization > $env(CORE_UTILIZATION_MAX)} {
+    error [format "the netlist takes %.2f%% of the frozen core, above the %s%% at which it still fits" \
+        $utilization $env(CORE_UTILIZATION_MAX)]
+}
 
-initialize_floorplan -site $env(SITE) \
-    -die_area [list 0 0 [expr {$core_right + $margin_x}] [expr {$core_top + $margin_y}]] \
-    -core_area [list $core_left $core_bottom $core_right $core_top]
+initialize_floorplan -site $env(SITE) -die_area $env(DIE_AREA) -core_area $env(CORE_AREA)
 
 # Tracks
 # The platform's tracks miss the cell grid, so every layer up to Metal5 gets
@@ -94,6 +91,18 @@ foreach inst $row {
     create_blockage -region [list $left $core_bottom $right $top]
 }
 
+# The macros' interface registers gather in the rows just above the halos,
+# and the buses along the strip pass them there, so those rows took most of
+# the horizontal routing at global route. A partial keep-out caps their cell
+# density, which spreads the registers and their wires over more rows.
+foreach inst $row {
+    set box [$inst getBBox]
+    set bottom [expr {[microns [$box yMax]] + $halo}]
+    create_blockage -region [list [expr {max($core_left, [microns [$box xMin]] - $halo)}] $bottom \
+        [expr {min($core_right, [microns [$box xMax]] + $halo)}] [expr {$bottom + $env(PIN_BAND_HEIGHT)}]] \
+        -max_density $env(PIN_BAND_DENSITY)
+}
+
 # The narrow channels carry no signals and stay empty up to the halo line.
 foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
     if {$east eq [lindex $row $centre]} continue
@@ -141,7 +150,7 @@ place_pins -hor_layers $env(PIN_LAYER_HORIZONTAL) -ver_layers $env(PIN_LAYER_VER
 # Report
 set report [open $reports/floorplan.txt w]
 puts $report [format "cell area %.1f um2, core %.2f x %.2f um, utilization %.2f%%" \
-    $cell_area $core_width $core_height [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
+    $cell_area $core_width $core_height $utilization]
 foreach inst $row {
     set box [$inst getBBox]
     puts $report [format "%-28s %s at %.2f %.2f" [$inst getName] [$inst getOrient] [microns [$box xMin]] [microns [$box yMin]]]

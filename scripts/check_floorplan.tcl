@@ -2,9 +2,12 @@
 #
 # Shown failing on a bad input: a copy of the placed DEF with u_ring2's macro
 # turned from FS to N (make check-floorplan PLACED_DEF=...) fails on its
-# orientation, and hand-stitched DEFs with eight chains fail the chain count.
+# orientation, hand-stitched DEFs with eight chains fail the chain count, and
+# a copy with the die 0.48 um wider fails the die and core outline.
 
-set utilization_target 53.0
+set die_target {0.0 0.0 5162.88 1311.66}
+set core_target {10.08 11.34 5152.80 1300.32}
+set utilization_max 56.0
 set aspect_target 4.0
 set row_target {u_ring0 u_ring1 u_ring2 u_dec u_ring3 u_ring4}
 set centre_channel_target 75.0
@@ -13,6 +16,13 @@ set chain_target 9
 set tolerance 0.5
 
 set failures 0
+proc same_box {a b} {
+    if {[llength $a] != 4 || [llength $b] != 4} { return 0 }
+    foreach x $a y $b {
+        if {abs($x - $y) > 0.001} { return 0 }
+    }
+    return 1
+}
 proc verdict {ok text} {
     puts "[expr {$ok ? "pass" : "FAIL"}]  $text"
     if {!$ok} { incr ::failures }
@@ -34,8 +44,9 @@ set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 
 # Settings
-verdict [expr {$env(CORE_UTILIZATION) == $utilization_target}] "utilization setting $env(CORE_UTILIZATION)%"
-verdict [expr {abs(1.0 / $env(CORE_ASPECT) - $aspect_target) < 0.01}] "aspect setting $env(CORE_ASPECT)"
+verdict [same_box $env(DIE_AREA) $die_target] "die setting $env(DIE_AREA)"
+verdict [same_box $env(CORE_AREA) $core_target] "core setting $env(CORE_AREA)"
+verdict [expr {$env(CORE_UTILIZATION_MAX) == $utilization_max}] "utilization bound setting $env(CORE_UTILIZATION_MAX)%"
 verdict [expr {$env(MACRO_ROW) eq $row_target}] "macro row setting: $env(MACRO_ROW)"
 verdict [expr {$env(SIGNAL_LAYERS) eq "Metal1-TopMetal1"}] "signal layers setting $env(SIGNAL_LAYERS)"
 
@@ -56,8 +67,15 @@ while {[gets $netlist line] >= 0} {
 }
 close $netlist
 set utilization [expr {100.0 * $area / ($core_width * $core_height)}]
-verdict [expr {$count > 0 && abs($utilization - $utilization_target) < 1.0}] \
-    [format "utilization %.2f%% of %d cells (%.0f um2) in a core of %.2f x %.2f um" $utilization $count $area $core_width $core_height]
+verdict [expr {$count > 0 && $utilization <= $utilization_max}] \
+    [format "utilization %.2f%% of %d cells (%.0f um2) in a core of %.2f x %.2f um, at most %.0f%%" \
+    $utilization $count $area $core_width $core_height $utilization_max]
+
+# Frozen outline
+set die_box [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+verdict [same_box $die_box $die_target] [format "die %s, %.0f um2" $die_box [expr {[um [$die dx]] * [um [$die dy]]}]]
+verdict [same_box $core_box $core_target] "core $core_box"
 set aspect [expr {$core_width / $core_height}]
 verdict [expr {abs($aspect - $aspect_target) < 0.02 * $aspect_target}] [format "core outline %.3f:1" $aspect]
 
@@ -83,7 +101,7 @@ foreach inst $macros {
 set centre [expr {[llength $macros] / 2}]
 set hard {}
 foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} { lappend hard [$blockage getBBox] }
+    if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} { lappend hard [$blockage getBBox] }
 }
 foreach west [lrange $macros 0 end-1] east [lrange $macros 1 end] {
     set left [[$west getBBox] xMax]
