@@ -16,13 +16,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $env(RAIL_WIDTH) -followpins
 
-# Metal5 runs along the rails, so each stripe lies on a rail of its own net
-# and leaves room for the rail vias of the other net. Rails alternate VSS and
-# VDD from the core's bottom edge, so the VSS stripe sits on rail 10 and the
-# VDD stripe on rail 19, and the pitch is an even number of rows.
+# Metal5 stripes tie the straps together across the strip. Each lies in the
+# middle of a row, clear of both rails, because a stripe over a rail of its
+# own net takes that rail's connection, which then gets one small via array
+# in the middle of the strip in place of a via stack at every strap. Such
+# rails were fed from the middle alone and dropped up to 38 mV at the ends of
+# the strip. The VSS stripe sits in row 10 and the VDD stripe in row 19, and
+# the pitch is an even number of rows.
 set row_height [microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
 add_pdn_stripe -grid core -layer Metal5 -width $env(STRIPE_WIDTH) -pitch $env(STRIPE_PITCH) -starts_with GROUND \
-    -offset [expr {10 * $row_height - $env(STRIPE_WIDTH) / 2}] -spacing [expr {9 * $row_height - $env(STRIPE_WIDTH)}]
+    -offset [expr {10.5 * $row_height}] -spacing [expr {9 * $row_height - $env(STRIPE_WIDTH)}]
 
 # Between the macros only the centre channel keeps rows, so the straps are
 # shifted to put one VDD and one VSS strap into it, a quarter pitch either
@@ -37,13 +40,10 @@ set strap_offset [expr {fmod($strap_start, $env(STRAP_PITCH))}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $env(STRAP_WIDTH) -pitch $env(STRAP_PITCH) -starts_with POWER \
     -offset $strap_offset
 
-# The rails meet the Metal5 stripes above them in one short via stack each,
-# and otherwise through the TopMetal1 straps. A Metal1 to Metal5 connection
-# along the whole rail lays via arrays on Metal2 to Metal4 over the full core
-# width, which no vertical route can cross. The short stacks keep the rails in
-# the centre channel and at the east end, which reach no strap, on the grid.
+# Every rail meets every strap that crosses it in one via stack. The rails
+# between the macros and at both ends of the macro row reach one strap of
+# their net in each channel.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal1 Metal5} -max_columns 4
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM grid
