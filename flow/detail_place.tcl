@@ -65,6 +65,47 @@ foreach inst $ties {
 }
 puts "constant nets: [llength [lsort -unique $repeaters]] buffers and inverters removed, [llength [dict get $loads 0]] loads tied low, [llength [dict get $loads 1]] high"
 
+# SRAM constant pins
+# Three of the five pins in each SRAM bit are constant. A tie for each pin
+# runs as many wires through the keep-out into the pin row as the signals
+# there, and that row held the only gcells over capacity at global route.
+# Runs of adjacent pins of one value share a tie above the keep-out, so that
+# their wire runs along the pin row, and the runs stay within the fanout
+# limit of 8.
+set sram_ties 0
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+foreach macro [macros] {
+    set top [expr {[microns [[$macro getBBox] yMax]] + $env(MACRO_HALO)}]
+    set tie_y [expr {ceil($top / $row_height - 1e-9) * $row_height}]
+    foreach value {0 1} {
+        set constant [$block findNet "constant_$value"]
+        if {$constant eq "NULL"} continue
+        set pins {}
+        foreach iterm [$constant getITerms] {
+            if {[$iterm getInst] eq $macro} { lappend pins [list [microns [[$iterm getBBox] xMin]] $iterm] }
+        }
+        set pins [lsort -real -index 0 $pins]
+        for {set first 0} {$first < [llength $pins]} {incr first 8} {
+            set run [lrange $pins $first [expr {$first + 7}]]
+            lassign [dict get $tie_ports $value] master port
+            set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] "sram_tie_${value}_$sram_ties"]
+            set x [expr {([lindex $run 0 0] + [lindex $run end 0]) / 2}]
+            $tie setLocation [expr {round($x * [$block getDbUnitsPerMicron])}] [expr {round($tie_y * [$block getDbUnitsPerMicron])}]
+            $tie setPlacementStatus PLACED
+            set net [odb::dbNet_create $block "sram_constant_${value}_$sram_ties"]
+            [$tie findITerm $port] connect $net
+            foreach pin $run {
+                set iterm [lindex $pin 1]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            set_dont_touch [get_nets [$net getName]]
+            incr sram_ties
+        }
+    }
+}
+puts "SRAM constant pins: $sram_ties shared ties"
+
 # Every port that switches gets a buffer of its own.
 buffer_ports
 estimate_parasitics -placement

@@ -14,11 +14,10 @@ foreach pair $env(ROUTE_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $share
 }
 
-# The router stops the stage where a gcell is short of tracks. It may end
-# with a few gcells over the capacity that the adjustments leave, which the
-# report counts.
-# The router writes the report only when some gcell is over, so it is
-# removed first and a missing one means none.
+# The router writes the congestion report only when some gcell is over the
+# capacity that the adjustments leave, so it is removed first and a missing
+# one means none. Detailed routing starts only from global routes with none
+# over, so the stage fails on any after its reports are written.
 file delete -force $reports/congestion.rpt
 global_route -congestion_iterations $env(ROUTE_ITERATIONS) -congestion_report_file $reports/congestion.rpt -verbose
 set crowded 0
@@ -52,3 +51,7 @@ report_checks -path_delay min -group_path_count 5 -format end -scenes fast >> $r
 report_checks -path_delay max -group_path_count 1 -scenes slow -fields {slew capacitance fanout} >> $reports/global_route_paths.txt
 
 save_stage global_route
+
+if {$crowded} {
+    error "$crowded gcells over the adjusted capacity, listed in $reports/congestion.rpt"
+}
