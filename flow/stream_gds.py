@@ -46,5 +46,8 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != design.cell_index():
         layout.prune_cell(cell.cell_index(), -1)
 
-layout.write(out)
+# No timestamps, so that a rebuild of the same DEF gives the same bytes.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print(f"wrote {out}: {len(design.called_cells())} cells under {top}")
