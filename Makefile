@@ -143,23 +143,27 @@ VIEW_LIBS_fast_1p32V_m40C = $(CELL_FAST_LIB) $(SRAM_FAST_LIB)
 VIEW_CAP_SCALES = slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88
 export VIEWS_DIR VIEW_CAP_SCALES
 
-VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.lef .v .gds .sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+# The chip times scan shift as well, so both modes get constraints.
+VIEW_MODES = func shift
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.lef .v .gds $(foreach mode,$(VIEW_MODES),_$(mode).sdc) \
+	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
 VIEW_INPUTS = Makefile flow/view_*.tcl $(SDC_FILE) $(BUILD)/final.odb $(FINAL)/$(DESIGN_TOP).v $(FINAL)/$(DESIGN_TOP).gds \
 	$(RCX_RULES) $(foreach corner,$(VIEW_CORNERS),$(VIEW_LIBS_$(corner)))
 
-# $(call view_session,SCRIPT,LOG,CORNERS,SETTINGS)
+# $(call view_session,SCRIPT,LOG,CORNERS,SETTINGS), in the func mode unless
+# SETTINGS give another
 view_session = { SIGNOFF_MODE=func VIEW_CORNER_LIBS='$(foreach corner,$(3),$(corner) {$(VIEW_LIBS_$(corner))})' $(4) \
 	$(call run_layout,flow/view_$(1).tcl,$(LOGS)/views_$(2).log); }
 
-views_command = rm -f $(REPORTS_DIR)/views.txt && mkdir -p $(VIEWS_DIR) \
+views_command = rm -f $(REPORTS_DIR)/views.txt && rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR) \
 	&& cp $(FINAL)/$(DESIGN_TOP).v $(FINAL)/$(DESIGN_TOP).gds $(VIEWS_DIR) \
 	&& $(call view_session,spef,spef) \
 	&& $(call view_session,lef,lef) \
 	$(foreach corner,$(VIEW_CORNERS),&& $(call view_session,liberty,liberty_$(corner),$(corner))) \
-	&& $(call view_session,sdc,sdc,$(VIEW_CORNERS)) \
+	$(foreach mode,$(VIEW_MODES),&& $(call view_session,sdc,sdc_$(mode),$(VIEW_CORNERS),SIGNOFF_MODE=$(mode))) \
 	&& $(call view_session,check,check_lef,,VIEW_FILE=$(VIEWS_DIR)/$(DESIGN_TOP).lef) \
 	$(foreach corner,$(VIEW_CORNERS),&& $(call view_session,check,check_$(corner),,VIEW_FILE=$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib)) \
-	&& $(call view_session,check,check_sdc,$(firstword $(VIEW_CORNERS)),VIEW_FILE=$(VIEWS_DIR)/$(DESIGN_TOP).sdc)
+	$(foreach mode,$(VIEW_MODES),&& $(call view_session,check,check_sdc_$(mode),$(firstword $(VIEW_CORNERS)),VIEW_FILE=$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc))
 
 views: gds
 	@$(call stage,views,$(VIEW_INPUTS),$(VIEW_FILES) $(REPORTS_DIR)/views.txt,$(views_command))

@@ -48,8 +48,10 @@ otherwise be counted into every input arc.
      - Final netlist, without fill cells
    * - ``naivasha_ici.gds``
      - Layout with the kit's cell and SRAM layouts merged in
-   * - ``naivasha_ici.sdc``
+   * - ``naivasha_ici_func.sdc``
      - Constraints of the functional mode as the timer holds them
+   * - ``naivasha_ici_shift.sdc``
+     - Constraints of scan shift, with both clocks at 40 ns
 
 The kit characterizes the SRAM's fast view at -55 C, and the fast model uses
 it with the cells at -40 C.
@@ -69,8 +71,10 @@ supply pins only on TopMetal1 and the block's exact outline. Each Liberty file
 must parse, hold every signal port with its direction, carry setup, hold and
 clock-to-output arcs for both clocks, and match its corner's voltage and
 temperature. Both clocks' minimum periods and the clock-to-output of
-``so_valid`` must fall from slow to typical to fast. The SDC must define both
-clocks and hold ``scan_en`` and ``test_mode`` at 0. The SPEF files are read
+``so_valid`` must fall from slow to typical to fast. Each SDC must define both
+clocks and give every scan port a ``-max`` delay, and it must hold
+``scan_en`` and ``test_mode`` at 0 in the func file and at 1 in the shift
+file. The SPEF files are read
 back by the sessions that write the models and the SDC. The netlist and the
 GDS are copies of the final ones and are not checked again. One run gave these
 figures:
@@ -113,8 +117,8 @@ figures:
      - 0.111
      - 0.048
 
-The SPEF files hold 42,490 nets. The SDC read back at the slow corner gives a
-setup slack of 0.338 ns, with the drivers, and the same hold slack. The
+The SPEF files hold 42,490 nets. The func SDC read back at the slow corner
+gives a setup slack of 0.338 ns, with the drivers, and the same hold slack. The
 Liberty area, 6,469,738 um2, is the sum of the instances' areas with the fill
 cells, not the outline. OpenROAD's ``read_lef`` and ``read_liberty`` read the
 LEF and all three models as well, which we tried once by hand.
@@ -128,9 +132,9 @@ interface document describes under Carrier stream. ``ahb_hrdata`` has
 clock-to-output arcs from both clocks, because the read data register runs on
 ``clk`` and is held stable while the fabric side drives it. The model leaves
 out exceptions with ``-to``, so the chip must bound that crossing as the
-block's SDC does, to one ``hclk`` period with no hold check. Scan shift is
-timed by the block's own sign-off in its shift mode, and these models do not
-cover it.
+block's SDC does, to one ``hclk`` period with no hold check. These models do
+not cover scan shift, so the chip times shift flat, with the netlist, the
+SPEF files and ``naivasha_ici_shift.sdc``.
 
 Outline and pins
 ----------------

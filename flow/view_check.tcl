@@ -234,6 +234,9 @@ proc check_lef {} {
 
 proc check_sdc {} {
     global view text report env top
+    if {![regexp "^[string map {. \\.} $top]_(func|shift)\\.sdc\$" [file tail $view] -> mode]} {
+        fail "the name gives no mode, func or shift"
+    }
     if {[dict size $env(VIEW_CORNER_LIBS)] != 1} {
         fail "the constraints are read back at one corner"
     }
@@ -248,13 +251,29 @@ proc check_sdc {} {
         }
         lappend periods [format "%s %.4f ns" $clock [get_property $found period]]
     }
+
+    # Shift opens every clock gate and the reset bypass, func holds both off.
+    set level [expr {$mode eq "shift" ? 1 : 0}]
     foreach port {scan_en test_mode} {
-        if {[string first "set_case_analysis 0 \[get_ports {$port}\]" $text] < 0} {
-            fail "$port is not held at 0"
+        if {[string first "set_case_analysis $level \[get_ports {$port}\]" $text] < 0} {
+            fail "$port is not held at $level"
         }
     }
-    puts $report [format "sdc: %s, read back at %s with setup slack %.3f ns and hold slack %.3f ns" \
-        [join $periods ", "] $corner [worst_slack -max] [worst_slack -min]]
+
+    # Every scan port keeps its budget
+    set pattern {^set_(?:input|output)_delay ([0-9.]+) .*-max .*\[get_ports \{(scan_(?:in|out)\[\d+\])\}\]$}
+    set budgets {}
+    foreach {line value name} [regexp -all -inline -line $pattern $text] {
+        dict set budgets $name $value
+    }
+    foreach port [get_ports {scan_in[*] scan_out[*]}] {
+        if {![dict exists $budgets [get_name $port]]} {
+            fail "[get_name $port] has no -max delay"
+        }
+    }
+    set budgets [lsort -real [dict values $budgets]]
+    puts $report [format "sdc %s: %s, scan ports %.3f to %.3f ns, read back at %s with setup slack %.3f ns and hold slack %.3f ns" \
+        $mode [join $periods ", "] [lindex $budgets 0] [lindex $budgets end] $corner [worst_slack -max] [worst_slack -min]]
 }
 
 switch -- [file extension $view] {

@@ -1,4 +1,8 @@
-# Constraints of the func mode as the timer holds them
+# Constraints of one mode as the timer holds them
+
+if {$env(SIGNOFF_MODE) ni {func shift}} {
+    error "constraints are handed off in the func and shift modes, not $env(SIGNOFF_MODE)"
+}
 
 set corners [dict keys $env(VIEW_CORNER_LIBS)]
 define_corners {*}$corners
@@ -17,4 +21,4 @@ foreach corner $corners {
 # reference pin.
 set clock_tree_built 1
 read_sdc $env(SDC_FILE)
-write_sdc -no_timestamp $env(VIEWS_DIR)/$env(DESIGN_TOP).sdc
+write_sdc -no_timestamp $env(VIEWS_DIR)/$env(DESIGN_TOP)_$env(SIGNOFF_MODE).sdc
