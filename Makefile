@@ -147,7 +147,8 @@ export VIEWS_DIR VIEW_CAP_SCALES
 VIEW_MODES = func shift
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.lef .v .gds $(foreach mode,$(VIEW_MODES),_$(mode).sdc) \
 	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
-VIEW_INPUTS = Makefile flow/view_*.tcl $(SDC_FILE) $(BUILD)/final.odb $(FINAL)/$(DESIGN_TOP).v $(FINAL)/$(DESIGN_TOP).gds \
+VIEW_INPUTS = Makefile flow/view_*.tcl scripts/lef_antenna.py $(SDC_FILE) $(BUILD)/final.odb \
+	$(addprefix $(FINAL)/$(DESIGN_TOP),.def .v .gds) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
 	$(RCX_RULES) $(foreach corner,$(VIEW_CORNERS),$(VIEW_LIBS_$(corner)))
 
 # $(call view_session,SCRIPT,LOG,CORNERS,SETTINGS), in the func mode unless
@@ -159,6 +160,8 @@ views_command = rm -f $(REPORTS_DIR)/views.txt && rm -rf $(VIEWS_DIR) && mkdir -
 	&& cp $(FINAL)/$(DESIGN_TOP).v $(FINAL)/$(DESIGN_TOP).gds $(VIEWS_DIR) \
 	&& $(call view_session,spef,spef) \
 	&& $(call view_session,lef,lef) \
+	&& python3 scripts/lef_antenna.py $(BUILD)/views_abstract.lef $(FINAL)/$(DESIGN_TOP).def --tech $(TECH_LEF) \
+		--lef $(CELL_LEF) $(SRAM_LEF) --out $(VIEWS_DIR)/$(DESIGN_TOP).lef --report $(REPORTS_DIR)/views.txt >/dev/null \
 	$(foreach corner,$(VIEW_CORNERS),&& $(call view_session,liberty,liberty_$(corner),$(corner))) \
 	$(foreach mode,$(VIEW_MODES),&& $(call view_session,sdc,sdc_$(mode),$(VIEW_CORNERS),SIGNOFF_MODE=$(mode))) \
 	&& $(call view_session,check,check_lef,,VIEW_FILE=$(VIEWS_DIR)/$(DESIGN_TOP).lef) \

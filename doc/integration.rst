@@ -35,7 +35,8 @@ otherwise be counted into every input arc.
    * - File
      - Content
    * - ``naivasha_ici.lef``
-     - Abstract with every port, the supply pins and obstructions
+     - Abstract with every port, the supply pins, obstructions and the
+       antenna figures of the signal pins
    * - ``naivasha_ici_slow_1p08V_125C.lib``
      - Timing model at 1.08 V and 125 C, with max RC
    * - ``naivasha_ici_typ_1p20V_25C.lib``
@@ -67,7 +68,8 @@ timed and signed off with the platform's rules.
 
 The target then reads each view back in a new session and fails if a check
 fails. The LEF must hold every port of the block with its direction, the
-supply pins only on TopMetal1 and the block's exact outline. Each Liberty file
+supply pins only on TopMetal1 and the block's exact outline. Its antenna
+figures are read back through the LEF reader (see Antennas below). Each Liberty file
 must parse, hold every signal port with its direction, carry setup, hold and
 clock-to-output arcs for both clocks, and match its corner's voltage and
 temperature. Both clocks' minimum periods and the clock-to-output of
@@ -177,6 +179,57 @@ The south pins leave through the centre channel between ring 2 and the
 decision SRAM, inside its 10 um halos. The layout flow places the pins
 within these ranges, so the chip takes them from the LEF of the layout that
 it receives.
+
+Antennas
+--------
+
+Every signal pin of the LEF carries the gate or diffusion area that it
+reaches inside the block, so that the chip's router can judge antennas on
+nets that cross the edge. ``scripts/lef_antenna.py`` adds these figures to
+the router's abstract from the final DEF and the kit's cell and SRAM LEF. An
+input gets the summed ``ANTENNAGATEAREA`` of every cell input on its net,
+under ``ANTENNAMODEL OXIDE1``. An output gets the ``ANTENNADIFFAREA`` of its
+driver and of any antenna diode on the net. A cell pin with figures on
+several layers counts with its smallest, which is the cautious side for both.
+
+Each figure names the highest layer of the port's wire inside the block,
+because the cell joins the pin only once that layer is made. For example
+``hclk`` enters on Metal3 and its wire climbs to Metal5 on the way to the
+root clock buffer, so its 1.9344 um2 of gate are given on Metal5. A chip wire
+on Metal3 or Metal4 then sees no gate of the block, which is what the wafer
+sees too. This is exact only while one cell sits on each port's net, which
+holds because the flow buffers every port, and the script stops on a port
+net with more cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 36
+
+   * - Pins
+     - Figure
+     - Range (um2)
+   * - 126 inputs
+     - gate area
+     - 0.1092 to 1.9344
+   * - 87 outputs
+     - diffusion area
+     - 0.7068 to 0.7086
+   * - ``ahb_htrans[0]``, ``ahb_hwdata[15:12]``, ``ahb_hwdata[31:28]``
+     - none, they reach no cell
+     -
+
+No antenna diode sits on a port's net in this layout. Our router writes
+gate and diffusion areas into its abstract as well, and the script stops
+unless each of them has the same value and layer as its own. The partial
+metal areas and ratios of the router's abstract are kept as written.
+
+The script fails on an unreadable LEF or DEF, on a signal pin of the
+abstract with no port net in the DEF and on a port with no pin, on a cell of
+a port's net that no LEF holds or whose pin has no figure, and on an input
+that reaches cells but no gate or an output with no diffusion. The read-back
+then requires a diffusion area on every output, a gate area on every input
+that reaches a cell and none on an input that reaches no cell, and every
+figure on the pin's own layer or above.
 
 Supplies
 --------

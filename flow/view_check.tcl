@@ -169,6 +169,7 @@ proc check_lef {} {
     set found 0
     set sides {}
     set supplies {}
+    set antenna {gate 0 diffusion 0 open 0}
     foreach mterm [$master getMTerms] {
         set name [$mterm getName]
         if {![dict exists $ports $name]} {
@@ -210,6 +211,31 @@ proc check_lef {} {
             }
             dict lappend sides [list $side [[$box getTechLayer] getName]] [microns $along]
         }
+
+        # Antenna figures, on the pin's layer or above
+        set gates {}
+        if {[$mterm hasDefaultAntennaModel]} {
+            set gates [[$mterm getDefaultAntennaModel] getGateArea]
+        }
+        set level [[[lindex $boxes 0] getTechLayer] getRoutingLevel]
+        foreach figure [concat $gates [$mterm getDiffArea]] {
+            lassign $figure area layer
+            if {!($area > 0) || $layer in {"" NULL} || [$layer getRoutingLevel] < $level} {
+                fail "pin $name has an antenna area of $area on [expr {$layer in {"" NULL} ? "no layer" : [$layer getName]}], below its pin or none"
+            }
+        }
+        set net [[$block findBTerm $name] getNet]
+        set reached [expr {$net ne "NULL" && [llength [$net getITerms]]}]
+        if {$direction eq "OUTPUT" && ![llength [$mterm getDiffArea]]} {
+            fail "output $name has no ANTENNADIFFAREA"
+        }
+        if {$direction eq "INPUT" && $reached && ![llength $gates]} {
+            fail "input $name reaches a cell and has no ANTENNAGATEAREA"
+        }
+        if {$direction eq "INPUT" && !$reached && [llength $gates]} {
+            fail "input $name reaches no cell and has an ANTENNAGATEAREA"
+        }
+        dict incr antenna [expr {$direction eq "OUTPUT" ? "diffusion" : ($reached ? "gate" : "open")}]
     }
     if {$found != [dict size $ports]} {
         fail "$found pins for [dict size $ports] ports"
@@ -230,6 +256,8 @@ proc check_lef {} {
         puts $report [format "lef %s edge: %d pins on %s, from %.2f to %.2f um" $side [llength $places] $layer \
             [lindex $places 0] [lindex $places end]]
     }
+    puts $report [format "lef antenna read back: gate area on %d inputs, diffusion area on %d outputs, %d inputs reach no cell and carry none" \
+        [dict get $antenna gate] [dict get $antenna diffusion] [dict get $antenna open]]
 }
 
 proc check_sdc {} {
