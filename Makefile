@@ -145,9 +145,9 @@ export VIEWS_DIR VIEW_CAP_SCALES
 
 # The chip times scan shift as well, so both modes get constraints.
 VIEW_MODES = func shift
-VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.lef .v .gds $(foreach mode,$(VIEW_MODES),_$(mode).sdc) \
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.lef .v .gds $(foreach mode,$(VIEW_MODES),_$(mode).sdc) _chains.txt \
 	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
-VIEW_INPUTS = Makefile flow/view_*.tcl scripts/lef_antenna.py $(SDC_FILE) $(BUILD)/final.odb \
+VIEW_INPUTS = Makefile flow/view_*.tcl flow/setup.tcl flow/config.mk scripts/lef_antenna.py $(SDC_FILE) $(BUILD)/final.odb \
 	$(addprefix $(FINAL)/$(DESIGN_TOP),.def .v .gds) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
 	$(RCX_RULES) $(foreach corner,$(VIEW_CORNERS),$(VIEW_LIBS_$(corner)))
 
@@ -164,9 +164,11 @@ views_command = rm -f $(REPORTS_DIR)/views.txt && rm -rf $(VIEWS_DIR) && mkdir -
 		--lef $(CELL_LEF) $(SRAM_LEF) --out $(VIEWS_DIR)/$(DESIGN_TOP).lef --report $(REPORTS_DIR)/views.txt >/dev/null \
 	$(foreach corner,$(VIEW_CORNERS),&& $(call view_session,liberty,liberty_$(corner),$(corner))) \
 	$(foreach mode,$(VIEW_MODES),&& $(call view_session,sdc,sdc_$(mode),$(VIEW_CORNERS),SIGNOFF_MODE=$(mode))) \
+	&& $(call view_session,scan,scan) \
 	&& $(call view_session,check,check_lef,,VIEW_FILE=$(VIEWS_DIR)/$(DESIGN_TOP).lef) \
 	$(foreach corner,$(VIEW_CORNERS),&& $(call view_session,check,check_$(corner),,VIEW_FILE=$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib)) \
-	$(foreach mode,$(VIEW_MODES),&& $(call view_session,check,check_sdc_$(mode),$(firstword $(VIEW_CORNERS)),VIEW_FILE=$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc))
+	$(foreach mode,$(VIEW_MODES),&& $(call view_session,check,check_sdc_$(mode),$(firstword $(VIEW_CORNERS)),VIEW_FILE=$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc)) \
+	&& $(call view_session,check,check_chains,,VIEW_FILE=$(VIEWS_DIR)/$(DESIGN_TOP)_chains.txt)
 
 views: gds
 	@$(call stage,views,$(VIEW_INPUTS),$(VIEW_FILES) $(REPORTS_DIR)/views.txt,$(views_command))

@@ -368,6 +368,52 @@ holds both resets inactive while it shifts. Each ``scan_out`` is gated by
 ``scan_en`` and reads 0 in functional mode. Functional mode needs
 ``scan_en`` and ``test_mode`` tied or driven to 0.
 
+``naivasha_ici_chains.txt`` describes the chains for the chip's test.
+``flow/view_scan.tcl`` traces each chain in the final database, back from
+its ``scan_out`` through buffers, inverters, the ``scan_en`` gate and each
+flop's ``SCD`` pin to its ``scan_in``, and stops if a chain passes any other
+cell, mixes clocks or misses a scan flop. The file starts with the design,
+the chain count and the scan enable port, followed by one section per chain:
+
+.. code-block:: text
+
+   chain 8
+   scan_in scan_in[8]
+   scan_out scan_out[8]
+   clock hclk
+   length 75
+   inverting no
+   flop u_ahb_bridge.phase_word[4]$_DFFE_PP_
+   ...
+   end chain
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Key
+     - Value
+   * - ``scan_in``, ``scan_out``
+     - The chain's ports
+   * - ``clock``
+     - The clock port of every flop on the chain
+   * - ``length``
+     - The number of flops
+   * - ``inverting``
+     - ``yes`` when an odd number of inversions lies between ``scan_in`` and
+       ``scan_out``
+   * - ``flop``
+     - One line per flop, in order from ``scan_in`` to ``scan_out``, with the
+       instance name of the netlist without its Verilog escape
+
+The first bit shifted in therefore ends in the last flop listed. The
+read-back check parses the file and fails unless it holds the chains of the
+flow's ``SCAN_CHAINS`` setting on their clocks, every port is a pin of the
+LEF with the right direction, each length matches its flop lines, and the
+flops are exactly the scan flops of the final netlist, each once. In this
+layout chains 0 to 7 hold 618 or 619 flops on ``clk``, chain 8 holds 75 on
+``hclk``, 5,024 in all, and no chain inverts.
+
 Status
 ------
 

@@ -304,10 +304,153 @@ proc check_sdc {} {
         $mode [join $periods ", "] [lindex $budgets 0] [lindex $budgets end] $corner [worst_slack -max] [worst_slack -min]]
 }
 
+proc pin_direction {master name} {
+    set mterm [$master findMTerm $name]
+    expr {$mterm eq "NULL" ? "missing" : [$mterm getIoType]}
+}
+
+proc check_chains {} {
+    global view top text report env
+
+    # Scan flops of the final netlist, with the escape of their names removed
+    set file [open $env(VIEWS_DIR)/$top.v]
+    set netlist [read $file]
+    close $file
+    set netlist_flops {}
+    foreach statement [split $netlist ";"] {
+        if {[string first ".SCD(" $statement] >= 0
+            && [regexp {^\s*(?:\S+)\s+\\?(\S+)\s*\(} $statement -> name]} {
+            dict set netlist_flops $name 0
+        }
+    }
+
+    read_lef -library $env(VIEWS_DIR)/$top.lef
+    set master [[ord::get_db] findMaster $top]
+    if {$master eq "NULL"} {
+        fail "the LEF view has no macro $top"
+    }
+
+    # Sections
+    set header {}
+    set chains {}
+    set chain ""
+    set number 0
+    foreach line [split $text \n] {
+        incr number
+        if {[regexp {^\s*(#|$)} $line]} continue
+        if {![regexp {^(\S+) (\S+(?: \S+)?)$} $line -> key value]} {
+            fail "line $number cannot be read: $line"
+        }
+        if {$chain eq ""} {
+            if {$key eq "chain"} {
+                set chain $value
+                if {[dict exists $chains $chain]} {
+                    fail "line $number: chain $chain again"
+                }
+                dict set chains $chain flop {}
+            } elseif {$key in {design chains scan_enable}} {
+                dict set header $key $value
+            } else {
+                fail "line $number: $key outside a chain"
+            }
+        } elseif {$key eq "flop"} {
+            dict with chains $chain { lappend flop $value }
+        } elseif {$key in {scan_in scan_out clock length inverting}} {
+            dict set chains $chain $key $value
+        } elseif {$line eq "end chain"} {
+            set chain ""
+        } else {
+            fail "line $number: $key in chain $chain"
+        }
+    }
+    if {$chain ne ""} {
+        fail "chain $chain has no end"
+    }
+    foreach key {design chains scan_enable} {
+        if {![dict exists $header $key]} {
+            fail "no $key line"
+        }
+    }
+    if {[dict get $header design] ne $top} {
+        fail "design [dict get $header design], not $top"
+    }
+    if {[pin_direction $master [dict get $header scan_enable]] ne "INPUT"} {
+        fail "scan enable [dict get $header scan_enable] is no input of the LEF"
+    }
+
+    # Chains of the flow's settings, by clock
+    set expected {}
+    foreach entry $env(SCAN_CHAINS) {
+        lassign [split $entry :] clock range
+        lassign [split $range -] low high
+        if {$high eq ""} { set high $low }
+        for {set index $low} {$index <= $high} {incr index} {
+            dict set expected $index $clock
+        }
+    }
+    if {[dict size $chains] != [dict size $expected] || [dict get $header chains] != [dict size $expected]} {
+        fail "[dict size $chains] chains and a count of [dict get $header chains], for [dict size $expected] in the flow"
+    }
+
+    set total 0
+    set inverting_chains 0
+    set lengths {}
+    dict for {index chain} $chains {
+        if {![dict exists $expected $index]} {
+            fail "chain $index is not in the flow"
+        }
+        foreach key {scan_in scan_out clock length inverting} {
+            if {![dict exists $chain $key]} {
+                fail "chain $index has no $key"
+            }
+        }
+        dict with chain {
+            if {$clock ne [dict get $expected $index]} {
+                fail "chain $index runs on $clock, and the flow puts it on [dict get $expected $index]"
+            }
+            foreach {name direction} [list $scan_in INPUT $scan_out OUTPUT $clock INPUT] {
+                if {[pin_direction $master $name] ne $direction} {
+                    fail "chain $index names $name, which is [pin_direction $master $name] in the LEF, not $direction"
+                }
+            }
+            if {$inverting ni {yes no}} {
+                fail "chain $index is inverting '$inverting'"
+            }
+            if {![string is integer -strict $length] || $length != [llength $flop] || $length == 0} {
+                fail "chain $index has length $length and [llength $flop] flops"
+            }
+            foreach name $flop {
+                if {![dict exists $netlist_flops $name]} {
+                    fail "chain $index holds $name, which is no scan flop of the netlist"
+                }
+                if {[dict get $netlist_flops $name]} {
+                    fail "$name is listed twice"
+                }
+                dict set netlist_flops $name 1
+            }
+            incr total $length
+            incr inverting_chains [expr {$inverting eq "yes"}]
+            dict lappend lengths $clock $length
+        }
+    }
+    if {$total != [dict size $netlist_flops]} {
+        fail "the chains hold $total flops, and the netlist [dict size $netlist_flops] scan flops"
+    }
+    set groups [lmap {clock counts} $lengths {
+        set shortest [tcl::mathfunc::min {*}$counts]
+        set longest [tcl::mathfunc::max {*}$counts]
+        format "%s %d %s of %s flops" $clock [llength $counts] [expr {[llength $counts] == 1 ? "chain" : "chains"}] \
+            [expr {$shortest == $longest ? $shortest : "$shortest to $longest"}]
+    }]
+    puts $report [format "chains: %d holding all %d scan flops of the netlist, %s, %d inverting, ports on the LEF" \
+        [dict size $chains] $total [join $groups ", "] $inverting_chains]
+}
+
 switch -- [file extension $view] {
     .lib { check_liberty }
     .lef { check_lef }
     .sdc { check_sdc }
+    .txt { check_chains }
     default { fail "no check for this kind of file" }
 }
 close $report
