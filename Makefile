@@ -147,7 +147,10 @@ export VIEWS_DIR VIEW_CAP_SCALES
 VIEW_MODES = func shift
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.lef .v .gds $(foreach mode,$(VIEW_MODES),_$(mode).sdc) _chains.txt \
 	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
-VIEW_INPUTS = Makefile flow/view_*.tcl flow/setup.tcl flow/config.mk scripts/lef_antenna.py $(SDC_FILE) $(BUILD)/final.odb \
+# The manifest lets a rebuild be compared with a release, file by file.
+VIEW_MANIFEST = $(VIEWS_DIR)/$(DESIGN_TOP)_manifest.txt
+VIEW_INPUTS = Makefile flow/view_*.tcl flow/setup.tcl flow/config.mk scripts/lef_antenna.py scripts/view_manifest.py \
+	$(SDC_FILE) $(BUILD)/final.odb \
 	$(addprefix $(FINAL)/$(DESIGN_TOP),.def .v .gds) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
 	$(RCX_RULES) $(foreach corner,$(VIEW_CORNERS),$(VIEW_LIBS_$(corner)))
 
@@ -168,10 +171,12 @@ views_command = rm -f $(REPORTS_DIR)/views.txt && rm -rf $(VIEWS_DIR) && mkdir -
 	&& $(call view_session,check,check_lef,,VIEW_FILE=$(VIEWS_DIR)/$(DESIGN_TOP).lef) \
 	$(foreach corner,$(VIEW_CORNERS),&& $(call view_session,check,check_$(corner),,VIEW_FILE=$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib)) \
 	$(foreach mode,$(VIEW_MODES),&& $(call view_session,check,check_sdc_$(mode),$(firstword $(VIEW_CORNERS)),VIEW_FILE=$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc)) \
-	&& $(call view_session,check,check_chains,,VIEW_FILE=$(VIEWS_DIR)/$(DESIGN_TOP)_chains.txt)
+	&& $(call view_session,check,check_chains,,VIEW_FILE=$(VIEWS_DIR)/$(DESIGN_TOP)_chains.txt) \
+	&& python3 scripts/view_manifest.py write $(VIEW_MANIFEST) \
+	&& python3 scripts/view_manifest.py check $(VIEW_MANIFEST) $(VIEW_FILES) --report $(REPORTS_DIR)/views.txt >/dev/null
 
 views: gds
-	@$(call stage,views,$(VIEW_INPUTS),$(VIEW_FILES) $(REPORTS_DIR)/views.txt,$(views_command))
+	@$(call stage,views,$(VIEW_INPUTS),$(VIEW_FILES) $(VIEW_MANIFEST) $(REPORTS_DIR)/views.txt,$(views_command))
 	@cat $(REPORTS_DIR)/views.txt
 
 # Sign-off of the final layout and the project's own checks. Every check

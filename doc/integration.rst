@@ -53,6 +53,10 @@ otherwise be counted into every input arc.
      - Constraints of the functional mode as the timer holds them
    * - ``naivasha_ici_shift.sdc``
      - Constraints of scan shift, with both clocks at 40 ns
+   * - ``naivasha_ici_chains.txt``
+     - The scan chains, their ports, clocks and flop order (see Scan)
+   * - ``naivasha_ici_manifest.txt``
+     - Size and SHA-256 of every other view
 
 The kit characterizes the SRAM's fast view at -55 C, and the fast model uses
 it with the cells at -40 C.
@@ -78,8 +82,8 @@ clocks and give every scan port a ``-max`` delay, and it must hold
 ``scan_en`` and ``test_mode`` at 0 in the func file and at 1 in the shift
 file. The SPEF files are read
 back by the sessions that write the models and the SDC. The netlist and the
-GDS are copies of the final ones and are not checked again. One run gave these
-figures:
+GDS are copies of the final ones and are not checked again, beyond the
+manifest. One run gave these figures:
 
 .. list-table::
    :header-rows: 1
@@ -137,6 +141,17 @@ out exceptions with ``-to``, so the chip must bound that crossing as the
 block's SDC does, to one ``hclk`` period with no hold check. These models do
 not cover scan shift, so the chip times shift flat, with the netlist, the
 SPEF files and ``naivasha_ici_shift.sdc``.
+
+The manifest gives every other file of the views folder with its size in
+bytes and SHA-256, one file a line. The target writes it last, reads it back
+and fails if a view is missing from it or no longer matches it. No view
+carries a date, so a rebuild from the same commit at the same thread count
+should give the same bytes, and
+``python3 scripts/view_manifest.py compare OURS THEIRS`` lists the files
+that differ between two manifests. For example, the layout of 3d20dcb
+rebuilt at four threads gave the same netlist, LEF, Liberty, SPEF and func
+SDC as its release at eight threads. Only the GDS differed, because the GDS
+still carried its write time then.
 
 Outline and pins
 ----------------
