@@ -35,7 +35,8 @@ otherwise be counted into every input arc.
    * - File
      - Content
    * - ``naivasha_ici.lef``
-     - Abstract with every port, the supply pins and obstructions
+     - Abstract with every port, the supply pins, obstructions and the
+       antenna figures of the signal pins
    * - ``naivasha_ici_slow_1p08V_125C.lib``
      - Timing model at 1.08 V and 125 C, with max RC
    * - ``naivasha_ici_typ_1p20V_25C.lib``
@@ -48,8 +49,14 @@ otherwise be counted into every input arc.
      - Final netlist, without fill cells
    * - ``naivasha_ici.gds``
      - Layout with the kit's cell and SRAM layouts merged in
-   * - ``naivasha_ici.sdc``
+   * - ``naivasha_ici_func.sdc``
      - Constraints of the functional mode as the timer holds them
+   * - ``naivasha_ici_shift.sdc``
+     - Constraints of scan shift, with both clocks at 40 ns
+   * - ``naivasha_ici_chains.txt``
+     - The scan chains, their ports, clocks and flop order (see Scan)
+   * - ``naivasha_ici_manifest.txt``
+     - Size and SHA-256 of every other view
 
 The kit characterizes the SRAM's fast view at -55 C, and the fast model uses
 it with the cells at -40 C.
@@ -65,15 +72,18 @@ timed and signed off with the platform's rules.
 
 The target then reads each view back in a new session and fails if a check
 fails. The LEF must hold every port of the block with its direction, the
-supply pins only on TopMetal1 and the block's exact outline. Each Liberty file
+supply pins only on TopMetal1 and the block's exact outline. Its antenna
+figures are read back through the LEF reader (see Antennas below). Each Liberty file
 must parse, hold every signal port with its direction, carry setup, hold and
 clock-to-output arcs for both clocks, and match its corner's voltage and
 temperature. Both clocks' minimum periods and the clock-to-output of
-``so_valid`` must fall from slow to typical to fast. The SDC must define both
-clocks and hold ``scan_en`` and ``test_mode`` at 0. The SPEF files are read
+``so_valid`` must fall from slow to typical to fast. Each SDC must define both
+clocks and give every scan port a ``-max`` delay, and it must hold
+``scan_en`` and ``test_mode`` at 0 in the func file and at 1 in the shift
+file. The SPEF files are read
 back by the sessions that write the models and the SDC. The netlist and the
-GDS are copies of the final ones and are not checked again. One run gave these
-figures:
+GDS are copies of the final ones and are not checked again, beyond the
+manifest. One run gave these figures:
 
 .. list-table::
    :header-rows: 1
@@ -113,8 +123,8 @@ figures:
      - 0.111
      - 0.048
 
-The SPEF files hold 42,490 nets. The SDC read back at the slow corner gives a
-setup slack of 0.338 ns, with the drivers, and the same hold slack. The
+The SPEF files hold 42,490 nets. The func SDC read back at the slow corner
+gives a setup slack of 0.338 ns, with the drivers, and the same hold slack. The
 Liberty area, 6,469,738 um2, is the sum of the instances' areas with the fill
 cells, not the outline. OpenROAD's ``read_lef`` and ``read_liberty`` read the
 LEF and all three models as well, which we tried once by hand.
@@ -128,9 +138,20 @@ interface document describes under Carrier stream. ``ahb_hrdata`` has
 clock-to-output arcs from both clocks, because the read data register runs on
 ``clk`` and is held stable while the fabric side drives it. The model leaves
 out exceptions with ``-to``, so the chip must bound that crossing as the
-block's SDC does, to one ``hclk`` period with no hold check. Scan shift is
-timed by the block's own sign-off in its shift mode, and these models do not
-cover it.
+block's SDC does, to one ``hclk`` period with no hold check. These models do
+not cover scan shift, so the chip times shift flat, with the netlist, the
+SPEF files and ``naivasha_ici_shift.sdc``.
+
+The manifest gives every other file of the views folder with its size in
+bytes and SHA-256, one file a line. The target writes it last, reads it back
+and fails if a view is missing from it or no longer matches it. No view
+carries a date, so a rebuild from the same commit at the same thread count
+should give the same bytes, and
+``python3 scripts/view_manifest.py compare OURS THEIRS`` lists the files
+that differ between two manifests. For example, the layout of 3d20dcb
+rebuilt at four threads gave the same netlist, LEF, Liberty, SPEF and func
+SDC as its release at eight threads. Only the GDS differed, because the GDS
+still carried its write time then.
 
 Outline and pins
 ----------------
@@ -173,6 +194,57 @@ The south pins leave through the centre channel between ring 2 and the
 decision SRAM, inside its 10 um halos. The layout flow places the pins
 within these ranges, so the chip takes them from the LEF of the layout that
 it receives.
+
+Antennas
+--------
+
+Every signal pin of the LEF carries the gate or diffusion area that it
+reaches inside the block, so that the chip's router can judge antennas on
+nets that cross the edge. ``scripts/lef_antenna.py`` adds these figures to
+the router's abstract from the final DEF and the kit's cell and SRAM LEF. An
+input gets the summed ``ANTENNAGATEAREA`` of every cell input on its net,
+under ``ANTENNAMODEL OXIDE1``. An output gets the ``ANTENNADIFFAREA`` of its
+driver and of any antenna diode on the net. A cell pin with figures on
+several layers counts with its smallest, which is the cautious side for both.
+
+Each figure names the highest layer of the port's wire inside the block,
+because the cell joins the pin only once that layer is made. For example
+``hclk`` enters on Metal3 and its wire climbs to Metal5 on the way to the
+root clock buffer, so its 1.9344 um2 of gate are given on Metal5. A chip wire
+on Metal3 or Metal4 then sees no gate of the block, which is what the wafer
+sees too. This is exact only while one cell sits on each port's net, which
+holds because the flow buffers every port, and the script stops on a port
+net with more cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 36
+
+   * - Pins
+     - Figure
+     - Range (um2)
+   * - 126 inputs
+     - gate area
+     - 0.1092 to 1.9344
+   * - 87 outputs
+     - diffusion area
+     - 0.7068 to 0.7086
+   * - ``ahb_htrans[0]``, ``ahb_hwdata[15:12]``, ``ahb_hwdata[31:28]``
+     - none, they reach no cell
+     -
+
+No antenna diode sits on a port's net in this layout. Our router writes
+gate and diffusion areas into its abstract as well, and the script stops
+unless each of them has the same value and layer as its own. The partial
+metal areas and ratios of the router's abstract are kept as written.
+
+The script fails on an unreadable LEF or DEF, on a signal pin of the
+abstract with no port net in the DEF and on a port with no pin, on a cell of
+a port's net that no LEF holds or whose pin has no figure, and on an input
+that reaches cells but no gate or an output with no diffusion. The read-back
+then requires a diffusion area on every output, a gate area on every input
+that reaches a cell and none on an input that reaches no cell, and every
+figure on the pin's own layer or above.
 
 Supplies
 --------
@@ -310,6 +382,52 @@ synchronizers pass ``rst_n`` and ``hresetn`` straight through, so the tester
 holds both resets inactive while it shifts. Each ``scan_out`` is gated by
 ``scan_en`` and reads 0 in functional mode. Functional mode needs
 ``scan_en`` and ``test_mode`` tied or driven to 0.
+
+``naivasha_ici_chains.txt`` describes the chains for the chip's test.
+``flow/view_scan.tcl`` traces each chain in the final database, back from
+its ``scan_out`` through buffers, inverters, the ``scan_en`` gate and each
+flop's ``SCD`` pin to its ``scan_in``, and stops if a chain passes any other
+cell, mixes clocks or misses a scan flop. The file starts with the design,
+the chain count and the scan enable port, followed by one section per chain:
+
+.. code-block:: text
+
+   chain 8
+   scan_in scan_in[8]
+   scan_out scan_out[8]
+   clock hclk
+   length 75
+   inverting no
+   flop u_ahb_bridge.phase_word[4]$_DFFE_PP_
+   ...
+   end chain
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Key
+     - Value
+   * - ``scan_in``, ``scan_out``
+     - The chain's ports
+   * - ``clock``
+     - The clock port of every flop on the chain
+   * - ``length``
+     - The number of flops
+   * - ``inverting``
+     - ``yes`` when an odd number of inversions lies between ``scan_in`` and
+       ``scan_out``
+   * - ``flop``
+     - One line per flop, in order from ``scan_in`` to ``scan_out``, with the
+       instance name of the netlist without its Verilog escape
+
+The first bit shifted in therefore ends in the last flop listed. The
+read-back check parses the file and fails unless it holds the chains of the
+flow's ``SCAN_CHAINS`` setting on their clocks, every port is a pin of the
+LEF with the right direction, each length matches its flop lines, and the
+flops are exactly the scan flops of the final netlist, each once. In this
+layout chains 0 to 7 hold 618 or 619 flops on ``clk``, chain 8 holds 75 on
+``hclk``, 5,024 in all, and no chain inverts.
 
 Status
 ------
