@@ -179,14 +179,15 @@ views: gds
 	@$(call stage,views,$(VIEW_INPUTS),$(VIEW_FILES) $(VIEW_MANIFEST) $(REPORTS_DIR)/views.txt,$(views_command))
 	@cat $(REPORTS_DIR)/views.txt
 
-# Sign-off of the final layout and the project's own checks. Every check
-# runs whatever an earlier one gave, and the target fails if any failed.
-# SIGNOFF_ARGS may add --record after a change that moves the main figures.
+# Sign-off of the final layout at the release bars, and the project's own
+# checks. Every check runs whatever an earlier one gave, and the target fails
+# if any failed. SIGNOFF_ARGS may add --record after a change that moves the
+# main figures.
 SIGNOFF_ARGS ?=
 
 signoff: gds routed-picture views
 	@status=0; \
-	env -u SIGNOFF_MODE signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
+	env -u SIGNOFF_MODE signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 		echo "=== $$check"; \
 		make --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; \

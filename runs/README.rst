@@ -91,3 +91,14 @@ design or the flow.
      - 0 (router and kit deck)
      - 0.68
      - ``release.rst``
+   * - Grid and global-route fixes
+     - d578bd5 (flow), 4c2f2a4 (records)
+     - GDS, sign-off placement, grid, macros, antenna, electrical, slack,
+       routing, ir
+     - +0.886
+     - 0
+     - +0.064
+     - 0
+     - 0 (router), kit deck not run
+     - 0.67
+     - ``ir_rails.rst``, ``route_overflow.rst``

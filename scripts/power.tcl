@@ -91,6 +91,10 @@ proc cell_power {file} {
             dict set sums $kind [expr {[dict get $sums $kind] + $value}]
         }
     }
+    if {![regexp {"Macro": \{[^\}]*"total": ([-+0-9.eE]+)} $text -> macro]} {
+        error "report_power gave no total for the Macro group"
+    }
+    dict set sums macro $macro
     return $sums
 }
 
@@ -143,6 +147,9 @@ foreach run {workload partial idle} {
         [mw [dict get $figures internal]] [mw [dict get $figures switching]] \
         [mw [dict get $figures leakage]] [mw [dict get $figures total]]]
 }
+puts $report ""
+puts $report "The six SRAMs add, from their typical Liberty and the same activity, and outside the"
+puts $report "figures above and below: [join [lmap run {workload partial idle} {format {%s %.3f mW} $run [expr {[dict get $results $run macro] * 1e3}]}] {, }]"
 puts $report ""
 puts $report [format "%-30s %10s %10s  %s" Check Value Limit Verdict]
 puts $report [format "%-30s %9.1f%% %9.0f%%  %s" "idle / full" [expr {100 * $idle_ratio}] [expr {100 * $idle_limit}] [verdict $idle_ok]]
