@@ -190,6 +190,13 @@ the block from the edge. No pin is on the east edge.
        ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
      - y from 2.00 to 1,309.04 um
 
+The block is placed as drawn (R0) or mirrored about its vertical axis (MY).
+Both keep the stream pins facing channel estimation and the demapper and the
+TopMetal1 straps running north to south under an east-west TopMetal2 grid,
+which the IR analysis assumed. MY moves the AHB, clock, reset and scan pins
+to the east edge. Rotations and MX are not allowed, because they would turn
+the straps or swap the stream edges.
+
 The south pins leave through the centre channel between ring 2 and the
 decision SRAM, inside its 10 um halos. The layout flow places the pins
 within these ranges, so the chip takes them from the LEF of the layout that
@@ -272,6 +279,10 @@ block. For example, a chip grid that drops 1% on the way to the feed points
 leaves the block 2%. A chip grid with another pitch or position needs the
 block's drop checked again with its real crossing points.
 
+The release run measured a worst static drop of 0.03% on VDD and 0.03% on
+VSS inside the block with those feed points, at about 12 mW on each net, so
+the chip's grid has 2.97% of the 3% per rail up to the feed points.
+
 Clocks
 ------
 
@@ -334,6 +345,15 @@ low, because an AHB transfer during the compute reset ends only when the
 compute side has refused its request (interface document, AHB-Lite slave).
 The block's SDC bounds the wire of ``rst_n`` to one ``clk`` period and that
 of ``hresetn`` to one ``hclk`` period, with no hold check.
+
+The chip may release the two resets in either order or together. A compute
+reset alone clears the ring, the symbols in flight, the engine, the output
+buffer and the registers, holds ``si_ready`` and ``so_valid`` low, and ends
+AHB transfers with ERROR. A fabric reset alone clears the AHB slave and
+leaves the streams and registers as they are. An AHB transfer taken within
+four ``hclk`` edges of the compute domain's release may still end with
+ERROR, with no effect, so firmware waits that long before its first access
+or retries on ERROR (interface document, Resets).
 
 Port timing
 -----------
@@ -428,6 +448,61 @@ LEF with the right direction, each length matches its flop lines, and the
 flops are exactly the scan flops of the final netlist, each once. In this
 layout chains 0 to 7 hold 618 or 619 flops on ``clk``, chain 8 holds 75 on
 ``hclk``, 5,024 in all, and no chain inverts.
+
+Power
+-----
+
+The release run's ``make power`` gives the standard-cell power of the routed
+block at the typical corner (1.20 V, 25 C), with parasitics extracted from
+the routing. Activity comes from gate-level simulation of the final netlist
+under the top-level testbench, over every net of the block, starting from
+random register values. Each run is one test of the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 12 12
+
+   * - Load
+     - Workload and window
+     - Power (mW)
+     - Against full
+   * - Full
+     - ``workload``: DVB-T2 2K, 64-QAM, four iterations, symbols back to
+       back, 21,120 ``clk`` cycles from the start of symbol 1
+     - 8.156
+     - 100%
+   * - Partial
+     - ``partial``: the same stream with cancellation off, same window
+     - 1.611
+     - 19.8%
+   * - Idle
+     - ``idle``: clocks running, no symbols and no register access,
+       16,000 ``clk`` cycles
+     - 0.388
+     - 4.8%
+
+The limits are 40% for partial load and 15% for idle. What stays clocked in
+idle takes 4.25 pJ a ``clk`` cycle. The six SRAMs are not in these figures.
+From their typical Liberty and the same activity they add 0.719 mW at full
+load, 0.178 mW at partial load and 0.010 mW in idle. Glitch power is left
+out, since the simulation has no cell delays.
+
+Not run or not checked
+----------------------
+
+- Metal fill and density belong to the chip. The block's GDS holds no metal
+  or active fill, and the kit's density rules were not run on it. The chip's
+  fill must keep the block's keep-outs and may fill every layer up to
+  TopMetal1 inside the outline.
+- The sign-off DRC runs the kit's main rules. The kit's extra rules ran
+  once on the layout of 3d20dcb (``runs/release.rst``).
+- The SPEF files come from the platform's nominal extraction rules, scaled
+  for the slow and fast corners as described under Views.
+- The IR analysis is static, at the typical corner, with the assumed chip
+  grid above.
+- The power figures come from a simulation without cell delays.
+- The timing models cover the functional mode only. The block's sign-off
+  timed both modes at the slow, typical and fast corners.
 
 Status
 ------
