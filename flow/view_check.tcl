@@ -169,7 +169,7 @@ proc check_lef {} {
     set found 0
     set sides {}
     set supplies {}
-    set antenna {gate 0 diffusion 0 open 0}
+    set antenna {gate 0 diffusion 0 open 0 layered 0}
     foreach mterm [$master getMTerms] {
         set name [$mterm getName]
         if {![dict exists $ports $name]} {
@@ -235,6 +235,49 @@ proc check_lef {} {
         if {$direction eq "INPUT" && !$reached && [llength $gates]} {
             fail "input $name reaches no cell and has an ANTENNAGATEAREA"
         }
+
+        # A pin may carry one figure per layer at which cells join it. The
+        # figures must grow from layer to layer, and the highest one must hold
+        # the area of every cell pin on the port's net, each taken with its
+        # smallest figure.
+        set summed {gate 0.0 diffusion 0.0}
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                set cell_pin [$iterm getMTerm]
+                set areas {}
+                if {[$cell_pin getIoType] eq "OUTPUT" || [[$cell_pin getMaster] getType] eq "CORE_ANTENNACELL"} {
+                    set kind diffusion
+                    set areas [lmap figure [$cell_pin getDiffArea] {lindex $figure 0}]
+                } else {
+                    set kind gate
+                    if {[$cell_pin hasDefaultAntennaModel]} {
+                        set areas [lmap figure [[$cell_pin getDefaultAntennaModel] getGateArea] {lindex $figure 0}]
+                    }
+                }
+                if {[llength $areas]} {
+                    dict set summed $kind [expr {[dict get $summed $kind] + min([join $areas ,])}]
+                }
+            }
+        }
+        foreach {kind figures} [list gate $gates diffusion [$mterm getDiffArea]] {
+            set below 0.0
+            set below_level 0
+            foreach figure $figures {
+                lassign $figure area layer
+                if {$area <= $below || [$layer getRoutingLevel] <= $below_level} {
+                    fail "pin $name has $kind figures that do not grow with the layer"
+                }
+                set below $area
+                set below_level [$layer getRoutingLevel]
+            }
+            set total [dict get $summed $kind]
+            if {[llength $figures] && abs($below - $total) > 1e-5 + 1e-6 * $total} {
+                fail "pin $name has $below um2 of $kind on its highest layer, and its net reaches $total um2"
+            }
+        }
+        if {[llength $gates] > 1 || [llength [$mterm getDiffArea]] > 1} {
+            dict incr antenna layered
+        }
         dict incr antenna [expr {$direction eq "OUTPUT" ? "diffusion" : ($reached ? "gate" : "open")}]
     }
     if {$found != [dict size $ports]} {
@@ -256,8 +299,8 @@ proc check_lef {} {
         puts $report [format "lef %s edge: %d pins on %s, from %.2f to %.2f um" $side [llength $places] $layer \
             [lindex $places 0] [lindex $places end]]
     }
-    puts $report [format "lef antenna read back: gate area on %d inputs, diffusion area on %d outputs, %d inputs reach no cell and carry none" \
-        [dict get $antenna gate] [dict get $antenna diffusion] [dict get $antenna open]]
+    puts $report [format "lef antenna read back: gate area on %d inputs, diffusion area on %d outputs, %d inputs reach no cell and carry none, %d pins with figures on several layers, every highest figure equal to its net's cell pins" \
+        [dict get $antenna gate] [dict get $antenna diffusion] [dict get $antenna open] [dict get $antenna layered]]
 }
 
 proc check_sdc {} {
