@@ -207,14 +207,30 @@ under ``ANTENNAMODEL OXIDE1``. An output gets the ``ANTENNADIFFAREA`` of its
 driver and of any antenna diode on the net. A cell pin with figures on
 several layers counts with its smallest, which is the cautious side for both.
 
-Each figure names the highest layer of the port's wire inside the block,
-because the cell joins the pin only once that layer is made. For example
-``hclk`` enters on Metal3 and its wire climbs to Metal5 on the way to the
-root clock buffer, so its 1.9344 um2 of gate are given on Metal5. A chip wire
-on Metal3 or Metal4 then sees no gate of the block, which is what the wafer
-sees too. This is exact only while one cell sits on each port's net, which
-holds because the flow buffers every port, and the script stops on a port
-net with more cells.
+Each figure names the layer at which the cells join the pin, because a gate
+is only connected to the pin once every layer of the wire between them has
+been made. The script reads the routed wiring of the port's net from the DEF
+(its segments, patches and vias) together with the placed pin shapes of its
+cells. For each cell it takes the path from the port whose highest layer is
+lowest, and that layer is where the cell joins. For example ``hclk`` enters
+on Metal3 and its wire climbs to Metal5 on the way to the root clock buffer,
+so its 0.9672 um2 of gate are given on Metal5. A chip wire on Metal3 or
+Metal4 then sees no gate of the block, which is what the wafer sees too.
+
+Where the cells of one port join at different layers, the pin carries one
+figure per such layer, each holding all the area joined by that layer. This
+is the form that the kit's SRAM LEF uses as well. An input whose net reaches
+one buffer on Metal3 and a second one only over Metal4 would get::
+
+    ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
+    ANTENNAGATEAREA 0.426400 LAYER Metal4 ;
+
+The chip's antenna check rates a wire against the figure of the highest
+named layer at or below its own, here 0.2132 um2 for Metal3 and 0.4264 um2
+for Metal4 and above. In the current layout the router's timing repair has
+split the net of ``test_mode`` between ``rebuffer2116`` and
+``rebuffer2117``. Both join on Metal3, so that pin has a single figure of
+0.4264 um2, and every other port's net reaches one cell.
 
 .. list-table::
    :header-rows: 1
@@ -225,26 +241,30 @@ net with more cells.
      - Range (um2)
    * - 126 inputs
      - gate area
-     - 0.1092 to 1.9344
+     - 0.1092 to 0.9672
    * - 87 outputs
      - diffusion area
-     - 0.7068 to 0.7086
+     - 0.6324 to 0.7086
    * - ``ahb_htrans[0]``, ``ahb_hwdata[15:12]``, ``ahb_hwdata[31:28]``
      - none, they reach no cell
      -
 
 No antenna diode sits on a port's net in this layout. Our router writes
 gate and diffusion areas into its abstract as well, and the script stops
-unless each of them has the same value and layer as its own. The partial
+unless each of them equals its own figure on the same layer. The partial
 metal areas and ratios of the router's abstract are kept as written.
 
 The script fails on an unreadable LEF or DEF, on a signal pin of the
 abstract with no port net in the DEF and on a port with no pin, on a cell of
 a port's net that no LEF holds or whose pin has no figure, and on an input
-that reaches cells but no gate or an output with no diffusion. The read-back
-then requires a diffusion area on every output, a gate area on every input
-that reaches a cell and none on an input that reaches no cell, and every
-figure on the pin's own layer or above.
+that reaches cells but no gate or an output with no diffusion. It also fails
+on port wiring that it cannot read and on a cell pin of a port's net that
+the wiring does not reach. The read-back then requires a diffusion area on
+every output, a gate area on every input that reaches a cell and none on an
+input that reaches no cell, and every figure on the pin's own layer or
+above. A pin's figures must grow from layer to layer, and the highest one
+must equal the summed area of the cell pins on the port's net, as the final
+database and the cell LEF give them.
 
 Supplies
 --------
