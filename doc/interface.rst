@@ -270,14 +270,13 @@ Responses
        the request low since its reset, so ``clk`` must keep running while
        ``rst_n`` is low
    * - Compute reset asserted while the transfer waits
-     - Two-cycle ERROR. A write has no effect after the reset, because the
-       reset clears every register. A transfer whose acknowledge was raised
-       before the reset may instead end with OKAY, and a read then returns
-       the value read before the reset. A reset that begins and ends while
-       the transfer still waits for the previous acknowledge to drop is not
-       seen by it: its request is raised only after the reset, so the
-       transfer is served then, and a write lands on the cleared
-       registers.
+     - Two-cycle ERROR, or OKAY once the fabric side has seen the
+       acknowledge (see `Compute reset during a transfer`_). A write has no
+       effect after the reset, because the reset clears every register. A
+       reset that begins and ends while the transfer still waits for the
+       previous acknowledge to drop is not seen by it: its request is raised
+       only after the reset, so the transfer is served then, and a write
+       lands on the cleared registers.
    * - Address phase taken while the fabric side is in reset, which lasts
        two ``hclk`` edges after ``hresetn`` rises
      - ``ahb_hreadyout`` stays low until the internal reset ends, then a
@@ -288,6 +287,45 @@ Responses
 ``ahb_hrdata`` carries read data only in the last cycle of an OKAY read, and
 is 0 in every other cycle. ``ahb_hresp`` is 1 only in the two cycles of an
 ERROR response.
+
+Compute reset during a transfer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A served transfer crosses to ``clk`` and back in fixed steps. Its address
+phase is taken at ``hclk`` edge A, and the fabric side raises the request at
+edge A+1. A transfer whose address phase comes within three ``hclk`` edges of
+the end of the previous one raises it later, once the previous acknowledge
+has dropped. The request crosses a two-flop synchronizer, and at the fourth
+``clk`` edge after the raise, edge K, the register file takes the access, a
+read captures its data and the acknowledge rises. The fabric side samples
+the acknowledge through its own synchronizer at the next two ``hclk`` edges,
+S1 and S2, answers OKAY at the edge after S2, and the transfer ends one cycle
+later. A single transfer therefore waits 5 or 6 cycles, and a raise within a
+flop's setup time of a ``clk`` edge can add one.
+
+The compute reset clears the acknowledge at once. The compute side then
+refuses the request, which is still raised, so the transfer ends as the
+fabric side last saw the acknowledge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - ``rst_n`` falls
+     - Response
+   * - Before S1
+     - Two-cycle ERROR, also when K has passed
+   * - Between S1 and S2
+     - ERROR or OKAY, because S1 may have caught the acknowledge as it rose
+   * - After S2
+     - OKAY, and a read returns the value captured at K
+
+For example, with the request raised at an ``hclk`` edge at 100 ns and
+``clk`` edges at 105, 116, 127 and 138 ns, K is at 138 ns. With ``hclk`` edges
+at 142 and 163 ns, a reset at 140 ns ends the transfer with ERROR and one
+after 163 ns with OKAY. A synchronizer flop whose input changes at its edge
+may resolve either way, so a reset within a flop's setup and hold window of
+S1 or S2 may give either response.
 
 Registers
 ~~~~~~~~~

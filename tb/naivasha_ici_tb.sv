@@ -37,6 +37,12 @@ module naivasha_ici_tb;
   localparam int OKAY_WAITS_MIN = 5;
   localparam int OKAY_WAITS_MAX = 8;
 
+  // Compute reset against the acknowledge of a read
+  localparam int ACK_BEFORE = 0;
+  localparam int ACK_UNSEEN = 1;
+  localparam int ACK_SEEN   = 2;
+  localparam int ACK_ROUNDS = 4;
+
   // Every input is driven this long after the clock edge that the bench
   // samples on, so the design never sees a drive and its own edge together.
   localparam real DRIVE_DELAY = 1.0;
@@ -273,6 +279,8 @@ module naivasha_ici_tb;
   longint release_edge;
   int     resets_swept;
   int     reads_served;
+  realtime hclk_rise_time = 0.0;
+  realtime hclk_rise_period = 0.0;
 
   // Test processes
   bit test_started = 1'b0;
@@ -1743,6 +1751,98 @@ module naivasha_ici_tb;
     resets_swept++;
   endtask
 
+  function automatic string acknowledge_timing_name(input int timing);
+    case (timing)
+      ACK_BEFORE: return "before the acknowledge";
+      ACK_UNSEEN: return "between the acknowledge and its first hclk sample";
+      default:    return "after the second hclk sample of the acknowledge";
+    endcase
+  endfunction
+
+  always @(posedge hclk) begin
+    hclk_rise_period = $realtime - hclk_rise_time;
+    hclk_rise_time = $realtime;
+  end
+
+  // One read of SHADOW[0], with rst_n placed against its acknowledge. The
+  // request rises at the hclk edge after the address phase and the
+  // acknowledge at the fourth clk edge after that. The reset falls half a
+  // clk period before the acknowledge (ACK_BEFORE), halfway between it and
+  // the next hclk edge (ACK_UNSEEN), or 1.5 ns after the second hclk edge
+  // after it (ACK_SEEN). A round whose clock phases leave no room for that
+  // runs to its OKAY, and placed stays 0.
+  task automatic acknowledge_reset_round(input int timing, input [31:0] value, output bit placed);
+    realtime   raise_time;
+    realtime   first_clk_time;
+    realtime   acknowledge_time;
+    realtime   room;
+    int        edges;
+    bit        error;
+    reg [31:0] data;
+
+    placed = 0;
+
+    // Far enough from the last transfer that the request rises at A+1
+    repeat (6) @(posedge hclk);
+    ahb_lock();
+    set_request(0, 1'b1, TRANS_NONSEQ, 1'b0, 3'd2, ADDR_SHADOW, 32'h0);
+    ahb_launch(1, 0);
+    wait (ahb_in_data);
+    @(posedge hclk);
+    raise_time = $realtime;
+    edges = 0;
+    first_clk_time = 0.0;
+    while (edges < (timing == ACK_BEFORE ? 3 : 4)) begin
+      @(posedge clk);
+      if ($realtime > raise_time) begin
+        edges++;
+        if (edges == 1)
+          first_clk_time = $realtime;
+      end
+    end
+    acknowledge_time = $realtime + (timing == ACK_BEFORE ? clk_period : 0.0);
+    room = hclk_rise_time + hclk_rise_period - acknowledge_time;
+
+    // A raise close to a clk edge could take an edge more in silicon
+    if (first_clk_time - raise_time >= 1.0 && (timing != ACK_UNSEEN || room >= 3.0)) begin
+      placed = 1;
+      case (timing)
+        ACK_BEFORE: #(clk_period / 2.0);
+        ACK_UNSEEN: #(room / 2.0);
+        default: begin
+          repeat (2) @(posedge hclk);
+          #1.5;
+          if (!ahb_in_data || ahb_hreadyout)
+            fail("read ended before the reset that was to meet it");
+        end
+      endcase
+      rst_n = 1'b0;
+      if (timing == ACK_UNSEEN && hclk_rise_time > acknowledge_time)
+        fail("hclk edge before the reset that was to precede it");
+    end
+    ahb_join();
+    if (ahb_aborted)
+      fail("read of SHADOW[0] cut by a fabric reset");
+    error = rsp_error[0];
+    data = rsp_rdata[0];
+    ahb_unlock();
+
+    if (!placed || timing == ACK_SEEN) begin
+      if (error || (data & COEF_MASK) !== value)
+        fail($sformatf("read %s ended with %s and 0x%08x, expected OKAY and 0x%08x",
+                       placed ? "whose acknowledge had crossed before the reset" : "without a reset",
+                       response_name(error), data, value));
+    end else if (!error)
+      fail($sformatf("read ended OKAY with the compute reset %s, expected ERROR", acknowledge_timing_name(timing)));
+    if (!placed)
+      return;
+
+    repeat (4) @(posedge clk);
+    #(clk_period * 0.29);
+    release_compute_reset(ADDR_SHADOW, 0);
+    ahb_write_ok(ADDR_SHADOW, value);
+  endtask
+
   // Compute reset in the middle of symbol 1 while a write waits, sweeps of
   // resets through the traffic and through a read, then one while a read
   // waits
@@ -1753,6 +1853,9 @@ module naivasha_ici_tb;
     bit        error;
     reg [31:0] data;
     reg [31:0] value;
+    int        placed_rounds;
+    int        tries;
+    bit        placed;
 
     start_case("reset", SINK_MOSTLY, 1);
     require_clean_case("reset");
@@ -1816,6 +1919,22 @@ module naivasha_ici_tb;
       bus_reset_round(step, value);
     $display("compute reset: %0d resets swept through a read and the drop of its acknowledge, %0d reads ended OKAY",
              resets_swept, reads_served);
+
+    // Either side of the acknowledge's first hclk sample
+    for (int timing = ACK_BEFORE; timing <= ACK_SEEN; timing++) begin
+      phase = $sformatf("compute reset %s", acknowledge_timing_name(timing));
+      placed_rounds = 0;
+      tries = 0;
+      while (placed_rounds < ACK_ROUNDS) begin
+        acknowledge_reset_round(timing, value, placed);
+        placed_rounds += placed;
+        tries++;
+        if (tries > 10 * ACK_ROUNDS)
+          fail("no clock phase left room for the reset");
+      end
+      $display("compute reset: %0d reads with the reset %s, in %0d tries", placed_rounds,
+               acknowledge_timing_name(timing), tries);
+    end
 
     // A read that meets the reset may end OKAY only with the value before it
     phase = "compute reset during a read";
