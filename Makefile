@@ -23,7 +23,7 @@ SYNTH_REPORTS = $(BUILD)/synth
 FINAL = $(BUILD)/final
 
 # Project checks that sign-off runs with, as make targets
-OWN_CHECKS ?= power scan-sim xcheck clock-report
+OWN_CHECKS ?= power scan-sim xcheck clock-report gate-rules
 
 # The layout reads the SDC in its flow mode, with scan_en and test_mode free.
 SIGNOFF_MODE = flow
@@ -214,7 +214,7 @@ KIT_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/,sg13g2_stdcell/verilog
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 export CHECK_DEF CHECK_NETLIST RCX_RULES
 
-.PHONY: power scan-sim xcheck clock-report
+.PHONY: power scan-sim xcheck clock-report gate-rules
 
 require_layout = @for file in $(1); do \
 		[ -f "$$file" ] || { echo "$$file is missing: build the layout first, or name another stage"; exit 1; }; \
@@ -222,16 +222,16 @@ require_layout = @for file in $(1); do \
 
 # Power
 # Each run goes twice through the simulator. The first run is whole, so the
-# bench must pass, and the window module finds the window. The second records
-# activity from the window's start, and the window module stops it at the
-# end. Both start from random flop values, as silicon does, so that no net
+# bench and the clock gate rules must pass, and the window module finds the
+# window. The second records activity from the window's start, and the
+# window module stops it at the end. Both start from random flop values, as silicon does, so that no net
 # is unknown in the window and drops out of the activity.
 POWER_DIR = $(BUILD)/power
 POWER_ACTIVITY_WORKLOAD ?= $(POWER_DIR)/workload.saif
 POWER_ACTIVITY_PARTIAL ?= $(POWER_DIR)/partial.saif
 POWER_ACTIVITY_IDLE ?= $(POWER_DIR)/idle.saif
 export POWER_ACTIVITY_WORKLOAD POWER_ACTIVITY_PARTIAL POWER_ACTIVITY_IDLE
-POWER_SIM_FILES = $(KIT_MODELS) $(CHECK_NETLIST) $(BENCH_FILES) tests/power_window.sv
+POWER_SIM_FILES = $(KIT_MODELS) $(CHECK_NETLIST) $(BENCH_FILES) tests/clock_gate_rules.sv tests/power_window.sv
 
 # $(call power_activity,TEST)
 power_activity = \
@@ -292,6 +292,27 @@ scan-sim:
 		$$(cat $(SCAN_DIR)/chains.args),$(SCAN_DIR)/shift.log); \
 		status=$$?; grep -E '^(chain|SCAN)' $(SCAN_DIR)/shift.log; \
 		[ $$status -eq 0 ] && grep -q '^SCAN PASS' $(SCAN_DIR)/shift.log
+
+# Clock gate rules
+# Every run of the bench goes through the simulator on the RTL with the gate
+# checker bound beside it. The sign-off bench keeps to the ports, so it
+# cannot see the gates.
+GATE_RULES_DIR = $(BUILD)/gate_rules
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", "") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+gate-rules:
+	@mkdir -p $(GATE_RULES_DIR)
+	@failed=0; for run in $(BENCH_RUNS); do \
+		name=$$(echo $$run | sed 's/^+test=//; s/+/_/g'); \
+		$(call run_netlist_sim,naivasha_ici_tb,$(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) tests/clock_gate_rules.sv $$run,$(GATE_RULES_DIR)/$$name.log); \
+		status=$$?; \
+		if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(GATE_RULES_DIR)/$$name.log \
+			&& grep -q '^clock gate rules:' $(GATE_RULES_DIR)/$$name.log; then \
+			echo "$$name: $$(grep '^clock gate rules:' $(GATE_RULES_DIR)/$$name.log)"; \
+		else \
+			echo "$$name FAILED: $$(grep -m1 'BENCH FAIL' $(GATE_RULES_DIR)/$$name.log)"; failed=1; \
+		fi; \
+	done; [ $$failed -eq 0 ]
 
 # Four-state start
 # Three runs start from an all-X state with the compute reset, the fabric

@@ -450,7 +450,8 @@ meets setup at full clock.
      - ``si_valid``, any unit busy, a register access under way, or the
        compute reset; held two cycles after the activity ends
    * - Input stage
-     - ``si_valid`` at a leaf gate, or a queued write
+     - ``si_valid`` at a leaf gate, a queued write, a record release, an
+       event pulse to clear, or the first edge after the reset
    * - Each SRAM clock pin
      - That macro is accessed in the coming cycle
    * - A macro's read data register
@@ -471,6 +472,57 @@ routed layout had no root gate, and there the tree that reaches the region
 gates across the strip alone took about 17 pJ a cycle. What stays clocked in
 idle has a budget of 12 pJ a cycle at the typical corner, and idle power must
 stay within 15% of full load, partial load within 40%.
+
+Closing rules
+~~~~~~~~~~~~~
+
+Both power ratios rest on the root gate and the input stage's gate closing on
+time, so the rules below are part of the function, and the gate checker beside
+the testbench holds the RTL and the routed netlist to them. Edges are rising
+``clk`` edges, and the next three edges after edge n are n+1 to n+3. A signal
+"high at edge n" is high in the cycle that ends at edge n, as the gate's latch
+sees it.
+
+The root gate (``u_gate_compute``) must stay closed while the block holds no
+symbol and no result (so that ``STATUS.BUSY`` reads 0), no register access is
+open and ``rst_n`` is high, apart from the edges in the table. An access is
+open from the ``hclk`` edge that takes its address phase to the one that ends
+its last data-phase cycle, and during a fabric reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Last activity
+     - Edges the root gate may still pass
+   * - A result transferred at edge n, or ``si_valid`` high at edge n
+     - n+1 to n+3
+   * - A register access ended at an ``hclk`` edge
+     - The first four ``clk`` edges after it
+   * - ``rst_n`` low at edge n
+     - n+1 to n+4
+
+After the last result the last position still leaves stage 13, and the
+activity tail adds two edges. After an access the drop of the request crosses
+two flops, the acknowledge falls at the next edge and the tail adds two more.
+In silicon that synchronizer can take one edge more, which simulation never
+shows.
+
+The input stage's gate (``u_gate_input``) may pass an edge only when one of
+these holds:
+
+* ``si_valid`` is high at that edge.
+* A carrier was accepted at one of the eight edges before. The write queue
+  holds four words, and an engine read holds a word back by one cycle at
+  most, because consecutive reads name consecutive macros.
+* ``rst_n`` is low at that edge or at one of the three edges before it.
+* The edge releases a symbol's record. This happens once for each symbol
+  started since the last compute reset.
+
+In the partial-load run, for example, the input stage is clocked for the
+1,705 carriers of a symbol, for the few edges that drain the queue, and once
+when the symbol's record is released, and not at all for the rest of the
+21,120-cycle symbol period.
 
 Floorplan
 ---------
