@@ -23,7 +23,7 @@ SYNTH_REPORTS = $(BUILD)/synth
 FINAL = $(BUILD)/final
 
 # Project checks that sign-off runs with, as make targets
-OWN_CHECKS ?= power scan-sim xcheck clock-report gate-rules
+OWN_CHECKS ?= power scan-sim xcheck clock-report gate-rules proofs
 
 # The layout reads the SDC in its flow mode, with scan_en and test_mode free.
 SIGNOFF_MODE = flow
@@ -214,7 +214,7 @@ KIT_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/,sg13g2_stdcell/verilog
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 export CHECK_DEF CHECK_NETLIST RCX_RULES
 
-.PHONY: power scan-sim xcheck clock-report gate-rules
+.PHONY: power scan-sim xcheck clock-report gate-rules proofs
 
 require_layout = @for file in $(1); do \
 		[ -f "$$file" ] || { echo "$$file is missing: build the layout first, or name another stage"; exit 1; }; \
@@ -313,6 +313,15 @@ gate-rules:
 			echo "$$name FAILED: $$(grep -m1 'BENCH FAIL' $(GATE_RULES_DIR)/$$name.log)"; failed=1; \
 		fi; \
 	done; [ $$failed -eq 0 ]
+
+# Equivalent mutants
+# Each proof compares a module with a copy that the script changes at run
+# time, by k-induction from the reset. Each has a control change that must
+# give a counterexample, and an undecided proof fails.
+FORMAL_DIR = $(BUILD)/formal
+
+proofs:
+	@python3 tests/formal/prove_mutants.py --out $(FORMAL_DIR)
 
 # Four-state start
 # Three runs start from an all-X state with the compute reset, the fabric
