@@ -346,7 +346,8 @@ The stage-4 signals are ``pos_valid``, ``pos_first`` (r = 0), ``pos_zero``
 ``pos_const[1:0]`` and ``pos_dec[7:0]`` (the decision byte of carrier r,
 n_q in [7:4] and n_i in [3:0]). Both the regenerator's window and the Y/H
 delay line in the cancel datapath advance only on ``pos_valid``, and
-``pos_first`` clears them, so bubbles change nothing.
+``pos_first`` clears them, so bubbles change nothing. The other stage-4
+signals describe a position only while ``pos_valid`` is high.
 
 Regenerator to datapath. ``leak_i`` and ``leak_q`` (12 bits each) for carrier
 k leave the regenerator's output register at stage 8, four edges after the
@@ -357,13 +358,15 @@ position reaches the band products.
 Datapath to slicer and output. The cancel datapath presents at stage 11
 ``eq_valid`` (a completed carrier), ``eq_i``, ``eq_q`` (14 bits), ``eq_csi``
 (12 bits) and the carrier's tags (``eq_first`` for carrier 0, ``eq_last`` for
-carrier N-1, ``eq_final``, ``eq_parity``, ``eq_const``). The output stage
+carrier N-1, ``eq_final``, ``eq_parity``, ``eq_const``), which describe a
+carrier only while ``eq_valid`` is high. The output stage
 takes the carriers with ``eq_final`` into its buffer. The slicer takes every
 carrier and packs its decisions.
 
 Slicer to sequencer. The slicer's two-word write buffer offers ``dw_valid``,
 ``dw_copy`` (the pass parity), ``dw_word[9:0]`` and ``dw_data[63:0]``; the
-sequencer takes a word with ``dw_take`` on its write slot.
+sequencer takes a word with ``dw_take`` on its write slot. The word's
+fields mean something only while ``dw_valid`` is high.
 
 Output stage to sequencer. The output buffer holds 32 results. The sequencer
 keeps the credit count: it issues an emitting position of a last pass only
