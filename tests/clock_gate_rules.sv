@@ -1,4 +1,4 @@
-// Clock gate rules of the specification, checked beside the top-level testbench
+// Closing rules of the root and input stage clock gates, checked beside the top-level testbench
 `timescale 1ns/1ps
 
 module clock_gate_rules (
@@ -17,7 +17,7 @@ module clock_gate_rules (
   input       ahb_hreadyout
 );
 
-  // Edges each gate may still pass, from the specification
+  // Edges each gate may still pass
   localparam int ROOT_AFTER_STREAM   = 3;
   localparam int ROOT_AFTER_ACCESS   = 4;
   localparam int ROOT_AFTER_RESET    = 4;
