@@ -354,7 +354,7 @@ xcheck:
 
 # Continuous integration: the model check, lock, design, bench, coverage and mutants,
 # the flow through placement with its checks, equivalence, the early
-# sign-off and the floorplan check.
+# sign-off, the floorplan check, the clock gate rules and the mutant proofs.
 .PHONY: ci
 ci:
 	bash scripts/ci.sh

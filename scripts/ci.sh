@@ -42,6 +42,8 @@ check flow make ci-flow THREADS=4
 check equivalence make equivalence THREADS=4
 check early make early THREADS=4
 check floorplan make check-floorplan THREADS=4
+check gate-rules make gate-rules THREADS=4
+check proofs make proofs THREADS=4
 
 echo "ci: ${failures[*]:-no} failures"
 echo "$passed passed, $failed failed"
