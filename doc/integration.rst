@@ -9,8 +9,8 @@ parasitics for flat timing, the netlist and the layout. Ports, registers and
 behaviour are given in the interface document, and this document covers what
 the chip must provide around the block.
 
-The figures here were read from one run of ``make views`` on the routed
-block, from the report that it writes (``reports/views.txt`` in the build
+The figures here were read from the release 1.0 run of ``make signoff``
+(``runs/release.rst``), from the report that ``make views`` writes (``reports/views.txt`` in the build
 folder), from the views themselves and from the files named in each section.
 A new layout moves pin positions and timing a little, so the views of the
 layout that is handed over always win over this text.
@@ -102,30 +102,30 @@ manifest. One run gave these figures:
      - 472
      - 472
    * - Minimum period of ``clk`` (ns)
-     - 10.197
-     - 6.383
-     - 4.235
+     - 9.891
+     - 6.208
+     - 4.092
    * - Minimum period of ``hclk`` (ns)
-     - 4.570
-     - 3.040
-     - 2.176
+     - 4.665
+     - 3.070
+     - 2.181
    * - Largest clock to ``so_valid`` in the tables (ns)
-     - 6.556
-     - 4.128
-     - 2.704
+     - 7.825
+     - 4.808
+     - 3.029
    * - Block setup slack when the model was written, without the input
        drivers (ns)
-     - 0.375
-     - 0.926
-     - 1.241
+     - 0.600
+     - 1.067
+     - 1.333
    * - Block hold slack when the model was written (ns)
-     - 0.194
-     - 0.111
-     - 0.048
+     - 0.205
+     - 0.136
+     - 0.069
 
-The SPEF files hold 42,490 nets. The func SDC read back at the slow corner
-gives a setup slack of 0.338 ns, with the drivers, and the same hold slack. The
-Liberty area, 6,469,738 um2, is the sum of the instances' areas with the fill
+The SPEF files hold 41,384 nets. The func SDC read back at the slow corner
+gives a setup slack of 0.566 ns, with the drivers, and a hold slack of
+0.243 ns. The Liberty area, 6,323,636 um2, is the sum of the instances' areas with the fill
 cells, not the outline. OpenROAD's ``read_lef`` and ``read_liberty`` read the
 LEF and all three models as well, which we tried once by hand.
 
@@ -176,13 +176,13 @@ the block from the edge. No pin is on the east edge.
      - 68
      - ``si_valid``, ``si_ready``, ``si_data[63:0]``, ``si_start``,
        ``si_last``
-     - x from 1,991.42 to 2,459.90 um
+     - x from 1,925.18 to 2,481.02 um
    * - South
      - Metal2
      - 44
      - ``so_valid``, ``so_ready``, ``so_i``, ``so_q``, ``so_csi``,
        ``so_start``, ``so_last``
-     - x from 2,554.94 to 2,608.70 um
+     - x from 2,567.42 to 2,608.70 um
    * - West
      - Metal3
      - 110
@@ -322,8 +322,8 @@ Clocks
        needs the compute side to see every low phase of its request
        (interface document, Resets)
 
-Both clocks enter on the west edge (``clk`` at y = 1,045.28 um and ``hclk``
-at y = 1,012.52 um in this layout), and each port drives the root buffer of
+Both clocks enter on the west edge (``clk`` at y = 1,057.98 um and ``hclk``
+at y = 1,026.06 um in this layout), and each port drives the root buffer of
 the block's own tree. Behind it, the compute root clock gate
 (``u_gate_compute``) stops the whole compute tree while no carrier, result or
 register access is in the block, and for two cycles after. Its enable
@@ -341,13 +341,13 @@ smallest input transition they are:
      - typical (ns)
      - fast (ns)
    * - ``clk``, earliest to latest sink
-     - 1.44 to 2.73
-     - 0.93 to 1.72
-     - 0.64 to 1.13
+     - 1.98 to 3.37
+     - 1.21 to 2.06
+     - 0.75 to 1.29
    * - ``hclk``
-     - 0.61 to 0.62
-     - 0.38 to 0.39
-     - 0.25 to 0.26
+     - 0.59 to 0.61
+     - 0.37 to 0.37
+     - 0.24 to 0.25
 
 The earliest ``clk`` sinks are the SRAM clock pins, which the tree sets about
 1 ns ahead of their interface registers (specification, Floorplan). The

@@ -102,3 +102,13 @@ design or the flow.
      - 0 (router), kit deck not run
      - 0.67
      - ``ir_rails.rst``, ``route_overflow.rst``
+   * - Release 1.0
+     - 712ac67
+     - GDS, views, whole sign-off with ``--release``, own checks
+     - +0.886
+     - 0
+     - +0.064
+     - 0
+     - 0 (router and kit deck)
+     - 0.67
+     - ``release.rst``
