@@ -548,12 +548,16 @@ centre channel, with the regenerator's tree at its core. The input writer sits
 above the engine under the north pins, the output stage just above the centre
 channel, the AHB bridge and reset synchronizers at the west end, and the
 register file beside the engine. Each macro has its address, write data and
-read data registers along its pin edge. The read data of the macros on each
+read data registers along its pin edge. Those rows also carry the buses along
+the strip, so the first 30 um above each halo is held to 30% cell density,
+and the SRAMs' constant pins share one tie for each run of up to eight. The read data of the macros on each
 side merges into one 64-bit bus per side, registered at the engine.
 
 The grid uses Metal1 rails, Metal5 stripes over the logic and across the
 SRAMs' Metal4 supply pins, and TopMetal1 straps that are the block's supply
-pins. TopMetal2 belongs to the chip. Signals route on Metal1 to Metal5 and
+pins. Every rail meets every TopMetal1 strap of its net in a via stack, and
+the Metal5 stripes over the logic lie in mid-row, clear of the rails, so no
+rail depends on a single connection. TopMetal2 belongs to the chip. Signals route on Metal1 to Metal5 and
 TopMetal1.
 
 The clock enters at the west edge and runs a buffered trunk along the strip.
