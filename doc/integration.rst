@@ -515,7 +515,7 @@ Not run or not checked
   fill must keep the block's keep-outs and may fill every layer up to
   TopMetal1 inside the outline.
 - The sign-off DRC runs the kit's main rules. The kit's extra rules ran
-  once on the layout of 3d20dcb (``runs/release.rst``).
+  once on the released layout and found no marker (``runs/extra_drc.rst``).
 - The SPEF files come from the platform's nominal extraction rules, scaled
   for the slow and fast corners as described under Views.
 - The IR analysis is static, at the typical corner, with the assumed chip

@@ -112,3 +112,13 @@ design or the flow.
      - 0 (router and kit deck)
      - 0.67
      - ``release.rst``
+   * - Extra DRC rules
+     - 3d20dcb and 712ac67 layouts
+     - sign-off drc with the kit's extra rules
+     - 
+     - 
+     - 
+     - 
+     - 0 (one part stopped at the time-out on 3d20dcb; all parts finished on 712ac67)
+     - 
+     - ``extra_drc.rst``

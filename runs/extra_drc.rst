@@ -1,0 +1,117 @@
+The kit's extra DRC rules
+=========================
+
+The sign-off configuration sets ``[decks] extra_rules = false``, as the
+command's release does above 10,000 cells, so the sign-off DRC runs only
+the kit's main rules. To run the extra rules once, the command's drc ran
+from a copy of the configuration without that setting
+(``signoff run ... --only drc`` with an output folder of its own). We also ran
+the kit's own DRC runner on the released GDS.
+
+Layout of 3d20dcb
+-----------------
+
+The command's drc with the extra rules took 11,993 s (3 h 20 min) and at
+most 4.0 GB, and ended with an error on one part. The command ran the main
+rules in three tiled sessions and split the extra rules into six flat
+sessions of one thread each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - Session
+     - Rules
+     - Time (s)
+     - Markers
+   * - Main rules, back end
+     - every back-end table
+     - 680
+     - 0
+   * - Main rules, front end
+     - active, contact, poly, latch-up, implant and oxide tables
+     - 783
+     - 0
+   * - Main rules, wells
+     - NWell and buried layer
+     - 612
+     - 0
+   * - Extra, parts 1 to 3
+     - latch-up distance rules (LU), one each
+     - 1,085, 1,339, 1,122
+     - 0
+   * - Extra, part 4
+     - LU.c and LU.c1
+     - 10,739
+     - 0
+   * - Extra, part 5
+     - 88 metal, via, fill and slot rules
+     - 820
+     - 0
+   * - Extra, part 0
+     - 179 front-end rules (seal ring, pSD, contact bars, NWell, npn,
+       pad, resistor, MIM, gate, thick oxide and others)
+     - stopped at 10,800
+     - not known
+
+The command stopped part 0 at its time-out ("klayout had not finished after
+180 minutes"), so that check ended as ERROR. Every session that finished
+found no marker.
+
+Released layout (712ac67)
+-------------------------
+
+The command's drc with the extra rules ran once more on the GDS of the
+working build, whose SHA-256 (b574897...) is the one in the release's
+manifest, so it is the released layout. It passed in 11,289 s (3 h 8 min),
+with no marker in any session:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 11289 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_2048x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Time (s)
+     - Markers
+   * - Main rules: back end, front end, wells
+     - 664, 694, 696
+     - 0
+   * - Extra, parts 1 to 3 (LU)
+     - 997, 1,318, 1,291
+     - 0
+   * - Extra, part 4 (LU.c, LU.c1)
+     - 10,101
+     - 0
+   * - Extra, part 5 (88 metal, via, fill and slot rules)
+     - 941
+     - 0
+   * - Extra, part 0 (179 front-end rules)
+     - 9,356
+     - 0
+
+Part 0 finished here within the command's time-out of 180 minutes, where
+on 3d20dcb it did not. Parts 0 and 4 each run on one thread and took 2.6
+and 2.8 hours, so the machine's other load decides whether part 0 finishes
+in time.
+
+We also ran the kit's own runner (``run_drc.py``, deep mode, eight parts,
+no density) on the released GDS. Every main-rule table and the angle table
+ended with no marker. The off-grid table marked 1,024 Metal1 pin shapes,
+all inside the kit's SRAM layout (``RM_IHPSG13_1P_2048x64_c2_bm_bist``, for
+example at (687.481, 34.2) in the cell), which the sign-off checks as a
+black box. They are the kit's own shapes and are left as they are. Its
+extra-rule deck had reported no rule after 1 h 40 min in deep mode and was
+stopped, since the command's run above covers the same rules.
+
+No marker needed a fix.
+
+Metal fill and density
+----------------------
+
+The block's GDS holds no fill, and the density rules were not run. Both
+belong to the chip, as the integration notes say.
