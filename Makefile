@@ -352,6 +352,21 @@ xcheck:
 		[ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(XCHECK_DIR)/$$first.log || failed=1; \
 	done; [ $$failed -eq 0 ]
 
+# Release 1.1 sources
+# Release 1.0's RTL and bench stay as they are, so that its database is
+# rebuilt unchanged. Each later RTL or bench change is a patch in eco/, which
+# is applied, in name order, to a copy of rtl/ and tb/ under build/eco.
+ECO_SOURCES = build/eco
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-sources
+eco-sources:
+	@rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES) && cp -r rtl tb $(ECO_SOURCES)
+	@for patch in $(ECO_PATCHES); do \
+		patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCES) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+		echo "applied $$patch"; \
+	done
+
 # Continuous integration: the model check, lock, design, bench, coverage and mutants,
 # the flow through placement with its checks, equivalence, the early
 # sign-off, the floorplan check, the clock gate rules and the mutant proofs.
