@@ -54,7 +54,7 @@ stage = mkdir -p $(LOGS); \
 layout_stage = $(call stage,$(1),$(2) $(LAYOUT_FILES) $(BUILD)/$(3).odb,$(BUILD)/$(1).odb $(BUILD)/$(1).def,\
 	STAGE_INPUT=$(3) $(call run_layout,$(2),$(LOGS)/$(1).log))
 
-.PHONY: all cases synth floorplan pdn scan global_place stitch place cts global_route detail_route eco final gds \
+.PHONY: all cases synth floorplan pdn scan global_place stitch place cts global_route detail_route eco final gds spares spares-gds metal-trial \
 	picture routed-picture views signoff ci-flow equivalence early check-floorplan
 
 all: gds
@@ -111,13 +111,44 @@ final: eco
 		STAGE_INPUT=eco $(call run_layout,flow/final.tcl,$(LOGS)/final.log))
 	@cat $(REPORTS_DIR)/final.txt
 
-gds: final
-	@$(call stage,gds,flow/stream_gds.py $(FINAL)/$(DESIGN_TOP).def $(KIT_FILES) $(CELL_GDS) $(SRAM_GDS) $(GDS_LAYER_MAP),$(FINAL)/$(DESIGN_TOP).gds,\
-		klayout -zz -r flow/stream_gds.py -rd def_file=$(FINAL)/$(DESIGN_TOP).def -rd top=$(DESIGN_TOP) \
-		-rd out=$(FINAL)/$(DESIGN_TOP).gds -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" \
+# $(call stream_gds,NAME,FOLDER)
+stream_gds = $(call stage,$(1),flow/stream_gds.py $(2)/$(DESIGN_TOP).def $(KIT_FILES) $(CELL_GDS) $(SRAM_GDS) $(GDS_LAYER_MAP),$(2)/$(DESIGN_TOP).gds,\
+		klayout -zz -r flow/stream_gds.py -rd def_file=$(2)/$(DESIGN_TOP).def -rd top=$(DESIGN_TOP) \
+		-rd out=$(2)/$(DESIGN_TOP).gds -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" \
 		-rd layouts="$(CELL_GDS) $(SRAM_GDS)" -rd layer_map=$(GDS_LAYER_MAP) -rd empty='$(GDS_EMPTY_CELLS)' \
-		> $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; false; })
+		> $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; false; })
+
+gds: final
+	@$(call stream_gds,gds,$(FINAL))
 	@tail -1 $(LOGS)/gds.log
+
+# Release 1.1
+# Spare cells are added to release 1.0's routed database, which the stages
+# above rebuild from release 1.0's files.
+SPARES = $(BUILD)/spares
+
+spares: final
+	@$(call stage,spares,flow/spares.tcl $(LAYOUT_FILES) $(BUILD)/final.odb,$(BUILD)/spares.odb $(SPARES)/$(DESIGN_TOP).def $(SPARES)/$(DESIGN_TOP).v,\
+		STAGE_INPUT=final $(call run_layout,flow/spares.tcl,$(LOGS)/spares.log))
+	@cat $(REPORTS_DIR)/spares.txt
+
+spares-gds: spares
+	@$(call stream_gds,spares_gds,$(SPARES))
+	@tail -1 $(LOGS)/spares_gds.log
+
+# Metal-only change on release 1.1, tried on a scratch copy that no release
+# takes. METAL_ECO_CHANGES names the change file.
+METAL_TRIAL = $(BUILD)/metal_trial
+METAL_ECO_CHANGES ?= eco/metal_trial.tcl
+
+metal-trial: spares-gds
+	@$(call stage,metal_trial,flow/metal_eco.tcl $(METAL_ECO_CHANGES) $(LAYOUT_FILES) $(BUILD)/spares.odb,\
+		$(BUILD)/metal_trial.odb $(METAL_TRIAL)/$(DESIGN_TOP).def $(METAL_TRIAL)/$(DESIGN_TOP).v,\
+		STAGE_INPUT=spares METAL_ECO_NAME=metal_trial METAL_ECO_CHANGES=$(METAL_ECO_CHANGES) \
+		$(call run_layout,flow/metal_eco.tcl,$(LOGS)/metal_trial.log))
+	@cat $(REPORTS_DIR)/metal_trial.txt
+	@$(call stream_gds,metal_trial_gds,$(METAL_TRIAL))
+	@tail -1 $(LOGS)/metal_trial_gds.log
 
 picture: place
 	@$(call stage,picture,flow/picture.tcl $(BUILD)/place.def $(KIT_FILES),$(PICTURE),\
