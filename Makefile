@@ -7,6 +7,7 @@ BUILD ?= build/naivasha_ici
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILE := constraints/naivasha_ici.sdc
 SIGNOFF_CONFIG := signoff/naivasha_ici.toml
+RELEASE_CONFIG := signoff/naivasha_ici_1_1.toml
 PICTURE := doc/naivasha_ici_placement.png
 ROUTED_PICTURE := doc/naivasha_ici_routed.png
 PLACED_DEF ?= $(BUILD)/place.def
@@ -155,16 +156,18 @@ picture: place
 		PICTURE=$(PICTURE) DEF_FILE=$(BUILD)/place.def QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1)
 
-routed-picture: final
-	@$(call stage,routed_picture,flow/picture.tcl $(FINAL)/$(DESIGN_TOP).def $(KIT_FILES),$(ROUTED_PICTURE),\
-		PICTURE=$(ROUTED_PICTURE) DEF_FILE=$(FINAL)/$(DESIGN_TOP).def QT_QPA_PLATFORM=offscreen \
+routed-picture: spares
+	@$(call stage,routed_picture,flow/picture.tcl $(SPARES)/$(DESIGN_TOP).def $(KIT_FILES),$(ROUTED_PICTURE),\
+		PICTURE=$(ROUTED_PICTURE) DEF_FILE=$(SPARES)/$(DESIGN_TOP).def QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/routed_picture.log 2>&1)
 
 # Hand-off views
-# They come from the routed block. Each corner's Liberty is written in a
+# They come from the routed block of release 1.1, with its spares. Each corner's Liberty is written in a
 # session of its own, and the corners run from slow to fast, which the
 # read-back check of the Liberty files relies on.
 VIEWS_DIR = $(BUILD)/views
+VIEW_STAGE = spares
+VIEW_SOURCE = $(SPARES)
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_LIBS_slow_1p08V_125C = $(CELL_SLOW_LIB) $(SRAM_SLOW_LIB)
 VIEW_LIBS_typ_1p20V_25C = $(CELL_TYP_LIB) $(SRAM_TYP_LIB)
@@ -172,7 +175,7 @@ VIEW_LIBS_fast_1p32V_m40C = $(CELL_FAST_LIB) $(SRAM_FAST_LIB)
 # Wire capacitance of the max, nominal and min RC against the platform's
 # nominal extraction, the spread that sign-off takes for this kit
 VIEW_CAP_SCALES = slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88
-export VIEWS_DIR VIEW_CAP_SCALES
+export VIEWS_DIR VIEW_CAP_SCALES VIEW_STAGE
 
 # The chip times scan shift as well, so both modes get constraints.
 VIEW_MODES = func shift
@@ -181,8 +184,8 @@ VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.lef .v .gds $(foreach mode,
 # The manifest lets a rebuild be compared with a release, file by file.
 VIEW_MANIFEST = $(VIEWS_DIR)/$(DESIGN_TOP)_manifest.txt
 VIEW_INPUTS = Makefile flow/view_*.tcl flow/setup.tcl flow/config.mk scripts/lef_antenna.py scripts/view_manifest.py \
-	$(SDC_FILE) $(BUILD)/final.odb \
-	$(addprefix $(FINAL)/$(DESIGN_TOP),.def .v .gds) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
+	$(SDC_FILE) $(BUILD)/$(VIEW_STAGE).odb \
+	$(addprefix $(VIEW_SOURCE)/$(DESIGN_TOP),.def .v .gds) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
 	$(RCX_RULES) $(foreach corner,$(VIEW_CORNERS),$(VIEW_LIBS_$(corner)))
 
 # $(call view_session,SCRIPT,LOG,CORNERS,SETTINGS), in the func mode unless
@@ -191,10 +194,10 @@ view_session = { SIGNOFF_MODE=func VIEW_CORNER_LIBS='$(foreach corner,$(3),$(cor
 	$(call run_layout,flow/view_$(1).tcl,$(LOGS)/views_$(2).log); }
 
 views_command = rm -f $(REPORTS_DIR)/views.txt && rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR) \
-	&& cp $(FINAL)/$(DESIGN_TOP).v $(FINAL)/$(DESIGN_TOP).gds $(VIEWS_DIR) \
+	&& cp $(VIEW_SOURCE)/$(DESIGN_TOP).v $(VIEW_SOURCE)/$(DESIGN_TOP).gds $(VIEWS_DIR) \
 	&& $(call view_session,spef,spef) \
 	&& $(call view_session,lef,lef) \
-	&& python3 scripts/lef_antenna.py $(BUILD)/views_abstract.lef $(FINAL)/$(DESIGN_TOP).def --tech $(TECH_LEF) \
+	&& python3 scripts/lef_antenna.py $(BUILD)/views_abstract.lef $(VIEW_SOURCE)/$(DESIGN_TOP).def --tech $(TECH_LEF) \
 		--lef $(CELL_LEF) $(SRAM_LEF) --out $(VIEWS_DIR)/$(DESIGN_TOP).lef --report $(REPORTS_DIR)/views.txt >/dev/null \
 	$(foreach corner,$(VIEW_CORNERS),&& $(call view_session,liberty,liberty_$(corner),$(corner))) \
 	$(foreach mode,$(VIEW_MODES),&& $(call view_session,sdc,sdc_$(mode),$(VIEW_CORNERS),SIGNOFF_MODE=$(mode))) \
@@ -206,19 +209,20 @@ views_command = rm -f $(REPORTS_DIR)/views.txt && rm -rf $(VIEWS_DIR) && mkdir -
 	&& python3 scripts/view_manifest.py write $(VIEW_MANIFEST) \
 	&& python3 scripts/view_manifest.py check $(VIEW_MANIFEST) $(VIEW_FILES) --report $(REPORTS_DIR)/views.txt >/dev/null
 
-views: gds
+views: spares-gds
 	@$(call stage,views,$(VIEW_INPUTS),$(VIEW_FILES) $(VIEW_MANIFEST) $(REPORTS_DIR)/views.txt,$(views_command))
 	@cat $(REPORTS_DIR)/views.txt
 
-# Sign-off of the final layout at the release bars, and the project's own
-# checks. Every check runs whatever an earlier one gave, and the target fails
+# Sign-off of release 1.1 at the release bars, and the project's own checks.
+# Release 1.0's database is judged by signoff/naivasha_ici.toml once `make
+# gds` has rebuilt it. Every check runs whatever an earlier one gave, and the target fails
 # if any failed. SIGNOFF_ARGS may add --record after a change that moves the
 # main figures.
 SIGNOFF_ARGS ?=
 
-signoff: gds routed-picture views
+signoff: spares-gds routed-picture views
 	@status=0; \
-	env -u SIGNOFF_MODE signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
+	env -u SIGNOFF_MODE signoff run $(RELEASE_CONFIG) --release --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 		echo "=== $$check"; \
 		make --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; \
@@ -249,8 +253,8 @@ check-floorplan: place
 # They read the routed database and fail while it is missing. CHECK_DEF and
 # CHECK_NETLIST point them at another stage, such as the placed one, and
 # SPEF_FILE, when given, replaces the extraction of a routed database.
-CHECK_DEF ?= $(BUILD)/final/$(DESIGN_TOP).def
-CHECK_NETLIST ?= $(BUILD)/final/$(DESIGN_TOP).v
+CHECK_DEF ?= $(SPARES)/$(DESIGN_TOP).def
+CHECK_NETLIST ?= $(SPARES)/$(DESIGN_TOP).v
 CELL_TYP_LIB ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SRAM_TYP_LIB ?= $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_typ_1p20V_25C.lib
 RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules

@@ -615,3 +615,68 @@ netlist inside the bound keeps the frozen outline. From here on an RTL change
 needs a reason from a report, a review or a failing test, named in its
 commit.
 
+
+Spare cells
+-----------
+
+Release 1.1 adds spare cells to release 1.0's routed database, so that a
+logic fix found after tape-out can be made in the metal and via layers alone.
+The spares come in clusters of 14 cells. The mix follows what small fixes
+need, taken from the cells that the release 1.0 netlist uses most.
+
+================  =====  =====================================================
+Cell              Count  Use in a fix
+================  =====  =====================================================
+sg13g2_dfrbpq_1   2      a register; the plain twin of the design's scan flop
+sg13g2_nand2_1    1      gating, decoding (2,995 in release 1.0)
+sg13g2_nor2_1     1      gating, decoding (2,980)
+sg13g2_inv_1      2      polarity, or a pair as a delay (3,204)
+sg13g2_a21oi_1    1      AND-OR terms (2,161), three inputs so the ties fill
+sg13g2_o21ai_1    1      OR-AND terms (2,428)
+sg13g2_mux2_1     1      a select or a hold
+sg13g2_xor2_1     1      a polarity fix or a parity term (2,103)
+sg13g2_buf_8      1      a strong driver, or a local clock buffer for the flops
+sg13g2_tielo      3      ties for the cluster's 24 inputs
+================  =====  =====================================================
+
+Every input is tied low, eight inputs to a tie, because the Liberty fanout
+limit is 8. A spare flop is then held in reset with its clock low. Outputs
+stay open. Instance names are spare_cNN_ followed by the cell's use (for
+example spare_c37_inv0) and the tie nets are spare_cNN_low0 to low2. The
+gates and ties are dont_touch. The flops are not, because the tree builder
+stops on a dont_touch flop, and they stay off the scan chains. The project's
+checks that look at every flop (clock report, scan shift, x-check, power)
+leave out spare_* by that name alone.
+
+Grid. Every cell of the units' logic must lie within 150 um of a cluster.
+The logic is the cells that synthesis made, so repeaters on the long buses
+and the west-edge wires, clock buffers and ties are not counted. In release
+1.0 it spans 11 to 5,025 um in x and 660 to 1,298 um in y. The grid is laid
+out for 140 um, leaving 10 um for the cells to land off their target when
+they are legalized. Three rows of 212.9 um give a half diagonal of 140 um
+with columns of 179.1 um, so the band takes 28 x 3 tiles. This is the row
+count that leaves the fewest tiles with logic in them (61). Four anchors come
+first, at the median of the registers behind the AHB ports (the bridge), of
+the register file's registers, and of the registers behind the north and
+south stream ports (the input writer and the output stage). A tile then gets
+a cluster at its centre unless all of its logic is within 140 um of an
+anchor. That gives 63 clusters and 882 cells, 2.2% of release 1.0's 40,872,
+and the farthest logic cell is 141 um from a cluster. The east part of the
+band holds only the ring 3 and ring 4 interface registers, so one row of
+clusters serves it.
+
+Placement. The spares go into free sites near their targets. Fill is taken
+out only in a window around each target, which grows until its fill holds
+three times the cluster's area, and what the cluster leaves free is filled
+again. Every release 1.0 cell is LOCKED while the spares are legalized, and
+the script stops if any of them moved. The tie nets are routed
+incrementally.
+
+Clocking a spare flop. The tree's leaves drive up to eight sinks, the
+Liberty fanout limit, so a fix cannot hang a spare flop on any leaf. Its
+clock pin must join a leaf net with fewer than eight sinks near the cluster,
+or the cluster's buf_8 takes its input from such a leaf and clocks both spare
+flops, which adds one load to the leaf. The spare list in the hand-off views
+names the nearest leaf with a free load for each cluster. Either way the fix
+must be timed again, since the new sink changes that leaf's delay. The reset
+pin joins the synchronized reset of its domain in the same way.

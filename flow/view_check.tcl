@@ -28,7 +28,7 @@ dict for {corner libs} $env(VIEW_CORNER_LIBS) {
         read_liberty $lib
     }
 }
-read_db $env(RESULTS_DIR)/final.odb
+read_db $env(RESULTS_DIR)/$env(VIEW_STAGE).odb
 set block [ord::get_db_block]
 set ports {}
 foreach bterm [$block getBTerms] {
@@ -94,8 +94,10 @@ proc check_liberty {} {
     }
 
     set area [get_property $cell area]
-    if {!($area > 0)} {
-        fail "area $area"
+    set die [[ord::get_db_block] getDieArea]
+    set outline [expr {[microns [$die dx]] * [microns [$die dy]]}]
+    if {abs($area - $outline) > 1.0} {
+        fail "area $area um2, not the outline's [format %.3f $outline] um2"
     }
 
     # The corner's conditions, as its name gives them (1p08V_125C, 1p32V_m40C)

@@ -9,7 +9,7 @@ lassign $env(VIEW_CORNER_LIBS) corner libs
 foreach lib $libs {
     read_liberty $lib
 }
-read_db $env(RESULTS_DIR)/final.odb
+read_db $env(RESULTS_DIR)/$env(VIEW_STAGE).odb
 read_spef $env(VIEWS_DIR)/$env(DESIGN_TOP)_$corner.spef
 
 # write_timing_model counts the input ports' driving cell into every arc, so
@@ -36,6 +36,22 @@ read_sdc $constraints
 
 set name $env(DESIGN_TOP)_$corner
 write_timing_model -library_name $name $env(VIEWS_DIR)/$name.lib
+
+# The model's area is the sum of the instances, about 7% below the outline
+# that the block takes on the chip. The chip's area reports read this figure,
+# so it is set to the die area.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set outline [expr {double([$die dx]) * [$die dy] / [$block getDbUnitsPerMicron] ** 2}]
+set file [open $env(VIEWS_DIR)/$name.lib]
+set text [read $file]
+close $file
+if {[regsub -all {(\n\s*area : )[0-9.eE+-]+;} $text "\\1[format %.3f $outline];" text] != 1} {
+    error "the model of $corner has no single area statement"
+}
+set file [open $env(VIEWS_DIR)/$name.lib w]
+puts -nonewline $file $text
+close $file
 
 set report [open $env(REPORTS_DIR)/views.txt a]
 puts $report [format "model %s: block setup slack %.3f ns, hold slack %.3f ns" $corner [worst_slack -max] [worst_slack -min]]

@@ -1,7 +1,7 @@
 # Scan chain description of the routed block
 
 source [file dirname [info script]]/setup.tcl
-read_db $results/final.odb
+read_db $results/$env(VIEW_STAGE).odb
 set block [ord::get_db_block]
 set top $env(DESIGN_TOP)
 

@@ -11,7 +11,7 @@ dict for {corner libs} $env(VIEW_CORNER_LIBS) {
         read_liberty -corner $corner $lib
     }
 }
-read_db $env(RESULTS_DIR)/final.odb
+read_db $env(RESULTS_DIR)/$env(VIEW_STAGE).odb
 foreach corner $corners {
     read_spef -corner $corner $env(VIEWS_DIR)/$env(DESIGN_TOP)_$corner.spef
 }

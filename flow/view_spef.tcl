@@ -1,6 +1,6 @@
 # Parasitics of the routed block for each corner
 
-read_db $env(RESULTS_DIR)/final.odb
+read_db $env(RESULTS_DIR)/$env(VIEW_STAGE).odb
 extract_parasitics -ext_model_file $env(RCX_RULES)
 set nominal $env(RESULTS_DIR)/views_nominal.spef
 write_spef $nominal
