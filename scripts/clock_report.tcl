@@ -8,6 +8,9 @@ source [file join [file dirname [info script]] read_layout.tcl]
 set corner $env(CLOCK_CORNER)
 set lead_limit 0.9
 
+# Spare flops have their clock pin tied low, so they are left out by name.
+set spare_pattern spare_*
+
 # Arrivals are taken without the SDC's derates, so that they give the tree
 # as built. Without a tree the clocks still propagate, through the gates and
 # the unbuffered nets.
@@ -81,6 +84,7 @@ set macro_names {}
 set by_region [dict create]
 set by_gate [dict create]
 set unowned {}
+set spares {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [$inst getMaster]
@@ -90,6 +94,10 @@ foreach inst [$block getInsts] {
     } else {
         set iterm [$inst findITerm CLK]
         if {$iterm eq "NULL" || [is_gate $inst]} continue
+        if {[string match $spare_pattern $name]} {
+            lappend spares $name
+            continue
+        }
     }
     lassign [clock_owner $iterm] gate port
     if {$port eq ""} {
@@ -203,6 +211,8 @@ puts $report [format "%-34s %9s %8s %9s %8s %9s" SRAM "Clock ns" Drivers "Lead n
 foreach row $leads {
     puts $report [format "%-34s %9.3f %8d %9.3f %8d %9.3f" {*}$row]
 }
+puts $report ""
+puts $report "[llength $spares] spare flops left out ($spare_pattern)"
 if {[llength $unowned]} {
     lappend failures "[llength $unowned] clock pins trace to no clock port, such as [lindex $unowned 0]"
 }
