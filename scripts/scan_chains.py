@@ -2,6 +2,7 @@
 """Traces the scan chains of a stitched netlist and writes their lengths for the shift bench."""
 
 import argparse
+import fnmatch
 import re
 import sys
 from collections import defaultdict
@@ -9,6 +10,8 @@ from collections import defaultdict
 CHAINS = 9
 COMPUTE_CHAINS = range(0, 8)
 FABRIC_CHAIN = 8
+# Spare flops stay off the chains, and only their names set them apart.
+SPARE_PATTERN = "spare_*"
 
 
 def read_directions(lef_files):
@@ -102,7 +105,10 @@ def main():
                 return None
         return None
 
-    scan_flops = {name for name, (cell, pins) in instances.items() if "SCD" in pins}
+    all_flops = {name for name, (cell, _pins) in instances.items()
+                 if "CLK" in directions[cell] and "GCLK" not in directions[cell]}
+    spares = {name for name in all_flops if fnmatch.fnmatchcase(name, SPARE_PATTERN)}
+    scan_flops = {name for name in all_flops - spares if "SCD" in instances[name][1]}
     findings = []
     chains = {}
     for index in range(CHAINS):
@@ -151,13 +157,14 @@ def main():
     for flop, indices in seen.items():
         if len(indices) > 1:
             findings.append(f"{flop} is in chains {indices}")
-    missing = sorted(scan_flops - set(seen))
+    missing = sorted(all_flops - spares - set(seen))
     if missing:
-        findings.append(f"{len(missing)} scan flops are in no chain, such as {missing[0]}")
+        findings.append(f"{len(missing)} flops are in no chain, such as {missing[0]}")
 
     for index, (flops, invert) in chains.items():
         print(f"chain {index}: {len(flops)} flops{', inverting' if invert else ''}")
     print(f"scan flops: {len(scan_flops)}, in chains: {sum(len(f) for f, _ in chains.values())}")
+    print(f"{len(spares)} spare flops left out ({SPARE_PATTERN})")
     for text in findings[:20]:
         print(f"FAIL: {text}")
     if findings:
