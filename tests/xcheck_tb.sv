@@ -1,4 +1,5 @@
-// Control outputs of the netlist after each reset, from an all-X start
+// Control outputs of the netlist after each reset, from an all-X start, and a
+// clock edge at every flop once the gates are held open
 //
 // Shown failing on a bad input: a copy of the netlist in which the RESET_B pin
 // of u_output_stage.count[0] was tied to 1'b1. so_valid then stayed unknown
@@ -14,6 +15,8 @@ module xcheck_tb;
   localparam int  AHB_SETTLE = 5;
   localparam int  WAIT_LIMIT = 40;
   localparam int  REPORT_LIMIT = 5;
+  localparam int  SWEEP_CYCLES = 4;
+  localparam string SPARE_PATTERN = "spare_*";
 
   reg clk;
   reg hclk;
@@ -32,6 +35,7 @@ module xcheck_tb;
   reg         ahb_hsel;
   reg  [11:0] ahb_haddr;
   reg  [1:0]  ahb_htrans;
+  reg         scan_en;
   wire        si_ready;
   wire        so_valid;
   wire [13:0] so_i;
@@ -72,7 +76,7 @@ module xcheck_tb;
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hresp     (ahb_hresp),
-    .scan_en       (1'b0),
+    .scan_en       (scan_en),
     .test_mode     (1'b0),
     .scan_in       (9'd0),
     .scan_out      (scan_out)
@@ -92,11 +96,12 @@ module xcheck_tb;
   int fabric_checks;
   int unknowns;
   realtime last_unknown;
+  bit sweeping;
 
   always @(negedge clk) begin
     if (rst_n === 1'b0)
       compute_judged = 1;
-    if (compute_judged) begin
+    if (compute_judged && !sweeping) begin
       compute_checks++;
       if ((^{si_ready, so_valid, so_start, so_last}) === 1'bx) begin
         unknowns++;
@@ -123,7 +128,7 @@ module xcheck_tb;
     end
 
   always @(negedge hclk) begin
-    if (fabric_judged) begin
+    if (fabric_judged && !sweeping) begin
       fabric_checks++;
       if ((^{ahb_hreadyout, ahb_hresp}) === 1'bx) begin
         unknowns++;
@@ -192,6 +197,51 @@ module xcheck_tb;
     repeat (4) @(posedge hclk);
   endtask
 
+  // Clock sweep
+  // scan_en opens every clock gate through its SCE pin, so the clock pin of
+  // every flop must then rise from 0 to 1. The outputs are no longer judged, as
+  // the flops shift. Spare flops have their clock tied low and are left out
+  // by name alone.
+  event judge_flops;
+  int flops_clocked;
+  int flops_unclocked;
+  int spare_flops;
+  string first_unclocked;
+
+  function automatic bit is_spare(string name);
+    string prefix = SPARE_PATTERN;
+    prefix = prefix.substr(0, prefix.len() - 2);
+    return name.len() >= prefix.len() && name.substr(0, prefix.len() - 1) == prefix;
+  endfunction
+
+  function automatic void count_flop(string path, int rises);
+    string top = "xcheck_tb.dut.";
+    string watch = ".clock_watch";
+    string name = path.substr(top.len(), path.len() - watch.len() - 1);
+    if (is_spare(name))
+      spare_flops++;
+    else if (rises == 0) begin
+      flops_unclocked++;
+      if (flops_unclocked == 1)
+        first_unclocked = name;
+      if (flops_unclocked <= REPORT_LIMIT)
+        $display("flop %s: no rising clock edge in the sweep", name);
+    end else
+      flops_clocked++;
+  endfunction
+
+  task automatic clock_sweep();
+    @(negedge hclk);
+    sweeping = 1;
+    scan_en = 1'b1;
+    repeat (SWEEP_CYCLES) @(posedge hclk);
+    @(negedge hclk);
+    sweeping = 0;
+    scan_en = 1'b0;
+    -> judge_flops;
+    #(DRIVE_DELAY);
+  endtask
+
   string first;
 
   initial begin
@@ -206,6 +256,11 @@ module xcheck_tb;
     ahb_hsel = 1'b0;
     ahb_haddr = 12'h000;
     ahb_htrans = 2'b00;
+    scan_en = 1'b0;
+    sweeping = 0;
+    flops_clocked = 0;
+    flops_unclocked = 0;
+    spare_flops = 0;
     rst_n = 1'b1;
     hresetn = 1'b1;
     if (!$value$plusargs("first=%s", first))
@@ -236,17 +291,54 @@ module xcheck_tb;
     read_id();
     fabric_reset(3);
     read_id();
+    clock_sweep();
 
     $display("%s first: %0d compute and %0d AHB samples judged, %0d unknown", first, compute_checks,
              fabric_checks, unknowns);
     if (unknowns != 0)
       $display("%s first: the last unknown sample was at %0.3f ns", first, last_unknown);
+    $display("%s first: %0d flops clocked in the sweep, %0d spare flops left out (%s)", first, flops_clocked,
+             spare_flops, SPARE_PATTERN);
     if (!compute_judged || !fabric_judged || compute_checks == 0 || fabric_checks == 0)
       $fatal(1, "XCHECK FAIL: a domain was never judged");
     if (unknowns != 0)
       $fatal(1, "XCHECK FAIL");
+    if (flops_clocked == 0)
+      $fatal(1, "XCHECK FAIL: no flop was seen in the sweep");
+    if (flops_unclocked != 0)
+      $fatal(1, "XCHECK FAIL: %0d flops saw no rising clock edge in the sweep, such as %s", flops_unclocked,
+             first_unclocked);
     $display("XCHECK PASS");
     $finish;
   end
 
 endmodule
+
+// Clock pin of one flop while the sweep runs
+module flop_clock_watch (input CLK);
+
+  int rises = 0;
+  reg previous = 1'bx;
+
+  // An edge from or to X does not count.
+  always @(CLK) begin
+    if (xcheck_tb.sweeping && previous === 1'b0 && CLK === 1'b1)
+      rises++;
+    previous = CLK;
+  end
+
+  always @(xcheck_tb.judge_flops)
+    xcheck_tb.count_flop($sformatf("%m"), rises);
+
+endmodule
+
+// Every flop cell of the kit
+bind sg13g2_dfrbp_1 flop_clock_watch clock_watch (.CLK(CLK));
+bind sg13g2_dfrbp_2 flop_clock_watch clock_watch (.CLK(CLK));
+bind sg13g2_dfrbpq_1 flop_clock_watch clock_watch (.CLK(CLK));
+bind sg13g2_dfrbpq_2 flop_clock_watch clock_watch (.CLK(CLK));
+bind sg13g2_sdfbbp_1 flop_clock_watch clock_watch (.CLK(CLK));
+bind sg13g2_sdfrbp_1 flop_clock_watch clock_watch (.CLK(CLK));
+bind sg13g2_sdfrbp_2 flop_clock_watch clock_watch (.CLK(CLK));
+bind sg13g2_sdfrbpq_1 flop_clock_watch clock_watch (.CLK(CLK));
+bind sg13g2_sdfrbpq_2 flop_clock_watch clock_watch (.CLK(CLK));
