@@ -17,6 +17,31 @@ proc failure {text} {
     puts "FAIL: $text"
 }
 
+# Flops without a clock
+# A flop that no clock reaches has no clock power in the figures, so it would
+# go unnoticed. Spare flops have their clock pin tied low and are left out by
+# name alone.
+set spare_pattern spare_*
+set spare_flops 0
+set flops 0
+set unclocked {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master findMTerm CLK] eq "NULL" || [$master findMTerm GCLK] ne "NULL"} continue
+    set name [$inst getName]
+    if {[string match $spare_pattern $name]} {
+        incr spare_flops
+        continue
+    }
+    incr flops
+    if {![llength [get_property [get_pins "$name/CLK"] clocks]]} {
+        lappend unclocked $name
+    }
+}
+if {[llength $unclocked]} {
+    failure "[llength $unclocked] of $flops flops have no clock at their clock pin, such as [lindex $unclocked 0]"
+}
+
 # Activity
 # The simulator's SAIF lists the nets of the block, so each net's toggle rate
 # and duty go to every pin on it and, for an input, to its port.
@@ -155,6 +180,8 @@ puts $report [format "%-30s %10s %10s  %s" Check Value Limit Verdict]
 puts $report [format "%-30s %9.1f%% %9.0f%%  %s" "idle / full" [expr {100 * $idle_ratio}] [expr {100 * $idle_limit}] [verdict $idle_ok]]
 puts $report [format "%-30s %9.1f%% %9.0f%%  %s" "partial / full" [expr {100 * $partial_ratio}] [expr {100 * $partial_limit}] [verdict $partial_ok]]
 puts $report [format "%-30s %7.2f pJ %7.0f pJ  %s" "idle energy per clk cycle" $idle_energy_pj $energy_budget_pj [verdict $energy_ok]]
+puts $report [format "%-30s %10d %10d  %s" "flops without a clock" [llength $unclocked] 0 [verdict [expr {![llength $unclocked]}]]]
+puts $report "$flops flops judged for a clock, $spare_flops spare flops left out ($spare_pattern)"
 puts $report ""
 puts $report "The workload and partial windows open at the start carrier of symbol 1, and the idle"
 puts $report "window once the register reads that open the idle test are over."
