@@ -179,6 +179,18 @@ views: gds
 	@$(call stage,views,$(VIEW_INPUTS),$(VIEW_FILES) $(VIEW_MANIFEST) $(REPORTS_DIR)/views.txt,$(views_command))
 	@cat $(REPORTS_DIR)/views.txt
 
+# Spare cells
+# Every spare cell by cluster, and the clock leaves near each cluster that
+# can take one more load. The list fails on a layout without spares.
+SPARE_LIST = $(REPORTS_DIR)/spare_list.txt
+
+.PHONY: spare-list
+spare-list:
+	$(call require_layout,$(CHECK_DEF))
+	@mkdir -p $(LOGS) $(REPORTS_DIR) && rm -f $(SPARE_LIST)
+	@SPARE_LIST=$(SPARE_LIST) $(call run_layout,scripts/spare_list.tcl,$(LOGS)/spare_list.log); \
+		status=$$?; sed -n '/^Nearest/,$$p' $(SPARE_LIST) 2>/dev/null; exit $$status
+
 # Sign-off of the final layout at the release bars, and the project's own
 # checks. Every check runs whatever an earlier one gave, and the target fails
 # if any failed. SIGNOFF_ARGS may add --record after a change that moves the

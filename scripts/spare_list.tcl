@@ -1,0 +1,188 @@
+# Spare cells of a routed block, and the clock leaves near each cluster that can take one more load
+
+set_thread_count $env(THREADS)
+
+# The layout is read without libraries or parasitics, because the extraction
+# refuses a database whose spare tie nets are not yet routed.
+read_lef $env(TECH_LEF)
+read_lef $env(CELL_LEF)
+read_lef $env(SRAM_LEF)
+if {![file exists $env(CHECK_DEF)]} {
+    error "no layout at $env(CHECK_DEF)"
+}
+read_def $env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set spare_pattern spare_*
+set cluster_form {^(spare_c[0-9][0-9])_.+}
+set fanout_limit 8
+
+proc microns {dbu} {
+    expr {double($dbu) / [$::block getDbUnitsPerMicron]}
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc is_flop {inst} {
+    set master [$inst getMaster]
+    expr {![$master isBlock] && [$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL"}
+}
+
+# Input pins of a net or of a cell
+proc inputs_of {object} {
+    lmap iterm [$object getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+    }
+}
+
+# Spares
+set findings {}
+set rows {}
+set clusters [dict create]
+set flops 0
+set ties 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match $spare_pattern $name]} continue
+    set cell [[$inst getMaster] getName]
+    if {![regexp $cluster_form $name -> cluster]} {
+        lappend findings "$name has no cluster in its name (spare_cNN_...)"
+        continue
+    }
+    if {![$inst isPlaced]} {
+        lappend findings "$name is not placed"
+        continue
+    }
+    lassign [centre $inst] x y
+    lappend rows [list $cluster $name $cell $x $y]
+    dict lappend clusters $cluster [list $x $y]
+    if {[is_flop $inst]} { incr flops }
+
+    # A tie's loads
+    set output [$inst findITerm L_LO]
+    if {$output eq "NULL"} { set output [$inst findITerm L_HI] }
+    if {$output ne "NULL"} {
+        incr ties
+        set net [$output getNet]
+        set loads [expr {$net eq "NULL" ? 0 : [llength [inputs_of $net]]}]
+        if {$loads > $fanout_limit} {
+            lappend findings "$name drives $loads loads, over the fanout limit of $fanout_limit"
+        }
+    }
+}
+if {![llength $rows] && ![llength $findings]} {
+    lappend findings "the layout holds no spare cell ($spare_pattern)"
+}
+
+# Clock leaves
+# A leaf is a net driven by a clock tree cell (clkbuf_*) whose every load is
+# the clock pin of a flop or of a clock gate. One with fewer loads than the
+# fanout limit can clock a spare flop, or a cluster's spare buffer, in metal.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+# The clock port at the root of a net and the innermost clock gate above it
+proc clock_root {net} {
+    set gate ""
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [list [$bterm getName] $gate] }
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+            if {$gate eq ""} { set gate [$inst getName] }
+            set net [[$inst findITerm CLK] getNet]
+            continue
+        }
+        set inputs [inputs_of $inst]
+        if {[llength $inputs] != 1} break
+        set net [[lindex $inputs 0] getNet]
+    }
+    list "" $gate
+}
+
+set leaves {}
+foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    set loads [inputs_of $net]
+    if {![llength $loads] || [llength $loads] >= $fanout_limit} continue
+    set leaf 1
+    foreach iterm $loads {
+        if {[[$iterm getMTerm] getName] ne "CLK"} {
+            set leaf 0
+            break
+        }
+    }
+    if {!$leaf} continue
+    set inst [$driver getInst]
+    lappend leaves [list [$net getName] [$inst getName] [llength $loads] [centre $inst] {*}[clock_root $net]]
+}
+
+# Nearest free leaf of each clock, by Manhattan distance from the cluster's
+# centre to the leaf driver's centre
+set nearest {}
+foreach cluster [lsort [dict keys $clusters]] {
+    set points [dict get $clusters $cluster]
+    set cx [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    set best [dict create]
+    foreach leaf $leaves {
+        lassign $leaf net driver loads position port gate
+        lassign $position x y
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {![dict exists $best $port] || $distance < [lindex [dict get $best $port] end]} {
+            dict set best $port [list $net $driver [expr {$gate eq "" ? "none" : $gate}] $loads $distance]
+        }
+    }
+    if {![dict size $best]} {
+        lappend nearest [list $cluster - - - - - -]
+    }
+    foreach port [lsort [dict keys $best]] {
+        lappend nearest [list $cluster [expr {$port eq "" ? "none" : $port}] {*}[dict get $best $port]]
+    }
+}
+
+# Report
+set report [open $env(SPARE_LIST) w]
+puts $report "Spare cells of $env(CHECK_DEF)"
+puts $report "X and Y are the centre of each cell, in um."
+puts $report ""
+puts $report [format "%-28s %-18s %-10s %10s %10s" Instance Cell Cluster "X um" "Y um"]
+foreach row [lsort -dictionary -index 0 [lsort -dictionary -index 1 $rows]] {
+    lassign $row cluster name cell x y
+    puts $report [format "%-28s %-18s %-10s %10.3f %10.3f" $name $cell $cluster $x $y]
+}
+puts $report ""
+puts $report "Nearest clock leaf of each clock with fewer than $fanout_limit loads, by Manhattan distance"
+puts $report "from the cluster's centre to the leaf driver's centre"
+puts $report [format "%-10s %-6s %-30s %-30s %-40s %6s %12s" Cluster Clock "Leaf net" Driver "Clock gate" Loads "Distance um"]
+foreach row $nearest {
+    lassign $row cluster port net driver gate loads distance
+    puts $report [format "%-10s %-6s %-30s %-30s %-40s %6s %12s" $cluster $port $net $driver [string map {\\ {}} $gate] $loads \
+        [expr {$distance eq "-" ? "-" : [format %.1f $distance]}]]
+}
+set summary [format "%d spare cells in %d clusters, %d flops and %d ties, %d clock leaves with a free load" \
+    [llength $rows] [dict size $clusters] $flops $ties [llength $leaves]]
+puts $report ""
+puts $report $summary
+if {[llength $findings]} {
+    puts $report ""
+    foreach text $findings { puts $report "FAIL: $text" }
+}
+close $report
+
+if {[llength $findings]} {
+    error "spare list failed: [llength $findings] findings, such as [lindex $findings 0]"
+}
+puts "spare list: $summary"
