@@ -179,11 +179,11 @@ export VIEWS_DIR VIEW_CAP_SCALES VIEW_STAGE
 
 # The chip times scan shift as well, so both modes get constraints.
 VIEW_MODES = func shift
-VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.lef .v .gds $(foreach mode,$(VIEW_MODES),_$(mode).sdc) _chains.txt \
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.lef .v .gds $(foreach mode,$(VIEW_MODES),_$(mode).sdc) _chains.txt _spares.txt \
 	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
 # The manifest lets a rebuild be compared with a release, file by file.
 VIEW_MANIFEST = $(VIEWS_DIR)/$(DESIGN_TOP)_manifest.txt
-VIEW_INPUTS = Makefile flow/view_*.tcl flow/setup.tcl flow/config.mk scripts/lef_antenna.py scripts/view_manifest.py \
+VIEW_INPUTS = Makefile flow/view_*.tcl flow/setup.tcl flow/config.mk scripts/lef_antenna.py scripts/view_manifest.py scripts/spare_list.tcl \
 	$(SDC_FILE) $(BUILD)/$(VIEW_STAGE).odb \
 	$(addprefix $(VIEW_SOURCE)/$(DESIGN_TOP),.def .v .gds) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
 	$(RCX_RULES) $(foreach corner,$(VIEW_CORNERS),$(VIEW_LIBS_$(corner)))
@@ -202,6 +202,8 @@ views_command = rm -f $(REPORTS_DIR)/views.txt && rm -rf $(VIEWS_DIR) && mkdir -
 	$(foreach corner,$(VIEW_CORNERS),&& $(call view_session,liberty,liberty_$(corner),$(corner))) \
 	$(foreach mode,$(VIEW_MODES),&& $(call view_session,sdc,sdc_$(mode),$(VIEW_CORNERS),SIGNOFF_MODE=$(mode))) \
 	&& $(call view_session,scan,scan) \
+	&& CHECK_DEF=$(VIEW_SOURCE)/$(DESIGN_TOP).def SPARE_LIST=$(VIEWS_DIR)/$(DESIGN_TOP)_spares.txt \
+		$(call run_layout,scripts/spare_list.tcl,$(LOGS)/views_spares.log) \
 	&& $(call view_session,check,check_lef,,VIEW_FILE=$(VIEWS_DIR)/$(DESIGN_TOP).lef) \
 	$(foreach corner,$(VIEW_CORNERS),&& $(call view_session,check,check_$(corner),,VIEW_FILE=$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib)) \
 	$(foreach mode,$(VIEW_MODES),&& $(call view_session,check,check_sdc_$(mode),$(firstword $(VIEW_CORNERS)),VIEW_FILE=$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc)) \
@@ -213,11 +215,23 @@ views: spares-gds
 	@$(call stage,views,$(VIEW_INPUTS),$(VIEW_FILES) $(VIEW_MANIFEST) $(REPORTS_DIR)/views.txt,$(views_command))
 	@cat $(REPORTS_DIR)/views.txt
 
+# Spare cells
+# Every spare cell by cluster, and the clock leaves near each cluster that
+# can take one more load. The list fails on a layout without spares.
+SPARE_LIST = $(REPORTS_DIR)/spare_list.txt
+
+.PHONY: spare-list
+spare-list:
+	$(call require_layout,$(CHECK_DEF))
+	@mkdir -p $(LOGS) $(REPORTS_DIR) && rm -f $(SPARE_LIST)
+	@SPARE_LIST=$(SPARE_LIST) $(call run_layout,scripts/spare_list.tcl,$(LOGS)/spare_list.log); \
+		status=$$?; sed -n '/^Nearest/,$$p' $(SPARE_LIST) 2>/dev/null; exit $$status
+
 # Sign-off of release 1.1 at the release bars, and the project's own checks.
 # Release 1.0's database is judged by signoff/naivasha_ici.toml once `make
-# gds` has rebuilt it. Every check runs whatever an earlier one gave, and the target fails
-# if any failed. SIGNOFF_ARGS may add --record after a change that moves the
-# main figures.
+# gds` has rebuilt it. Every check runs whatever an earlier one gave, and the
+# target fails if any failed. SIGNOFF_ARGS may add --record after a change
+# that moves the main figures.
 SIGNOFF_ARGS ?=
 
 signoff: spares-gds routed-picture views
