@@ -77,8 +77,27 @@ proc eco_net {net_name} {
     odb::dbNet_create [ord::get_db_block] $net_name
 }
 
+# Worst setup and hold slack at the loads of the changed nets
+proc load_slacks {net_names} {
+    set text ""
+    foreach net_name [lsort $net_names] {
+        set net [[ord::get_db_block] findNet $net_name]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set setup [get_property $pin slack_max]
+            set hold [get_property $pin slack_min]
+            if {![string is double -strict $setup]} continue
+            append text [format "\n%-20s %-50s %8.3f %8.3f" $net_name [get_full_name $pin] $setup $hold]
+        }
+    }
+    return $text
+}
+
 global_route -start_incremental
 source $env(METAL_ECO_CHANGES)
+set endpoints [dict keys $touched]
 
 foreach net_name [dict keys $touched] {
     set net [find_net $net_name]
@@ -102,6 +121,7 @@ puts $report "Routed: $markers router DRC markers, $antennas antenna violations"
 
 read_extraction $name
 puts $report "\nAfter\n[report_corners]"
+puts $report "\nLoads of the changed nets: setup and hold slack (ns), worst corner[load_slacks $endpoints]"
 close $report
 if {$markers || $antennas} {
     error "the change ends with $markers DRC markers and $antennas antenna violations"

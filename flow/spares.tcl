@@ -7,13 +7,12 @@ open_stage $env(STAGE_INPUT)
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set report [open $reports/spares.txt w]
-
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} {
         error "[$inst getName]: the database already holds spare cells"
     }
 }
+set report [open $reports/spares.txt w]
 
 # Cluster make-up
 # Each entry is a name within the cluster and its cell. Every input of a
