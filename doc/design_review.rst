@@ -169,3 +169,71 @@ made, and the test or run that covers it. Bench runs are named by their
        bridge's request side, the reset synchronizer and the root gate's own
        two flops stay on the raw clock.
      - The power script (idle against full load) on the routed database.
+
+Release 1.1
+-----------
+
+The plan for release 1.1, spare cells added to release 1.0 as an ECO, was
+reviewed against the requirements, the sign-off command's notes on ECOs and
+spares, and the release 1.0 flow. The run records named below are in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Spares created ahead of the place stage lose their inverters and
+       ties: the constant-net pass removes every inverter or buffer behind a
+       tie, whatever dont_touch says, and joins all tied pins to one net.
+     - serious
+     - The spares are added by ``flow/spares.tcl`` to release 1.0's routed
+       database, after every stage of the 1.0 flow. Each cluster keeps its
+       own three ties.
+     - The spare list in the views: 882 spares in 63 clusters, 2 inverters
+       and 3 ties in each, no tie over 8 loads (the generator fails
+       otherwise); sign-off frozen (``runs/spares.rst``).
+   * - S2
+     - Spare flops against scan and the clock report: scan twins off the
+       chains stop the stitch stage and the chain tracer, and a flop with a
+       tied clock fails the clock report.
+     - serious
+     - The spare flops are plain ``sg13g2_dfrbpq_1``, off the chains. The
+       clock report, scan tracer, x-check and power leave out ``spare_*``
+       by name alone, and each fails on any other flop without a clock.
+     - Each of the four seen failing on a copy with
+       ``u_output_stage.count[2]`` unclocked, and on spares renamed
+       ``extra_*``; all four pass on release 1.1 in ``make signoff``.
+   * - S3
+     - Count, reach and mix disagreed: a 100 um reach over the 5.1 mm logic
+       band needs about 170 clusters, 4.6% of the cells, not 2%.
+     - serious
+     - A 150 um reach over the units' logic, repeaters on long wires left
+       out, on a grid derived from the logic's extent (the specification,
+       Spare cells).
+     - The spare stage's reach check (fails beyond 150 um): 63 clusters,
+       882 cells (2.2%), farthest logic cell 141 um.
+   * - S4
+     - The trial's frozen-only run would pass a broken metal-only stage:
+       with the main configuration frozen compares 1.1 with itself and sees
+       no open, short, antenna, DRC or slack fault on the rerouted nets.
+     - serious
+     - The trial has its own configuration with ``[files]`` on its outputs
+       and ``[frozen]`` start on the 1.1 database.
+     - Sign-off frozen, equiv, routing, antenna, drc, lvs and the timing
+       group on the trial, each in a run of its own
+       (``runs/metal_trial.rst``).
+   * - S5
+     - The frozen start was missing from a clean checkout, since routed
+       databases are not committed; a check that can't run fails.
+     - serious
+     - Release 1.0's scripts stay unchanged, so make rebuilds its database
+       first; the ECO runs on it, and ``[frozen]`` start names its final
+       DEF.
+     - ``make signoff`` on a clean checkout with an empty build folder
+       (``runs/release.rst``).
