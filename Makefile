@@ -239,8 +239,12 @@ require_layout = @for file in $(1); do \
 # Each run goes twice through the simulator. The first run is whole, so the
 # bench and the clock gate rules must pass, and the window module finds the
 # window. The second records activity from the window's start, and the
-# window module stops it at the end. Both start from random flop values, as silicon does, so that no net
-# is unknown in the window and drops out of the activity.
+# window module stops it at the end. Both start from random flop values and
+# the window module fills the SRAM models with random words, as in silicon, so
+# that no net is unknown in the window and drops out of the activity.
+# POWER_SIM_ARGS adds plusargs to every run (+sram_start=unknown keeps the
+# SRAM models unknown at the start).
+POWER_SIM_ARGS ?=
 POWER_DIR = $(BUILD)/power
 POWER_ACTIVITY_WORKLOAD ?= $(POWER_DIR)/workload.saif
 POWER_ACTIVITY_PARTIAL ?= $(POWER_DIR)/partial.saif
@@ -251,12 +255,12 @@ POWER_SIM_FILES = $(KIT_MODELS) $(CHECK_NETLIST) $(BENCH_FILES) tests/clock_gate
 # $(call power_activity,TEST)
 power_activity = \
 	echo "power: $(1) run, logs in $(POWER_DIR)"; \
-	$(call run_netlist_sim,naivasha_ici_tb power_window,$(POWER_SIM_FILES) $(SIM_RANDOM_START) +test=$(1),$(POWER_DIR)/$(1)_bench.log) \
+	$(call run_netlist_sim,naivasha_ici_tb power_window,$(POWER_SIM_FILES) $(SIM_RANDOM_START) $(POWER_SIM_ARGS) +test=$(1),$(POWER_DIR)/$(1)_bench.log) \
 		&& grep -q '^BENCH PASS' $(POWER_DIR)/$(1)_bench.log \
 		|| { tail -5 $(POWER_DIR)/$(1)_bench.log; echo "power: the $(1) run failed on the netlist"; exit 1; }; \
 	from=$$(sed -n 's/^POWER WINDOW $(1) from \([0-9]*\) ps$$/\1/p' $(POWER_DIR)/$(1)_bench.log); \
 	[ -n "$$from" ] || { echo "power: the $(1) run shows no window"; exit 1; }; \
-	$(call run_netlist_sim,naivasha_ici_tb power_window,$(POWER_SIM_FILES) $(SIM_RANDOM_START) \
+	$(call run_netlist_sim,naivasha_ici_tb power_window,$(POWER_SIM_FILES) $(SIM_RANDOM_START) $(POWER_SIM_ARGS) \
 		$(call sim_activity,$(POWER_DIR)/$(1).saif,naivasha_ici_tb.dut,$$from) +test=$(1) +window_from=$$from,$(POWER_DIR)/$(1).log) \
 		&& grep -q '^POWER WINDOW $(1) to' $(POWER_DIR)/$(1).log \
 		|| { tail -5 $(POWER_DIR)/$(1).log; echo "power: the $(1) activity run failed"; exit 1; }

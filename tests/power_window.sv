@@ -17,6 +17,34 @@ module power_window;
   bit     open;
   bit     done;
 
+  // SRAM start state
+  // The kit's SRAM model starts its array and its read register at X, where
+  // silicon holds random bits, so a macro not yet read drives X into the
+  // window. Both are filled with random values at time 0 unless
+  // +sram_start=unknown is given. The paths are the flat netlist's escaped
+  // instance names, so this works on the netlists only.
+  string sram_start;
+
+`define POWER_SRAM_RANDOM(MACRO) \
+    for (int word = 0; word < 2048; word++) \
+      naivasha_ici_tb.dut.MACRO .i_SRAM_1P_behavioral_bm_bist.memory[word] = {$urandom, $urandom}; \
+    naivasha_ici_tb.dut.MACRO .i_SRAM_1P_behavioral_bm_bist.dr_r = {$urandom, $urandom};
+
+  initial begin
+    if (!$value$plusargs("sram_start=%s", sram_start))
+      sram_start = "random";
+    if (sram_start == "random") begin
+      `POWER_SRAM_RANDOM(\u_ring.u_ring0.u_macro )
+      `POWER_SRAM_RANDOM(\u_ring.u_ring1.u_macro )
+      `POWER_SRAM_RANDOM(\u_ring.u_ring2.u_macro )
+      `POWER_SRAM_RANDOM(\u_ring.u_ring3.u_macro )
+      `POWER_SRAM_RANDOM(\u_ring.u_ring4.u_macro )
+      `POWER_SRAM_RANDOM(\u_pass_sequencer.u_dec.u_macro )
+    end else if (sram_start != "unknown")
+      $fatal(1, "POWER WINDOW: +sram_start=%s is neither random nor unknown", sram_start);
+    $display("POWER WINDOW SRAM start %s", sram_start);
+  end
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       $fatal(1, "POWER WINDOW: no +test=NAME given");
