@@ -2,7 +2,9 @@
 #
 # Shown failing on a bad input: with POWER_ACTIVITY_IDLE pointing at the
 # workload's SAIF, the idle run has the workload's activity, and the check
-# stops on idle/full = 100% against its limit of 15%.
+# stops on idle/full = 100% against its limit of 15%. With
+# POWER_SIM_ARGS=+sram_start=unknown, the SRAM models' read registers stay X,
+# and the check stops on 128 unknown nets in the partial window and 768 in idle.
 
 source [file join [file dirname [info script]] read_layout.tcl]
 
@@ -19,13 +21,19 @@ proc failure {text} {
 
 # Activity
 # The simulator's SAIF lists the nets of the block, so each net's toggle rate
-# and duty go to every pin on it and, for an input, to its port.
+# and duty go to every pin on it and, for an input, to its port. The layout
+# also holds nets that repair emptied, with no pin and no wire. The simulator
+# sees them undriven and counts them unknown, so they are left out of the
+# unknown share and only counted.
 proc read_activity {file} {
     set channel [open $file r]
     set duration 0
     set nets 0
     set missing {}
+    set pinless 0
+    set connected 0
     set unknown_time 0
+    set unknown_nets {}
     set pins 0
     while {[gets $channel line] >= 0} {
         if {[regexp {^\(DURATION (\d+)\)} $line -> value]} {
@@ -37,7 +45,6 @@ proc read_activity {file} {
         }
         if {$duration == 0} { error "$file gives no duration ahead of its nets" }
         incr nets
-        incr unknown_time $unknown
         set name [regsub -all {\\([^][])} $name {\1}]
         set density [expr {$toggles / ($duration * 1e-3)}]
         set duty [expr {$low + $high > 0 ? double($high) / ($low + $high) : 0.0}]
@@ -47,19 +54,36 @@ proc read_activity {file} {
             continue
         }
         set loads [get_pins -quiet -of_objects $net]
+        set port [get_ports -quiet $name]
+        if {![llength $loads] && $port eq ""} {
+            incr pinless
+            continue
+        }
+        incr connected
+        if {$unknown > 0} {
+            incr unknown_time $unknown
+            lappend unknown_nets $name
+        }
         if {[llength $loads]} {
             set_power_activity -pins $loads -density $density -duty $duty
             incr pins [llength $loads]
         }
-        set port [get_ports -quiet $name]
         if {$port ne "" && [get_property $port direction] eq "input"} {
             set_power_activity -input_ports $port -density $density -duty $duty
         }
     }
     close $channel
-    if {$duration == 0 || $nets == 0} { error "$file holds no activity" }
+    if {$duration == 0 || $nets == 0 || $connected == 0} { error "$file holds no activity" }
     dict create duration_ns [expr {$duration * 1e-3}] nets $nets missing $missing pins $pins \
-        unknown_share [expr {double($unknown_time) / ($duration * $nets)}]
+        pinless $pinless connected $connected unknown_nets $unknown_nets \
+        unknown_share [expr {double($unknown_time) / ($duration * $connected)}]
+}
+
+# Driver of a net, to name where an unknown comes from
+proc driver_text {name} {
+    set drivers [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
+    if {![llength $drivers]} { return "no driver" }
+    get_full_name [lindex $drivers 0]
 }
 
 proc window_text {log} {
@@ -110,6 +134,11 @@ foreach run {workload partial idle} {
     if {[llength $missing]} {
         failure "$run: [llength $missing] nets of the activity are not in the layout, such as [lindex $missing 0]"
     }
+    set unknown_nets [dict get $activity unknown_nets]
+    if {[llength $unknown_nets]} {
+        set first [lindex $unknown_nets 0]
+        failure "$run: [llength $unknown_nets] nets with pins are unknown (X) in the window, such as $first (from [driver_text $first])"
+    }
     if {[dict get $activity pins] < 0.95 * $all_pins} {
         failure "$run: activity reaches [dict get $activity pins] of $all_pins pins"
     }
@@ -159,12 +188,15 @@ puts $report ""
 puts $report "The workload and partial windows open at the start carrier of symbol 1, and the idle"
 puts $report "window once the register reads that open the idle test are over."
 puts $report [format "The idle energy is the idle run's total standard-cell power times the clk period of %.4f ns." $clock_period]
+puts $report ""
+puts $report [format "%-9s %14s %14s %18s %14s" Run "Nets with pins" "Unknown nets" "Unknown time" "Pinless nets"]
 foreach run {workload partial idle} {
-    set share [dict get $results $run unknown_share]
-    if {$share > 0} {
-        puts $report [format "%s: nets were unknown (X) for %.4f%% of their time in the window." $run [expr {100 * $share}]]
-    }
+    set figures [dict get $results $run]
+    puts $report [format "%-9s %14d %14d %17.4f%% %14d" $run [dict get $figures connected] \
+        [llength [dict get $figures unknown_nets]] [expr {100 * [dict get $figures unknown_share]}] [dict get $figures pinless]]
 }
+puts $report "Unknown time is the share of the window in which nets with pins were unknown (X). Pinless"
+puts $report "nets are in the layout without a pin, and the simulator leaves them undriven."
 if {[llength $failures]} {
     puts $report ""
     foreach text $failures { puts $report "FAIL: $text" }
