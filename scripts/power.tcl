@@ -22,9 +22,9 @@ proc failure {text} {
 # Activity
 # The simulator's SAIF lists the nets of the block, so each net's toggle rate
 # and duty go to every pin on it and, for an input, to its port. The layout
-# also holds nets that repair emptied, with no pin and no wire. The simulator
-# sees them undriven and counts them unknown, so they are left out of the
-# unknown share and only counted.
+# also holds nets that detailed placement emptied, with no pin and no wire.
+# The simulator sees them undriven and counts them unknown, so they are left
+# out of the unknown share and only counted.
 proc read_activity {file} {
     set channel [open $file r]
     set duration 0
