@@ -122,3 +122,13 @@ design or the flow.
      - 0 (one part stopped at the time-out on 3d20dcb; all parts finished on 712ac67)
      - 
      - ``extra_drc.rst``
+   * - Power unknowns
+     - 712ac67 layout, power scripts of 2873551
+     - power check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``power_unknowns.rst``
