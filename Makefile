@@ -367,6 +367,37 @@ eco-sources:
 		echo "applied $$patch"; \
 	done
 
+# Random start
+# The smoke test runs on the patched sources from random register values.
+# Seed 7 starts the reset synchronizers released and needs the bench's reset
+# edge, and seed 49 starts with the slicer's buffer full while its reset is low.
+# The simulator starts RTL registers at X rather than at random values, and the
+# reset clears X at time 0, so these runs are built with Verilator as the
+# sign-off bench is.
+RANDOM_START_DIR = $(BUILD)/random_start
+RANDOM_START_SEEDS ?= 7 49
+ECO_DESIGN = eco/design.json
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+ECO_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["bench"]["files"]))')
+
+.PHONY: random-start
+random-start: eco-sources
+	@rm -rf $(RANDOM_START_DIR) && mkdir -p $(RANDOM_START_DIR)
+	@verilator --binary --timing --x-initial unique -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD \
+		-DFUNCTIONAL --timescale 1ns/1ps --top-module naivasha_ici_tb -Mdir $(RANDOM_START_DIR)/obj -o bench -j $(THREADS) \
+		$(KIT_MODELS) $(ECO_RTL_FILES) $(ECO_BENCH_FILES) > $(RANDOM_START_DIR)/build.log 2>&1 \
+		|| { tail -20 $(RANDOM_START_DIR)/build.log; exit 1; }
+	@failed=0; for seed in $(RANDOM_START_SEEDS); do \
+		log=$(RANDOM_START_DIR)/smoke_seed$$seed.log; \
+		$(RANDOM_START_DIR)/obj/bench +verilator+rand+reset+2 +verilator+seed+$$seed +test=smoke > $$log 2>&1; \
+		status=$$?; \
+		if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -qE 'Assertion failed|BENCH FAIL' $$log; then \
+			echo "seed $$seed: $$(grep -m1 'results checked' $$log)"; \
+		else \
+			echo "seed $$seed FAILED: $$(grep -m1 -E 'Assertion failed|BENCH FAIL|%Error' $$log)"; failed=1; \
+		fi; \
+	done; [ $$failed -eq 0 ]
+
 # Continuous integration: the model check, lock, design, bench, coverage and mutants,
 # the flow through placement with its checks, equivalence, the early
 # sign-off, the floorplan check, the clock gate rules and the mutant proofs.
