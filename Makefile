@@ -234,7 +234,7 @@ spare-list:
 # that moves the main figures.
 SIGNOFF_ARGS ?=
 
-signoff: spares-gds routed-picture views
+signoff: eco-sources spares-gds routed-picture views
 	@status=0; \
 	env -u SIGNOFF_MODE signoff run $(RELEASE_CONFIG) --release --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
@@ -451,7 +451,8 @@ random-start: eco-sources
 		fi; \
 	done; [ $$failed -eq 0 ]
 
-# Continuous integration: the model check, lock, design, bench, coverage and mutants,
+# Continuous integration: the model check, lock, design, bench, coverage and mutants
+# of the release 1.1 sources, the random-start runs,
 # the flow through placement with its checks, equivalence, the early
 # sign-off, the floorplan check, the clock gate rules and the mutant proofs.
 .PHONY: ci

@@ -1,6 +1,6 @@
 include = ["signoff/naivasha_ici.limits.toml", "signoff/naivasha_ici.sources.toml", "signoff/naivasha_ici.common.toml"]
 name = "naivasha_ici"
-design = "design.json"
+design = "eco/design.json"
 
 # Release 1.1: release 1.0's routed database with spare cells. synth stays
 # the synthesized netlist, so that equiv proves the spares left the function

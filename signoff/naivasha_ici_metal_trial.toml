@@ -1,6 +1,6 @@
 include = ["signoff/naivasha_ici.limits.toml", "signoff/naivasha_ici.sources.toml", "signoff/naivasha_ici.common.toml"]
 name = "naivasha_ici"
-design = "design.json"
+design = "eco/design.json"
 
 # Trial of the metal-only stage on a scratch copy of release 1.1, which no
 # release takes
