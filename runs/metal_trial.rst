@@ -1,0 +1,69 @@
+Metal-only trial on release 1.1
+===============================
+
+The metal-only stage (``flow/metal_eco.tcl``) is what the first fix on the
+spares will use. We tried it once, on a scratch copy that no release takes,
+with a change that keeps the function: ``eco/metal_trial.tcl`` puts the two
+spare inverters of cluster ``spare_c37`` in series ahead of the D pin of
+``u_cancel_equalize.line[1][23]``, a register of the cancel-and-equalize
+datapath in the pass engine, 7 um from the cluster. ``make metal-trial
+THREADS=8`` read the routed release 1.1 database (``spares.odb``), applied
+the change, destroyed the wires of the four nets whose pins changed, routed
+them incrementally and wrote the DEF, netlist and GDS under
+``build/naivasha_ici/metal_trial``. The stage took 43 s::
+
+    Nets changed: _27122_, eco_trial_0, eco_trial_1, spare_c37_low1
+    Routed: 0 router DRC markers, 0 antenna violations
+
+The stage stops if any cell is added, removed, moved or resized, or if a
+router DRC marker, an antenna violation or negative slack is left. Its first
+run stopped on the spares' dont_touch, which the router will not rewire
+(``Attempt to disconnect term A of dont_touch instance spare_c37_inv0``), so
+the flag is now lifted for each edit and set again after it.
+
+Sign-off of the trial
+---------------------
+
+``signoff/naivasha_ici_metal_trial.toml`` includes the locked limits, points
+``[files]`` at the trial's DEF and GDS, and has ``[frozen]`` start on the
+release 1.1 DEF with ``keep = ["base_layers", "logic", "pins", "outline"]``.
+Each check ran with ``--only`` and an ``--out`` of its own. The checked
+layout was built by the stage as it stood before its slack report was added.
+``flow/metal_eco.tcl`` of commit aab8e4f, which adds that report, rebuilt it
+with the same SHA-256 for the DEF and the GDS.
+
+===========  ===========================  ========
+Check        Items                        Verdict
+===========  ===========================  ========
+frozen       4 of 4                       pass
+equiv        6 of 6                       pass
+routing      6 of 6, 0 router violations  pass
+antenna      1 of 1                       pass
+drc          3 of 3, 0 violations         pass
+lvs          10 of 10                     pass
+timing       8 checks, 135 items          pass
+===========  ===========================  ========
+
+``frozen`` gave ``cells_added=0 cells_removed=0 cells_resized=0
+cells_moved=0 nets_rerouted=5``: the router laid the four changed nets and
+one neighbour again, and no cell or fill changed.
+
+Setup and hold (ns), from the sign-off timing group on release 1.1 and on
+the trial, and at the changed register from the stage's own extraction:
+
+==========================================  ===========  =========
+Figure                                      Release 1.1  Trial
+==========================================  ===========  =========
+Setup slack, worst over modes and corners   +0.8858      +0.8858
+Hold slack, worst over modes and corners    +0.0638      +0.0638
+Setup slack at ``line[1][23]`` D            +6.474       +6.391
+Hold slack at ``line[1][23]`` D             +0.250       +0.283
+==========================================  ===========  =========
+
+The inverter pair adds about 80 ps to a path with 6.4 ns to spare and gives
+the same amount to hold. Nothing of the trial is released: its outputs stay
+in the build folder, and release 1.1's views come from the spares stage.
+
+The metal-only stage checks the cells, their masters and places itself, and
+sign-off frozen checks them again. A layer-by-layer compare of the trial's
+GDS against release 1.1's, for the base layers, was not run.
