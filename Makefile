@@ -24,7 +24,7 @@ SYNTH_REPORTS = $(BUILD)/synth
 FINAL = $(BUILD)/final
 
 # Project checks that sign-off runs with, as make targets
-OWN_CHECKS ?= power scan-sim xcheck clock-report gate-rules proofs
+OWN_CHECKS ?= power scan-sim xcheck clock-report gate-rules proofs random-start
 
 # The layout reads the SDC in its flow mode, with scan_en and test_mode free.
 SIGNOFF_MODE = flow

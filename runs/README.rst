@@ -132,3 +132,33 @@ design or the flow.
      - 
      - 
      - ``power_unknowns.rst``
+   * - Slicer assertion, random start
+     - RTL of 712ac67 with the patches in ``eco/``
+     - RTL bench from random register values
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``slicer_assertion.rst``
+   * - Spare cells (release 1.1 ECO)
+     - aab8e4f
+     - GDS, sign-off frozen, equiv and timing
+     - +0.886
+     - 0
+     - +0.064
+     - 0 (release 1.0's global route)
+     - 0 (router)
+     - 0.68
+     - ``spares.rst``
+   * - Metal-only trial
+     - aab8e4f
+     - GDS, sign-off frozen, equiv, routing, antenna, drc, lvs, timing
+     - +0.886
+     - 0
+     - +0.064
+     - 
+     - 0 (router and kit deck)
+     - 0.68
+     - ``metal_trial.rst``

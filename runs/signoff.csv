@@ -1,16 +1,16 @@
 name,figure,value
 naivasha_ici,bench_cycles,71920
 naivasha_ici,bench_latency_cycles,27688
-naivasha_ici,cell_area_um2,667921
+naivasha_ici,cell_area_um2,681752
 naivasha_ici,core_area_um2,6.62886e+06
 naivasha_ici,die_area_um2,6.77194e+06
 naivasha_ici,excepted_endpoints,2936
 naivasha_ici,exceptions,12
-naivasha_ici,hold_slack_ns,0.064242
+naivasha_ici,hold_slack_ns,0.063825
 naivasha_ici,max_delays_ns,71.7708
 naivasha_ici,period_ns,10.9375
-naivasha_ici,power_mw,12.046
-naivasha_ici,setup_slack_ns,0.885912
+naivasha_ici,power_mw,12.0478
+naivasha_ici,setup_slack_ns,0.885808
 naivasha_ici,synth_cells,35894
 naivasha_ici,timed_endpoints,23535
-naivasha_ici,wire_length_um,2.97148e+06
+naivasha_ici,wire_length_um,2.97967e+06
