@@ -9,7 +9,7 @@ parasitics for flat timing, the netlist and the layout. Ports, registers and
 behaviour are given in the interface document, and this document covers what
 the chip must provide around the block.
 
-The figures here were read from the release 1.0 run of ``make signoff``
+The figures here were read from the release 1.1 run of ``make signoff``
 (``runs/release.rst``), from the report that ``make views`` writes (``reports/views.txt`` in the build
 folder), from the views themselves and from the files named in each section.
 A new layout moves pin positions and timing a little, so the views of the
@@ -20,7 +20,8 @@ Views
 
 ``make views`` builds the routed block if needed and writes the views into
 ``build/naivasha_ici/views/``. Every view comes from the final database of
-the layout. The Liberty files are written by the router's timing model
+release 1.1, which is release 1.0's routed database with the spare cells.
+The Liberty files are written by the router's timing model
 command, each in a session of its own with only that corner's libraries and
 parasitics loaded. With several corners in one session the faster models get
 some of the slow corner's figures (a fast model written that way showed the
@@ -55,6 +56,9 @@ otherwise be counted into every input arc.
      - Constraints of scan shift, with both clocks at 40 ns
    * - ``naivasha_ici_chains.txt``
      - The scan chains, their ports, clocks and flop order (see Scan)
+   * - ``naivasha_ici_spares.txt``
+     - The spare cells with their cluster and place, and the nearest clock
+       leaf with a free load for each cluster (see Spare cells)
    * - ``naivasha_ici_manifest.txt``
      - Size and SHA-256 of every other view
 
@@ -102,31 +106,33 @@ manifest. One run gave these figures:
      - 472
      - 472
    * - Minimum period of ``clk`` (ns)
-     - 9.891
-     - 6.208
+     - 9.898
+     - 6.212
      - 4.092
    * - Minimum period of ``hclk`` (ns)
      - 4.665
      - 3.070
      - 2.181
    * - Largest clock to ``so_valid`` in the tables (ns)
-     - 7.825
-     - 4.808
-     - 3.029
+     - 7.830
+     - 4.810
+     - 3.030
    * - Block setup slack when the model was written, without the input
        drivers (ns)
      - 0.600
      - 1.067
      - 1.333
    * - Block hold slack when the model was written (ns)
-     - 0.205
+     - 0.212
      - 0.136
-     - 0.069
+     - 0.068
 
-The SPEF files hold 41,384 nets. The func SDC read back at the slow corner
+The SPEF files hold 41,573 nets. The func SDC read back at the slow corner
 gives a setup slack of 0.566 ns, with the drivers, and a hold slack of
-0.243 ns. The Liberty area, 6,323,636 um2, is the sum of the instances' areas with the fill
-cells, not the outline. OpenROAD's ``read_lef`` and ``read_liberty`` read the
+0.249 ns. The Liberty area is the outline's, 6,771,943 um2. The model as
+written gave the sum of the instances' areas (6,323,636 um2 in release 1.0),
+which would count the block about 7% low in the chip's area report, so the
+target sets the outline's area and the read-back check requires it. OpenROAD's ``read_lef`` and ``read_liberty`` read the
 LEF and all three models as well, which we tried once by hand.
 
 The models are written in the functional mode, so a few ports carry no arcs.
@@ -469,6 +475,34 @@ flops are exactly the scan flops of the final netlist, each once. In this
 layout chains 0 to 7 hold 618 or 619 flops on ``clk``, chain 8 holds 75 on
 ``hclk``, 5,024 in all, and no chain inverts.
 
+The 126 spare flops are plain reset flops, not scan flops, and lie on no
+chain. Their clock and reset pins are tied low, so they hold 0 in every
+mode.
+
+Spare cells
+-----------
+
+Release 1.1 carries 882 spare cells in 63 clusters over the logic band, so
+that a logic fix after tape-out can be made in the metal and via layers
+alone. Every cell of the units' logic lies within 150 um of a cluster (141 um
+at most in this layout). A cluster holds two reset flops
+(``sg13g2_dfrbpq_1``), a NAND2, a NOR2, two inverters, an AOI21, an OAI21, a
+2:1 mux, an XOR2, a ``sg13g2_buf_8`` and three tie cells. All inputs are tied
+low and all outputs are open, so the spares draw only leakage. The
+specification (Spare cells) gives the grid and the reasons for the mix.
+
+``naivasha_ici_spares.txt`` lists each spare with its cell, its cluster and
+the centre of the cell in um. After the list it gives, for each cluster and
+each clock, the nearest clock-tree leaf net that drives fewer than eight
+loads, with its driver, the clock gate above it and the Manhattan distance.
+The Liberty fanout limit of 8 binds the tree's leaves, so a fix that clocks a
+spare flop must join such a leaf, or drive the cluster's ``buf_8`` from it and
+clock both spare flops from the buffer. The chip team that makes a fix uses
+``flow/metal_eco.tcl``, which rewires the spares from a change file, reroutes
+only the changed nets and stops if any cell moves, and then runs sign-off
+with the fix's own configuration, as ``signoff/naivasha_ici_metal_trial.toml``
+shows for the trial in ``runs/metal_trial.rst``.
+
 Power
 -----
 
@@ -489,7 +523,7 @@ random register values. Each run is one test of the testbench.
    * - Full
      - ``workload``: DVB-T2 2K, 64-QAM, four iterations, symbols back to
        back, 21,120 ``clk`` cycles from the start of symbol 1
-     - 8.156
+     - 8.158
      - 100%
    * - Partial
      - ``partial``: the same stream with cancellation off, same window
@@ -505,7 +539,21 @@ The limits are 40% for partial load and 15% for idle. What stays clocked in
 idle takes 4.25 pJ a ``clk`` cycle. The six SRAMs are not in these figures.
 From their typical Liberty and the same activity they add 0.719 mW at full
 load, 0.178 mW at partial load and 0.010 mW in idle. Glitch power is left
-out, since the simulation has no cell delays.
+out, since the simulation has no cell delays. The runs start every flop and
+the SRAM models' memories at random values, and no net with pins is unknown
+in any window.
+
+The sign-off report gives a second power figure, ``power_mw``, which must not
+be taken for the full-load figure above. Both are at the typical corner, but
+the sign-off figure covers the whole ``workload`` test, from reset through
+start-up, register set-up, every symbol and the drain (793.7 us), and it
+includes the six SRAMs. It comes from sign-off's own extraction, activity
+and power analysis. In the release 1.1 run it was 12.048 mW, of which
+0.744 mW was the SRAMs (12.046 mW in release 1.0). The figures above cover one
+symbol period of steady operation, standard cells only, which is what the
+idle and partial ratios are measured against. The remaining difference
+between the two standard-cell figures (11.30 against 8.158 mW) was not
+broken down further.
 
 Not run or not checked
 ----------------------
@@ -515,7 +563,10 @@ Not run or not checked
   fill must keep the block's keep-outs and may fill every layer up to
   TopMetal1 inside the outline.
 - The sign-off DRC runs the kit's main rules. The kit's extra rules ran
-  once on the released layout and found no marker (``runs/extra_drc.rst``).
+  once, on release 1.0's layout, and found no marker
+  (``runs/extra_drc.rst``). They were not run again on release 1.1, whose
+  only new shapes are the spares, the fill put back around them and their
+  tie wires.
 - The SPEF files come from the platform's nominal extraction rules, scaled
   for the slow and fast corners as described under Views.
 - The IR analysis is static, at the typical corner, with the assumed chip

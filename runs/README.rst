@@ -162,3 +162,13 @@ design or the flow.
      - 0 (router and kit deck)
      - 0.68
      - ``metal_trial.rst``
+   * - Release 1.1
+     - be7c5ee
+     - GDS, views, whole sign-off with ``--release``, own checks
+     - +0.886
+     - 0
+     - +0.064
+     - 0
+     - 0 (router and kit deck)
+     - 0.68
+     - ``release.rst``

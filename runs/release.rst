@@ -1,6 +1,87 @@
 Release runs
 ============
 
+Release 1.1
+-----------
+
+``make signoff THREADS=8`` on a clean checkout of commit be7c5ee, with an
+empty build folder, rebuilt release 1.0's database from RTL to the final DEF
+with the unchanged stages, added the spare cells, wrote the GDS and the
+hand-off views of the result, ran ``signoff run
+signoff/naivasha_ici_1_1.toml --release`` (40 minutes) and the project's own
+checks (power, scan-sim, xcheck, clock-report, gate-rules, proofs,
+random-start). The whole target took 46 min 40 s and exited 0. The rebuilt
+release 1.0 final DEF is byte for byte the one of the release 1.0 run, and
+the views equal, byte for byte, those of the working build made from the
+same files.
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 536 s
+   PASS  power        4 of 4 items passed, 607 s
+   PASS  routing      6 of 6 items passed, 1156 s
+   PASS  rtl          7 of 7 items passed, 1719 s
+   PASS  ir           2 of 2 items passed, 1728 s
+   PASS  drc          3 of 3 items passed, 2294 s
+   PASS  lvs          10 of 10 items passed, 2296 s
+   PASS  goals        28 of 28 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS naivasha_ici: 31 passed; not applicable: rebuilt, levels, faults
+
+Frozen compared the release 1.1 layout with release 1.0's final DEF, as the
+run rebuilt it, and kept ports, pins, pin order, outline, placement, clock
+tree and logic (``cells_added=882 cells_removed=0 cells_resized=0
+cells_moved=0``). The goals hold release 1.0's main figures within 2%, and
+the record check compared with ``runs/signoff.csv``, which a whole
+non-release run of the same layout had recorded just before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.0
+   * - Setup slack (ns)
+     - +0.8858
+     - +0.8859
+   * - Hold slack (ns)
+     - +0.0638
+     - +0.0642
+   * - Clock skew (ns)
+     - 0.334
+     - 0.334
+   * - Cell area (um2)
+     - 681,752
+     - 667,921
+   * - Wire length (m)
+     - 2.980
+     - 2.971
+   * - Sign-off power, whole workload test with the SRAMs (mW)
+     - 12.048
+     - 12.046
+   * - Static IR drop, VDD / VSS
+     - 0.031% / 0.029%
+     - 0.031% / 0.029%
+   * - Standard-cell power, full / partial / idle (mW, ``make power``)
+     - 8.158 / 1.611 / 0.388
+     - 8.156 / 1.611 / 0.388
+   * - Idle energy (pJ a cycle)
+     - 4.25
+     - 4.25
+   * - SRAM clock lead, slow corner (ns)
+     - 0.997 to 1.287
+     - 0.997 to 1.287
+   * - Bench runs (RTL, synthesized, final)
+     - 12, 12, 12
+     - 11, 11, 11
+
+The own checks named the spares and left them out: 126 spare flops in the
+clock report, the scan check and each x-check run, and the power check
+judged 5,024 flops for a clock. ``runs/excerpts/release_1_1_signoff.txt``,
+``release_1_1_checks.txt``, ``release_1_1_power.txt`` and
+``release_1_1_views.txt`` hold the report lines, and
+``runs/release_1_1_manifest.txt`` the views' sizes and SHA-256.
+
 Release 1.0
 -----------
 

@@ -192,16 +192,21 @@ Verilator build, both patches together leave 6 failures:
        167, 180)
 
 The failures after reset stop on the assertion at 4,195 ns. The wrong results
-are in symbol 3, carrier 0, except one in symbol 0 on the release sources. Both come from registers whose reset net
-starts at its asserted level and so never sees an edge. Built with Verilator's
+are in symbol 3, carrier 0, except one in symbol 0 on the release sources. A
+trace of one such seed showed an internal reset net that starts at its
+asserted level and so never sees an edge, which leaves the registers behind
+it at their random start values. We did not trace each of the six. Built with Verilator's
 ``--x-initial-edge``, which fires the edges from X to the start values at time
 0, release 1.0's sources pass 184 of 200 seeds and fail only at time 0 on the
 assertion (16 seeds), which points at the same artefact. We did not follow
 these seeds further, and they are not sign-off runs.
 
-Not checked
------------
+Checks on the patched copy
+--------------------------
 
-Coverage, mutants, gate-level runs and the RTL equivalence were not run on the
-patched copy. The project's own checks (``gate-rules``, ``power``,
-``xcheck``) still read ``design.json`` and the release sources.
+The release 1.1 run of ``make signoff`` judged the patched copy with the
+whole sign-off command: bench 16 of 16, coverage, mutants, gate-level runs
+(24 of 24, the seed-7 run on both netlists among them) and the RTL
+equivalence passed (``release.rst``). The project's ``gate-rules`` and
+``power`` still read ``design.json`` and the release 1.0 sources, whose
+logic is the same.
