@@ -433,13 +433,16 @@ ECO_DESIGN = eco/design.json
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 ECO_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["bench"]["files"]))')
 
-.PHONY: random-start
+# $(call random_bench,FOLDER,EXTRA FILES)
+random_bench = verilator --binary --timing --x-initial unique -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD \
+		-DFUNCTIONAL --timescale 1ns/1ps --top-module naivasha_ici_tb -Mdir $(1)/obj -o bench -j $(THREADS) \
+		$(KIT_MODELS) $(ECO_RTL_FILES) $(ECO_BENCH_FILES) $(2) > $(1)/build.log 2>&1 \
+		|| { tail -20 $(1)/build.log; exit 1; }
+
+.PHONY: random-start random-sweep
 random-start: eco-sources
 	@rm -rf $(RANDOM_START_DIR) && mkdir -p $(RANDOM_START_DIR)
-	@verilator --binary --timing --x-initial unique -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD \
-		-DFUNCTIONAL --timescale 1ns/1ps --top-module naivasha_ici_tb -Mdir $(RANDOM_START_DIR)/obj -o bench -j $(THREADS) \
-		$(KIT_MODELS) $(ECO_RTL_FILES) $(ECO_BENCH_FILES) > $(RANDOM_START_DIR)/build.log 2>&1 \
-		|| { tail -20 $(RANDOM_START_DIR)/build.log; exit 1; }
+	@$(call random_bench,$(RANDOM_START_DIR))
 	@failed=0; for seed in $(RANDOM_START_SEEDS); do \
 		log=$(RANDOM_START_DIR)/smoke_seed$$seed.log; \
 		$(RANDOM_START_DIR)/obj/bench +verilator+rand+reset+2 +verilator+seed+$$seed +test=smoke > $$log 2>&1; \
@@ -450,6 +453,29 @@ random-start: eco-sources
 			echo "seed $$seed FAILED: $$(grep -m1 -E 'Assertion failed|BENCH FAIL|%Error' $$log)"; failed=1; \
 		fi; \
 	done; [ $$failed -eq 0 ]
+
+# Random-start sweep
+# The smoke test from seeds 1 to RANDOM_SWEEP_SEEDS, built as the sign-off
+# bench is and built again with tests/reset_sync_edge.sv, which gives every
+# asynchronous reset an edge. The sweep passes when every seed passes with
+# that edge, and lists the seeds that fail without it.
+RANDOM_SWEEP_DIR = $(BUILD)/random_sweep
+RANDOM_SWEEP_SEEDS ?= 200
+
+random-sweep: eco-sources
+	@rm -rf $(RANDOM_SWEEP_DIR) && mkdir -p $(RANDOM_SWEEP_DIR)/plain $(RANDOM_SWEEP_DIR)/edge
+	@$(call random_bench,$(RANDOM_SWEEP_DIR)/plain)
+	@$(call random_bench,$(RANDOM_SWEEP_DIR)/edge,tests/reset_sync_edge.sv)
+	@status=0; for build in plain edge; do \
+		failed=""; \
+		for seed in $$(seq 1 $(RANDOM_SWEEP_SEEDS)); do \
+			log=$(RANDOM_SWEEP_DIR)/$$build/seed$$seed.log; \
+			$(RANDOM_SWEEP_DIR)/$$build/obj/bench +verilator+rand+reset+2 +verilator+seed+$$seed +test=smoke > $$log 2>&1 \
+				&& grep -q '^BENCH PASS' $$log && ! grep -qE 'Assertion failed|BENCH FAIL' $$log || failed="$$failed $$seed"; \
+		done; \
+		echo "$$build: $$(( $(RANDOM_SWEEP_SEEDS) - $$(echo $$failed | wc -w) )) of $(RANDOM_SWEEP_SEEDS) seeds pass; failing:$${failed:- none}"; \
+		if [ $$build = edge ] && [ -n "$$failed" ]; then status=1; fi; \
+	done; exit $$status
 
 # Continuous integration: the model check, lock, design, bench, coverage and mutants
 # of the release 1.1 sources, the random-start runs,

@@ -195,7 +195,22 @@ The failures after reset stop on the assertion at 4,195 ns. The wrong results
 are in symbol 3, carrier 0, except one in symbol 0 on the release sources. A
 trace of one such seed showed an internal reset net that starts at its
 asserted level and so never sees an edge, which leaves the registers behind
-it at their random start values. We did not trace each of the six. Built with Verilator's
+it at their random start values. We did not trace each of the six.
+
+``make random-sweep`` (added after release 1.1) settles it for all six. It
+builds the bench twice on release 1.1's sources, once as sign-off does and
+once with ``tests/reset_sync_edge.sv``, which starts both reset
+synchronizers released, so that their outputs fall with the reset pins and
+every asynchronous reset in the design sees an edge. Silicon applies an
+asynchronous reset at its level and needs no such edge::
+
+    plain: 194 of 200 seeds pass; failing: 28 37 55 106 167 180
+    edge: 200 of 200 seeds pass; failing: none
+
+The six failures are therefore the simulator's edge-only reset and not the
+design. The sweep fails unless every seed passes with the edge. On release
+1.0's sources (``ECO_PATCHES=`` empty, 50 seeds) it failed, at seeds 7 and
+49, which stop on the slicer's assertion. Built with Verilator's
 ``--x-initial-edge``, which fires the edges from X to the start values at time
 0, release 1.0's sources pass 184 of 200 seeds and fail only at time 0 on the
 assertion (16 seeds), which points at the same artefact. We did not follow
