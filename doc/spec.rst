@@ -641,12 +641,12 @@ sg13g2_tielo      3      ties for the cluster's 24 inputs
 
 Every input is tied low, eight inputs to a tie, because the Liberty fanout
 limit is 8. A spare flop is then held in reset with its clock low. Outputs
-stay open. Instance names are spare_cNN_ followed by the cell's use (for
-example spare_c37_inv0) and the tie nets are spare_cNN_low0 to low2. The
-gates and ties are dont_touch. The flops are not, because the tree builder
-stops on a dont_touch flop, and they stay off the scan chains. The project's
-checks that look at every flop (clock report, scan shift, x-check, power)
-leave out spare_* by that name alone.
+stay open. Instance names are ``spare_cNN_`` followed by the cell's use (for
+example ``spare_c37_inv0``) and the tie nets are ``spare_cNN_low0`` to
+``low2``. The gates and ties are dont_touch. The flops are not, because the
+tree builder stops on a dont_touch flop, and they stay off the scan chains.
+The project's checks that look at every flop (clock report, scan shift,
+x-check, power) leave out ``spare_*`` by that name alone.
 
 Grid. Every cell of the units' logic must lie within 150 um of a cluster.
 The logic is the cells that synthesis made, so repeaters on the long buses

@@ -28,12 +28,12 @@ the spares and the fill put back in the windows.
 
 Before and after, from the stage's own extraction (ns):
 
-======  ===============  ==============  ===============  ==============
-Corner  Setup WNS (1.0)  Setup WNS (1.1)  Hold WNS (1.0)   Hold WNS (1.1)
-======  ===============  ==============  ===============  ==============
-slow    0.603            0.603           0.195            0.201
-fast    1.310            1.310           0.069            0.069
-======  ===============  ==============  ===============  ==============
+======  ===============  ===============  ==============  ==============
+Corner  Setup WNS (1.0)  Setup WNS (1.1)  Hold WNS (1.0)  Hold WNS (1.1)
+======  ===============  ===============  ==============  ==============
+slow    0.603            0.603            0.195           0.201
+fast    1.310            1.310            0.069           0.069
+======  ===============  ===============  ==============  ==============
 
 The sign-off command's timing group on the release 1.1 layout (``--only
 timing``, its own ``--out``) gave setup +0.8858 ns and hold +0.0638 ns, against
