@@ -551,9 +551,10 @@ includes the six SRAMs. It comes from sign-off's own extraction, activity
 and power analysis. In the release 1.1 run it was 12.048 mW, of which
 0.744 mW was the SRAMs (12.046 mW in release 1.0). The figures above cover one
 symbol period of steady operation, standard cells only, which is what the
-idle and partial ratios are measured against. The remaining difference
-between the two standard-cell figures (11.30 against 8.158 mW) was not
-broken down further.
+idle and partial ratios are measured against. Over the whole test the
+power check gives 9.428 mW of standard cells, against sign-off's 11.304 mW;
+the clock tree and the combinational cells agree within 0.5%, and the rest
+lies in the flops (``runs/power_figures.rst``).
 
 Not run or not checked
 ----------------------

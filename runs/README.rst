@@ -172,3 +172,13 @@ design or the flow.
      - 0 (router and kit deck)
      - 0.68
      - ``release.rst``
+   * - Power figures compared
+     - e33cd51 build (release 1.1 layout)
+     - power script on the whole workload test
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``power_figures.rst``
