@@ -385,11 +385,15 @@ gate-rules:
 # Equivalent mutants
 # Each proof compares a module with a copy that the script changes at run
 # time, by k-induction from the reset. Each has a control change that must
-# give a counterexample, and an undecided proof fails.
+# give a counterexample, and an undecided proof fails. The ring's proof
+# assumes its requests low in reset, which the second script proves.
 FORMAL_DIR = $(BUILD)/formal
 
 proofs:
-	@python3 tests/formal/prove_mutants.py --out $(FORMAL_DIR)
+	@status=0; \
+	python3 tests/formal/prove_mutants.py --out $(FORMAL_DIR) || status=1; \
+	python3 tests/formal/prove_quiet_reset.py --out $(FORMAL_DIR)/quiet_reset || status=1; \
+	exit $$status
 
 # Four-state start
 # Three runs start from an all-X state with the compute reset, the fabric
