@@ -150,6 +150,16 @@ metal-trial: spares-gds
 	@cat $(REPORTS_DIR)/metal_trial.txt
 	@$(call stream_gds,metal_trial_gds,$(METAL_TRIAL))
 	@tail -1 $(LOGS)/metal_trial_gds.log
+	@$(call stage,metal_trial_masks,scripts/base_layers.py $(GDS_LAYER_MAP) $(SPARES)/$(DESIGN_TOP).gds $(METAL_TRIAL)/$(DESIGN_TOP).gds,\
+		$(REPORTS_DIR)/metal_trial_masks.txt,$(call base_layers,$(SPARES),$(METAL_TRIAL),metal_trial_masks))
+	@tail -1 $(REPORTS_DIR)/metal_trial_masks.txt
+
+# $(call base_layers,START FOLDER,END FOLDER,NAME): the two GDS files' base
+# layers compared mask by mask; a difference fails the stage
+LAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+base_layers = $(LAYOUT_PYTHON) scripts/base_layers.py $(1)/$(DESIGN_TOP).gds $(2)/$(DESIGN_TOP).gds --top $(DESIGN_TOP) \
+	--map $(GDS_LAYER_MAP) --threads $(THREADS) --report $(REPORTS_DIR)/$(3).txt > $(LOGS)/$(3).log 2>&1 \
+	|| { tail -20 $(REPORTS_DIR)/$(3).txt $(LOGS)/$(3).log; false; }
 
 picture: place
 	@$(call stage,picture,flow/picture.tcl $(BUILD)/place.def $(KIT_FILES),$(PICTURE),\

@@ -65,5 +65,51 @@ the same amount to hold. Nothing of the trial is released: its outputs stay
 in the build folder, and release 1.1's views come from the spares stage.
 
 The metal-only stage checks the cells, their masters and places itself, and
-sign-off frozen checks them again. A layer-by-layer compare of the trial's
-GDS against release 1.1's, for the base layers, was not run.
+sign-off frozen checks them again, both from the DEF.
+
+Base layers in the GDS
+----------------------
+
+``make metal-trial`` now ends with a mask-by-mask compare of the trial's GDS
+against release 1.1's (``scripts/base_layers.py``). The script flattens each
+base layer of the top cell, SRAMs and standard cells included, and forms the
+XOR of the two files in tiles of 250 um. The wiring layers are those that
+the kit's stream map gives the router (Metal1 to TopMetal2, their vias and
+every datatype of them); the text layer and the placement boundary, the map's
+NAME and COMP rows, are left out as no masks. Every other layer in either
+file is compared, and any difference fails the stage.
+
+On the build of commit 6609fdc with the script added, where the release 1.1
+GDS has the release's SHA-256 (2e25d82...) and the trial's DEF and GDS have
+SHA-256 3efe2e8... and 3cdbbae..., the eight base layers were equal. They
+are the Activ, GatPoly, Cont, pSD and NWell masks and three marker layers
+that the cells and SRAMs carry (DigiBnd 16/0, SRAM 25/0, Recog.diode
+99/31)::
+
+       layer  shapes start  shapes end  XOR polygons  XOR area um2
+        1/0       12773008    12773008             0         0.000
+        5/0        9999400     9999400             0         0.000
+        6/0       19087404    19087404             0         0.000
+       14/0        2357048     2357048             0         0.000
+       16/0         934788      934788             0         0.000
+       25/0         898560      898560             0         0.000
+       31/0        1975881     1975881             0         0.000
+       99/31             2           2             0         0.000
+    PASS: 8 base layers equal
+
+With release 1.0's GDS as the start and release 1.1's as the end, the same
+script fails, since the spares bring their own active, poly, contact, pSD
+and NWell shapes. The first difference listed, at (4037.12, 759.93) um,
+lies at ``spare_c57_buf8``, placed at (4037.28, 759.78)::
+
+        1/0       12770872    12773008          3278      5852.727
+        5/0        9996231     9999400          1950      5367.035
+        6/0       19058475    19087404         22365       572.544
+       14/0        2356758     2357048           252       214.487
+       16/0         934788      934788             0         0.000
+       25/0         898560      898560             0         0.000
+       31/0        1975736     1975881           126       228.073
+       99/31             2           2             0         0.000
+    FAIL: 5 of 8 base layers differ
+
+Each compare took about 5.5 minutes on four threads and 1 GB.
