@@ -154,7 +154,8 @@ design or the flow.
      - ``spares.rst``
    * - Metal-only trial
      - aab8e4f
-     - GDS, sign-off frozen, equiv, routing, antenna, drc, lvs, timing
+     - GDS, sign-off frozen, equiv, routing, antenna, drc, lvs, timing;
+       base layers equal to release 1.1's in the GDS (86e5466)
      - +0.886
      - 0
      - +0.064
