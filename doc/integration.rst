@@ -497,7 +497,9 @@ each clock, the nearest clock-tree leaf net that drives fewer than eight
 loads, with its driver, the clock gate above it and the Manhattan distance.
 The Liberty fanout limit of 8 binds the tree's leaves, so a fix that clocks a
 spare flop must join such a leaf, or drive the cluster's ``buf_8`` from it and
-clock both spare flops from the buffer. The chip team that makes a fix uses
+clock both spare flops from the buffer. For 17 of the 63 clusters the
+nearest such leaf lies more than 150 um away, up to 1,597 um for
+``spare_c62`` at the east end (specification, Spare cells). The chip team that makes a fix uses
 ``flow/metal_eco.tcl``, which rewires the spares from a change file, reroutes
 only the changed nets and stops if any cell moves, and then runs sign-off
 with the fix's own configuration, as ``signoff/naivasha_ici_metal_trial.toml``

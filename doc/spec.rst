@@ -680,3 +680,12 @@ flops, which adds one load to the leaf. The spare list in the hand-off views
 names the nearest leaf with a free load for each cluster. Either way the fix
 must be timed again, since the new sink changes that leaf's delay. The reset
 pin joins the synchronized reset of its domain in the same way.
+
+Not every cluster has such a leaf nearby. In release 1.1, 46 of the 63
+clusters have a ``clk`` leaf with a free load within 150 um of their centre.
+The other 17 do not: ``spare_c04`` and ``spare_c06`` to ``spare_c11`` by the
+west edge, ``spare_c34``, ``spare_c52``, and ``spare_c55`` to ``spare_c62``
+over the east end of the band, where the next free leaf lies 161 to 1,597 um
+away (spare list of the release 1.1 layout). A flop fix there either takes a
+long clock wire, whose delay must be balanced against the register it
+feeds, or uses the flops of a nearer cluster.
