@@ -138,21 +138,23 @@ spares-gds: spares
 	@tail -1 $(LOGS)/spares_gds.log
 
 # Metal-only change on release 1.1, tried on a scratch copy that no release
-# takes. METAL_ECO_CHANGES names the change file.
-METAL_TRIAL = $(BUILD)/metal_trial
-METAL_ECO_CHANGES ?= eco/metal_trial.tcl
+# takes. METAL_TRIAL_NAME names the trial; its change file is
+# eco/NAME.tcl and its results go to build/naivasha_ici/NAME.
+METAL_TRIAL_NAME ?= metal_trial
+METAL_TRIAL = $(BUILD)/$(METAL_TRIAL_NAME)
+METAL_ECO_CHANGES ?= eco/$(METAL_TRIAL_NAME).tcl
 
 metal-trial: spares-gds
-	@$(call stage,metal_trial,flow/metal_eco.tcl $(METAL_ECO_CHANGES) $(LAYOUT_FILES) $(BUILD)/spares.odb,\
-		$(BUILD)/metal_trial.odb $(METAL_TRIAL)/$(DESIGN_TOP).def $(METAL_TRIAL)/$(DESIGN_TOP).v,\
-		STAGE_INPUT=spares METAL_ECO_NAME=metal_trial METAL_ECO_CHANGES=$(METAL_ECO_CHANGES) \
-		$(call run_layout,flow/metal_eco.tcl,$(LOGS)/metal_trial.log))
-	@cat $(REPORTS_DIR)/metal_trial.txt
-	@$(call stream_gds,metal_trial_gds,$(METAL_TRIAL))
-	@tail -1 $(LOGS)/metal_trial_gds.log
-	@$(call stage,metal_trial_masks,scripts/base_layers.py $(GDS_LAYER_MAP) $(SPARES)/$(DESIGN_TOP).gds $(METAL_TRIAL)/$(DESIGN_TOP).gds,\
-		$(REPORTS_DIR)/metal_trial_masks.txt,$(call base_layers,$(SPARES),$(METAL_TRIAL),metal_trial_masks))
-	@tail -1 $(REPORTS_DIR)/metal_trial_masks.txt
+	@$(call stage,$(METAL_TRIAL_NAME),flow/metal_eco.tcl $(METAL_ECO_CHANGES) $(LAYOUT_FILES) $(BUILD)/spares.odb,\
+		$(BUILD)/$(METAL_TRIAL_NAME).odb $(METAL_TRIAL)/$(DESIGN_TOP).def $(METAL_TRIAL)/$(DESIGN_TOP).v,\
+		STAGE_INPUT=spares METAL_ECO_NAME=$(METAL_TRIAL_NAME) METAL_ECO_CHANGES=$(METAL_ECO_CHANGES) \
+		$(call run_layout,flow/metal_eco.tcl,$(LOGS)/$(METAL_TRIAL_NAME).log))
+	@cat $(REPORTS_DIR)/$(METAL_TRIAL_NAME).txt
+	@$(call stream_gds,$(METAL_TRIAL_NAME)_gds,$(METAL_TRIAL))
+	@tail -1 $(LOGS)/$(METAL_TRIAL_NAME)_gds.log
+	@$(call stage,$(METAL_TRIAL_NAME)_masks,scripts/base_layers.py $(GDS_LAYER_MAP) $(SPARES)/$(DESIGN_TOP).gds $(METAL_TRIAL)/$(DESIGN_TOP).gds,\
+		$(REPORTS_DIR)/$(METAL_TRIAL_NAME)_masks.txt,$(call base_layers,$(SPARES),$(METAL_TRIAL),$(METAL_TRIAL_NAME)_masks))
+	@tail -1 $(REPORTS_DIR)/$(METAL_TRIAL_NAME)_masks.txt
 
 # $(call base_layers,START FOLDER,END FOLDER,NAME): the two GDS files' base
 # layers compared mask by mask; a difference fails the stage
