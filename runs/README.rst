@@ -163,8 +163,29 @@ design or the flow.
      - 0 (router and kit deck)
      - 0.68
      - ``metal_trial.rst``
+   * - Metal-only trial, spare flop on a clock leaf
+     - a19760d
+     - GDS, base layers, sign-off frozen, equiv, routing, antenna, drc, lvs,
+       timing
+     - +0.886
+     - 0
+     - +0.064
+     - 
+     - 0 (router and kit deck)
+     - 0.68
+     - ``metal_trial.rst``
    * - Release 1.1
      - be7c5ee
+     - GDS, views, whole sign-off with ``--release``, own checks
+     - +0.886
+     - 0
+     - +0.064
+     - 0
+     - 0 (router and kit deck)
+     - 0.68
+     - ``release.rst``
+   * - Release 1.1, confirmed on a later commit
+     - f7ce438
      - GDS, views, whole sign-off with ``--release``, own checks
      - +0.886
      - 0

@@ -2,7 +2,7 @@ Metal-only trial on release 1.1
 ===============================
 
 The metal-only stage (``flow/metal_eco.tcl``) is what the first fix on the
-spares will use. We tried it once, on a scratch copy that no release takes,
+spares will use. We tried it on scratch copies that no release takes, first
 with a change that keeps the function: ``eco/metal_trial.tcl`` puts the two
 spare inverters of cluster ``spare_c37`` in series ahead of the D pin of
 ``u_cancel_equalize.line[1][23]``, a register of the cancel-and-equalize
@@ -113,3 +113,79 @@ lies at ``spare_c57_buf8``, placed at (4037.28, 759.78)::
     FAIL: 5 of 8 base layers differ
 
 Each compare took about 5.5 minutes on four threads and 1 GB.
+
+Second trial: a spare flop on a clock leaf
+------------------------------------------
+
+The first trial used gates alone. The second one clocks a spare flop, as a
+fix that adds a register would, and follows the specification's Spare cells
+on where its clock and reset come from. ``eco/metal_trial_flop.tcl`` makes
+``spare_c43_dff0`` a copy of the pass sequencer's register
+``u_pass_sequencer.fifo_tail``, 8 um away. The copy's clock pin joins the
+register's own leaf, ``clknet_leaf_38__00401_``, which the spare list names
+as cluster ``spare_c43``'s nearest leaf with a free load (6 loads, 19.9 um).
+Its reset pin joins the register's reset net (6 loads) and its D pin the
+register's D net (1 load), so each of the three nets ends with 7 loads at
+most, under the Liberty fanout limit of 8. The copy's Q drives two of the
+register's four loads (``_32765_/A`` and ``_32764_/A``); the register keeps
+the XOR that forms its next state and its scan path. The change file stops
+if the register is on another leaf, if any of the three nets already drives
+8 loads, or if a moved pin is not a load of the register.
+
+``make metal-trial THREADS=8 METAL_TRIAL_NAME=metal_trial_flop`` ran the
+stage in about 5 minutes, GDS and base-layer compare included (files of
+commit a19760d)::
+
+    Nets changed: _31127_, clknet_leaf_38__00401_, eco_trial_flop_q, net7428, spare_c43_low0, u_pass_sequencer.fifo_tail
+    Routed: 0 router DRC markers, 0 antenna violations
+    PASS: 8 base layers equal
+
+At the stage's own extraction, worst slack stayed at +0.603 ns setup and
++0.069 ns hold. At the copy's D pin setup slack is +9.711 ns and hold
++0.176 ns; at the moved loads +9.498 and +9.541 ns setup, +0.336 and +0.302
+ns hold; through the clock pins of the leaf's other six sinks hold slack is
++0.149 ns or more.
+
+``signoff/naivasha_ici_metal_trial_flop.toml`` is the trial's configuration:
+the locked limits, ``[files]`` on the trial's DEF and GDS, and ``[frozen]``
+start on the release 1.1 DEF. With ``keep = ["base_layers", "logic", "pins",
+"outline"]``, as in the first trial, frozen failed on logic (3 of 4 items)::
+
+    fail logic: 129 changes: spare_c43_dff0 (its cell or an input differs),
+    u_pass_sequencer.g_fifo[0].entry_word[0] (its logic differs from
+    u_pass_sequencer.g_fifo[0].u_gate_entry.u_cell.GCLK on), ... and 124 more
+
+The logic item allows sizes, buffers, inverter pairs, cloned gates and
+swapped pins, and counts a copied register as a change: the copy itself
+and the 128 FIFO entry registers whose clock gate enables read the moved
+loads. A fix that adds a register changes the logic by its nature, so the
+configuration now keeps ``["base_layers", "placement", "pins", "outline"]``
+and the function rests on equiv, which proves the trial's netlist equal to
+the synthesized one. Each check ran with ``--only`` and an ``--out`` of its
+own:
+
+===========  ==============================  ========
+Check        Items                           Verdict
+===========  ==============================  ========
+frozen       4 of 4                          pass
+equiv        6 of 6                          pass
+routing      6 of 6                          pass
+antenna      1 of 1                          pass
+drc          3 of 3, 0 violations            pass
+lvs          10 of 10                        pass
+timing       8 checks                        pass
+===========  ==============================  ========
+
+``frozen`` gave ``cells_added=0 cells_removed=0 cells_resized=0
+cells_moved=0 nets_rerouted=7``. The timing group gave setup slack +0.88581
+ns and hold slack +0.063825 ns, release 1.1's figures, over 23,539 timed
+endpoints against release 1.1's 23,535.
+
+What this trial shows for a flop fix: the clock and reset come from the
+spare list's leaf and the register's reset net, within the fanout limit;
+the router takes a rewired clock leaf without a DRC marker; and the
+configuration of a fix that adds a register keeps placement, not logic, and
+proves the function with equiv against the resynthesized netlist. The
+equivalence here compares with ``scan_en`` at 0 only; the copy is off the
+scan chains, so its stuck-at faults are reached only through the FIFO
+entries' clock gates.

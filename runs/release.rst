@@ -82,6 +82,19 @@ judged 5,024 flops for a clock. ``runs/excerpts/release_1_1_signoff.txt``,
 ``release_1_1_views.txt`` hold the report lines, and
 ``runs/release_1_1_manifest.txt`` the views' sizes and SHA-256.
 
+Confirmation on a later commit
+------------------------------
+
+On a replaced machine, ``make signoff THREADS=8`` ran again on a clean
+checkout of commit f7ce438, whose later commits add documents, proofs, the
+random-start sweep and the metal-only trials' compare, none of which
+``make signoff`` builds. It ended ``SIGNOFF PASS naivasha_ici: 31 passed;
+not applicable: rebuilt, levels, faults`` with ``--release``, the own
+checks ran through to random-start without a failure, and the target took
+50 min 19 s. Its figures are the release run's (setup slack +0.88581 ns,
+hold slack +0.063825 ns, power 12.048 mW, cell area 6.8175e+05 um2), and every
+file of the views has the SHA-256 of ``runs/release_1_1_manifest.txt``.
+
 Release 1.0
 -----------
 
