@@ -503,7 +503,11 @@ nearest such leaf lies more than 150 um away, up to 1,597 um for
 ``flow/metal_eco.tcl``, which rewires the spares from a change file, reroutes
 only the changed nets and stops if any cell moves, and then runs sign-off
 with the fix's own configuration, as ``signoff/naivasha_ici_metal_trial.toml``
-shows for the trial in ``runs/metal_trial.rst``.
+shows for the trial in ``runs/metal_trial.rst``. A fix that puts a spare flop
+into the logic changes the logic in the frozen check's terms, so its
+configuration keeps placement and the base layers in place of logic and
+relies on equiv against the resynthesized netlist, as
+``signoff/naivasha_ici_metal_trial_flop.toml`` does for the second trial.
 
 Power
 -----
