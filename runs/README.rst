@@ -113,13 +113,14 @@ design or the flow.
      - 0.67
      - ``release.rst``
    * - Extra DRC rules
-     - 3d20dcb and 712ac67 layouts
+     - 3d20dcb, 712ac67 and be7c5ee layouts
      - sign-off drc with the kit's extra rules
      - 
      - 
      - 
      - 
-     - 0 (one part stopped at the time-out on 3d20dcb; all parts finished on 712ac67)
+     - 0 (one part stopped at the time-out on 3d20dcb; all parts finished on
+       712ac67 and be7c5ee)
      - 
      - ``extra_drc.rst``
    * - Power unknowns

@@ -110,6 +110,50 @@ stopped, since the command's run above covers the same rules.
 
 No marker needed a fix.
 
+Release 1.1's layout (be7c5ee)
+------------------------------
+
+The command's drc with the extra rules ran once more, on the GDS of release
+1.1. A clean checkout of be7c5ee ran ``make spares-gds THREADS=8`` on a
+replaced machine, and its GDS had the SHA-256 of release 1.1's manifest
+(2e25d82...). The configuration was a copy of
+``signoff/naivasha_ici_1_1.toml`` whose shared settings leave out ``[decks]
+extra_rules = false``, run with ``--only drc`` and an output folder of its
+own. It passed in 10,749 s (3 h), with no marker in any session:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 10749 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_2048x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Time (s)
+     - Markers
+   * - Main rules: back end, front end, wells
+     - 584, 652, 660
+     - 0
+   * - Extra, parts 1 to 3 (LU)
+     - 926, 1,295, 1,268
+     - 0
+   * - Extra, part 4 (LU.c, LU.c1)
+     - 9,755
+     - 0
+   * - Extra, part 5 (metal, via, fill and slot rules)
+     - 909
+     - 0
+   * - Extra, part 0 (front-end rules)
+     - 9,283
+     - 0
+
+So the spare clusters, their tie nets and the fill put back around them
+break none of the kit's extra rules either. Parts 0 and 4 again took most of
+the 180 minutes that the command allows; the run shared the machine with
+the second metal-only trial's checks and a release rebuild.
+
 Metal fill and density
 ----------------------
 
