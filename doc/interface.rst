@@ -197,17 +197,29 @@ accepted whether it is kept or discarded.
      - Outcome
    * - Carrier without ``si_start`` while no symbol is open
      - Discarded, counted in ``DISCARDED``. No error.
-   * - ``si_start`` while a symbol is open
+   * - ``si_start`` while a symbol is open (a lost last flag), also on a
+       carrier that has ``si_last`` too and on the 8,192nd carrier
      - The open symbol ends at the previous carrier. The carrier with the
-       flag starts the next symbol. ``STATUS.FRAMING`` is set.
-   * - The 8,192nd carrier of a symbol arrives without ``si_last``
-     - It is kept as the symbol's last carrier. ``STATUS.FRAMING`` is set.
-       Carriers are discarded up to the next ``si_start``.
+       flag starts the next symbol (a symbol of one carrier if it has
+       ``si_last``). ``STATUS.FRAMING`` is set, ``STATUS.LENGTH`` is not.
+   * - The 8,192nd carrier of a symbol arrives with neither ``si_start`` nor
+       ``si_last`` (the stream is longer than any FFT size served)
+     - It is kept as the symbol's last carrier. ``STATUS.FRAMING`` and
+       ``STATUS.LENGTH`` are set. Carriers are discarded up to the next
+       ``si_start``.
    * - ``si_last`` on a carrier
      - The symbol ends with this carrier.
 
 A symbol therefore holds 1 to 8,192 carriers. The framing bit is never set by
-a carrier that is discarded before any start.
+a carrier that is discarded before any start. Both bits reach ``STATUS`` one
+``clk`` cycle after the carrier that sets them is accepted.
+
+The two framing errors need different handling. A lost last flag costs one
+symbol, and the stream goes on. A cut at the 8,192nd carrier means that the
+stream is longer than any FFT size the block serves, such as after a mode
+change upstream or a wrong ``CTRL.FFT_SIZE``, and the block must be set up
+again. ``STATUS.LENGTH`` tells them apart from release 1.2 on; firmware that
+reads only ``STATUS.FRAMING`` sees the same as before.
 
 At most four symbols are held at once, counting the one being processed. A
 symbol stops being held when its last pass has read its last carrier, so its
@@ -345,8 +357,9 @@ Unlisted addresses are unmapped, and bits outside the listed fields read 0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x49434910 + Q
-     - [31:8] 0x494349, [7:4] version 1, [3:0] the build's Q
+     - 0x49434920 + Q
+     - [31:8] 0x494349, [7:4] version 2, [3:0] the build's Q. Releases 1.0
+       and 1.1 read version 1 (0x49434910 + Q)
    * - 0x004
      - ``CTRL``
      - RW
@@ -359,7 +372,9 @@ Unlisted addresses are unmapped, and bits outside the listed fields read 0.
      - RW1C
      - 0
      - [0] FRAMING, sticky, write 1 to clear; [1] BUSY (RO), a symbol is held
-       or a result is still in the block
+       or a result is still in the block; [2] LENGTH, sticky, write 1 to
+       clear: a symbol was cut at its 8,192nd carrier (FRAMING is set
+       too). Bit 2 reads 0 in releases 1.0 and 1.1
    * - 0x00C
      - ``COMMIT``
      - RW
@@ -409,6 +424,9 @@ Where requests meet
    * - Meeting
      - Outcome
    * - A framing error and a write of 1 to ``STATUS.FRAMING`` in one cycle
+     - The bit stays set
+   * - A cut at the 8,192nd carrier and a write of 1 to ``STATUS.LENGTH`` in
+       one cycle
      - The bit stays set
    * - A write to ``CTRL`` in the cycle a start carrier is accepted
      - The symbol takes the old settings

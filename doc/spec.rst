@@ -377,7 +377,13 @@ Register file. It presents the symbol settings from ``CTRL``, and the
 coefficient set of the bank that the sequencer names on ``coef_bank[1:0]``
 as ``coef_set[24*2Q-1:0]`` (slot s in bits [24s+23:24s], imaginary part
 above the real part). It takes pulses for a framing error, a symbol start, a
-symbol sent and a discarded carrier, and the busy level.
+symbol sent and a discarded carrier, and the busy level. From release 1.2 it
+also takes ``ev_length``, high in the framing pulse's cycle when the error was
+a cut at the 8,192nd carrier. The writer forms it from the framing pulse and
+bit 0 of its carrier count, which in that cycle is 0 after a cut (the count
+has wrapped from 8,191 + 1) and 1 after a start carrier, so it needs no
+register. ``STATUS.LENGTH`` loads it as ``STATUS.FRAMING`` loads the framing
+pulse, and ``ID[7:4]`` reads 2.
 The sequencer switches ``coef_bank`` when a pass's first position enters
 stage 4 and holds it through stage 7, and the regenerator loads its working
 set at edge 6.
