@@ -7,7 +7,27 @@ BUILD ?= build/naivasha_ici
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILE := constraints/naivasha_ici.sdc
 SIGNOFF_CONFIG := signoff/naivasha_ici.toml
+
+# The release that views, make signoff and the checks on the layout take:
+# 1.2 by default, or 1.1
+RELEASE ?= 1.2
+ifeq ($(RELEASE),1.1)
 RELEASE_CONFIG := signoff/naivasha_ici_1_1.toml
+RELEASE_STAGE := spares
+RELEASE_LAYOUT := spares-gds
+RELEASE_SOURCES := eco-sources
+RELEASE_COPY := eco-sources
+RELEASE_DESIGN := design.json
+else ifeq ($(RELEASE),1.2)
+RELEASE_CONFIG := signoff/naivasha_ici_1_2.toml
+RELEASE_STAGE := release_1_2
+RELEASE_LAYOUT := release-1-2
+RELEASE_SOURCES := eco-sources-1-2 synth-1-2
+RELEASE_COPY := eco-sources-1-2
+RELEASE_DESIGN := eco/release_1_2/design.json
+else
+$(error RELEASE is 1.1 or 1.2)
+endif
 PICTURE := doc/naivasha_ici_placement.png
 ROUTED_PICTURE := doc/naivasha_ici_routed.png
 PLACED_DEF ?= $(BUILD)/place.def
@@ -156,6 +176,26 @@ metal-trial: spares-gds
 		$(REPORTS_DIR)/$(METAL_TRIAL_NAME)_masks.txt,$(call base_layers,$(SPARES),$(METAL_TRIAL),$(METAL_TRIAL_NAME)_masks))
 	@tail -1 $(REPORTS_DIR)/$(METAL_TRIAL_NAME)_masks.txt
 
+# Release 1.2
+# The status change of eco/release_1_2 is made in metal only: its change file
+# rewires spare cells on release 1.1's routed database. Its GDS base layers
+# are compared with release 1.1's, mask by mask.
+RELEASE_1_2 = $(BUILD)/release_1_2
+RELEASE_1_2_CHANGES = $(ECO_1_2)/status_length.tcl
+
+.PHONY: release-1-2
+release-1-2: spares-gds
+	@$(call stage,release_1_2,flow/metal_eco.tcl $(RELEASE_1_2_CHANGES) $(LAYOUT_FILES) $(BUILD)/spares.odb,\
+		$(BUILD)/release_1_2.odb $(RELEASE_1_2)/$(DESIGN_TOP).def $(RELEASE_1_2)/$(DESIGN_TOP).v $(RELEASE_1_2)/spare_use.txt,\
+		STAGE_INPUT=spares METAL_ECO_NAME=release_1_2 METAL_ECO_CHANGES=$(RELEASE_1_2_CHANGES) \
+		$(call run_layout,flow/metal_eco.tcl,$(LOGS)/release_1_2.log))
+	@cat $(REPORTS_DIR)/release_1_2.txt
+	@$(call stream_gds,release_1_2_gds,$(RELEASE_1_2))
+	@tail -1 $(LOGS)/release_1_2_gds.log
+	@$(call stage,release_1_2_masks,scripts/base_layers.py $(GDS_LAYER_MAP) $(SPARES)/$(DESIGN_TOP).gds $(RELEASE_1_2)/$(DESIGN_TOP).gds,\
+		$(REPORTS_DIR)/release_1_2_masks.txt,$(call base_layers,$(SPARES),$(RELEASE_1_2),release_1_2_masks))
+	@tail -1 $(REPORTS_DIR)/release_1_2_masks.txt
+
 # $(call base_layers,START FOLDER,END FOLDER,NAME): the two GDS files' base
 # layers compared mask by mask; a difference fails the stage
 LAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
@@ -168,18 +208,20 @@ picture: place
 		PICTURE=$(PICTURE) DEF_FILE=$(BUILD)/place.def QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1)
 
-routed-picture: spares
-	@$(call stage,routed_picture,flow/picture.tcl $(SPARES)/$(DESIGN_TOP).def $(KIT_FILES),$(ROUTED_PICTURE),\
-		PICTURE=$(ROUTED_PICTURE) DEF_FILE=$(SPARES)/$(DESIGN_TOP).def QT_QPA_PLATFORM=offscreen \
+routed-picture: $(RELEASE_LAYOUT)
+	@$(call stage,routed_picture,flow/picture.tcl $(BUILD)/$(RELEASE_STAGE)/$(DESIGN_TOP).def $(KIT_FILES),$(ROUTED_PICTURE),\
+		PICTURE=$(ROUTED_PICTURE) DEF_FILE=$(BUILD)/$(RELEASE_STAGE)/$(DESIGN_TOP).def QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/routed_picture.log 2>&1)
 
 # Hand-off views
-# They come from the routed block of release 1.1, with its spares. Each corner's Liberty is written in a
-# session of its own, and the corners run from slow to fast, which the
+# They come from the routed block of the release. Each corner's Liberty is
+# written in a session of its own, and the corners run from slow to fast, which the
 # read-back check of the Liberty files relies on.
 VIEWS_DIR = $(BUILD)/views
-VIEW_STAGE = spares
-VIEW_SOURCE = $(SPARES)
+VIEW_STAGE = $(RELEASE_STAGE)
+VIEW_SOURCE = $(BUILD)/$(RELEASE_STAGE)
+# The spare list marks the spares that a metal-only change uses.
+VIEW_SPARE_USE = $(if $(filter spares,$(RELEASE_STAGE)),,$(VIEW_SOURCE)/spare_use.txt)
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_LIBS_slow_1p08V_125C = $(CELL_SLOW_LIB) $(SRAM_SLOW_LIB)
 VIEW_LIBS_typ_1p20V_25C = $(CELL_TYP_LIB) $(SRAM_TYP_LIB)
@@ -197,7 +239,7 @@ VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.lef .v .gds $(foreach mode,
 VIEW_MANIFEST = $(VIEWS_DIR)/$(DESIGN_TOP)_manifest.txt
 VIEW_INPUTS = Makefile flow/view_*.tcl flow/setup.tcl flow/config.mk scripts/lef_antenna.py scripts/view_manifest.py scripts/spare_list.tcl \
 	$(SDC_FILE) $(BUILD)/$(VIEW_STAGE).odb \
-	$(addprefix $(VIEW_SOURCE)/$(DESIGN_TOP),.def .v .gds) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
+	$(addprefix $(VIEW_SOURCE)/$(DESIGN_TOP),.def .v .gds) $(VIEW_SPARE_USE) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
 	$(RCX_RULES) $(foreach corner,$(VIEW_CORNERS),$(VIEW_LIBS_$(corner)))
 
 # $(call view_session,SCRIPT,LOG,CORNERS,SETTINGS), in the func mode unless
@@ -214,7 +256,7 @@ views_command = rm -f $(REPORTS_DIR)/views.txt && rm -rf $(VIEWS_DIR) && mkdir -
 	$(foreach corner,$(VIEW_CORNERS),&& $(call view_session,liberty,liberty_$(corner),$(corner))) \
 	$(foreach mode,$(VIEW_MODES),&& $(call view_session,sdc,sdc_$(mode),$(VIEW_CORNERS),SIGNOFF_MODE=$(mode))) \
 	&& $(call view_session,scan,scan) \
-	&& CHECK_DEF=$(VIEW_SOURCE)/$(DESIGN_TOP).def SPARE_LIST=$(VIEWS_DIR)/$(DESIGN_TOP)_spares.txt \
+	&& CHECK_DEF=$(VIEW_SOURCE)/$(DESIGN_TOP).def SPARE_LIST=$(VIEWS_DIR)/$(DESIGN_TOP)_spares.txt SPARE_USE=$(VIEW_SPARE_USE) \
 		$(call run_layout,scripts/spare_list.tcl,$(LOGS)/views_spares.log) \
 	&& $(call view_session,check,check_lef,,VIEW_FILE=$(VIEWS_DIR)/$(DESIGN_TOP).lef) \
 	$(foreach corner,$(VIEW_CORNERS),&& $(call view_session,check,check_$(corner),,VIEW_FILE=$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib)) \
@@ -223,7 +265,7 @@ views_command = rm -f $(REPORTS_DIR)/views.txt && rm -rf $(VIEWS_DIR) && mkdir -
 	&& python3 scripts/view_manifest.py write $(VIEW_MANIFEST) \
 	&& python3 scripts/view_manifest.py check $(VIEW_MANIFEST) $(VIEW_FILES) --report $(REPORTS_DIR)/views.txt >/dev/null
 
-views: spares-gds
+views: $(RELEASE_LAYOUT)
 	@$(call stage,views,$(VIEW_INPUTS),$(VIEW_FILES) $(VIEW_MANIFEST) $(REPORTS_DIR)/views.txt,$(views_command))
 	@cat $(REPORTS_DIR)/views.txt
 
@@ -239,14 +281,14 @@ spare-list:
 	@SPARE_LIST=$(SPARE_LIST) $(call run_layout,scripts/spare_list.tcl,$(LOGS)/spare_list.log); \
 		status=$$?; sed -n '/^Nearest/,$$p' $(SPARE_LIST) 2>/dev/null; exit $$status
 
-# Sign-off of release 1.1 at the release bars, and the project's own checks.
+# Sign-off of the release at the release bars, and the project's own checks.
 # Release 1.0's database is judged by signoff/naivasha_ici.toml once `make
 # gds` has rebuilt it. Every check runs whatever an earlier one gave, and the
 # target fails if any failed. SIGNOFF_ARGS may add --record after a change
 # that moves the main figures.
 SIGNOFF_ARGS ?=
 
-signoff: eco-sources spares-gds routed-picture views
+signoff: $(RELEASE_SOURCES) $(RELEASE_LAYOUT) routed-picture views
 	@status=0; \
 	env -u SIGNOFF_MODE signoff run $(RELEASE_CONFIG) --release --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
@@ -279,8 +321,8 @@ check-floorplan: place
 # They read the routed database and fail while it is missing. CHECK_DEF and
 # CHECK_NETLIST point them at another stage, such as the placed one, and
 # SPEF_FILE, when given, replaces the extraction of a routed database.
-CHECK_DEF ?= $(SPARES)/$(DESIGN_TOP).def
-CHECK_NETLIST ?= $(SPARES)/$(DESIGN_TOP).v
+CHECK_DEF ?= $(BUILD)/$(RELEASE_STAGE)/$(DESIGN_TOP).def
+CHECK_NETLIST ?= $(BUILD)/$(RELEASE_STAGE)/$(DESIGN_TOP).v
 CELL_TYP_LIB ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SRAM_TYP_LIB ?= $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_typ_1p20V_25C.lib
 RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
@@ -288,6 +330,15 @@ KIT_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/,sg13g2_stdcell/verilog
 	sg13g2_stdcell/verilog/sg13g2_stdcell.v sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	sg13g2_sram/verilog/$(SRAM_CELL).v)
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+# Release 1.1 kept release 1.0's RTL and bench for these checks, and release
+# 1.2 takes its own patched copy.
+ifeq ($(RELEASE),1.1)
+CHECK_RTL_FILES = $(RTL_FILES)
+CHECK_BENCH_FILES = $(BENCH_FILES)
+else
+CHECK_RTL_FILES = $(ECO_1_2_RTL_FILES)
+CHECK_BENCH_FILES = $(ECO_1_2_BENCH_FILES)
+endif
 export CHECK_DEF CHECK_NETLIST RCX_RULES
 
 .PHONY: power scan-sim xcheck clock-report gate-rules proofs
@@ -311,7 +362,7 @@ POWER_ACTIVITY_WORKLOAD ?= $(POWER_DIR)/workload.saif
 POWER_ACTIVITY_PARTIAL ?= $(POWER_DIR)/partial.saif
 POWER_ACTIVITY_IDLE ?= $(POWER_DIR)/idle.saif
 export POWER_ACTIVITY_WORKLOAD POWER_ACTIVITY_PARTIAL POWER_ACTIVITY_IDLE
-POWER_SIM_FILES = $(KIT_MODELS) $(CHECK_NETLIST) $(BENCH_FILES) tests/clock_gate_rules.sv tests/power_window.sv
+POWER_SIM_FILES = $(KIT_MODELS) $(CHECK_NETLIST) $(CHECK_BENCH_FILES) tests/clock_gate_rules.sv tests/power_window.sv
 
 # $(call power_activity,TEST)
 power_activity = \
@@ -326,7 +377,7 @@ power_activity = \
 		&& grep -q '^POWER WINDOW $(1) to' $(POWER_DIR)/$(1).log \
 		|| { tail -5 $(POWER_DIR)/$(1).log; echo "power: the $(1) activity run failed"; exit 1; }
 
-power:
+power: $(RELEASE_COPY)
 	$(call require_layout,$(CHECK_DEF) $(CHECK_NETLIST))
 	@mkdir -p $(POWER_DIR) && rm -f $(POWER_DIR)/power.txt
 	@$(call power_activity,workload)
@@ -378,13 +429,13 @@ scan-sim:
 # checker bound beside it. The sign-off bench keeps to the ports, so it
 # cannot see the gates.
 GATE_RULES_DIR = $(BUILD)/gate_rules
-BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", "") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", "") for a in json.load(open("$(RELEASE_DESIGN)"))["bench"]["plusargs"]))')
 
-gate-rules:
+gate-rules: $(RELEASE_COPY)
 	@mkdir -p $(GATE_RULES_DIR)
 	@failed=0; for run in $(BENCH_RUNS); do \
 		name=$$(echo $$run | sed 's/^+test=//; s/+/_/g'); \
-		$(call run_netlist_sim,naivasha_ici_tb,$(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) tests/clock_gate_rules.sv $$run,$(GATE_RULES_DIR)/$$name.log); \
+		$(call run_netlist_sim,naivasha_ici_tb,$(KIT_MODELS) $(CHECK_RTL_FILES) $(CHECK_BENCH_FILES) tests/clock_gate_rules.sv $$run,$(GATE_RULES_DIR)/$$name.log); \
 		status=$$?; \
 		if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(GATE_RULES_DIR)/$$name.log \
 			&& grep -q '^clock gate rules:' $(GATE_RULES_DIR)/$$name.log; then \
@@ -415,8 +466,10 @@ XCHECK_DIR = $(BUILD)/xcheck
 xcheck:
 	$(call require_layout,$(CHECK_NETLIST))
 	@mkdir -p $(XCHECK_DIR)
+	@python3 scripts/used_spares.py $(CHECK_NETLIST) --lef $(CELL_LEF) > $(XCHECK_DIR)/used_spares.args
 	@failed=0; for first in compute fabric both; do \
-		$(call run_netlist_sim,xcheck_tb,$(KIT_MODELS) $(CHECK_NETLIST) tests/xcheck_tb.sv +first=$$first,$(XCHECK_DIR)/$$first.log); \
+		$(call run_netlist_sim,xcheck_tb,$(KIT_MODELS) $(CHECK_NETLIST) tests/xcheck_tb.sv +first=$$first \
+			$$(cat $(XCHECK_DIR)/used_spares.args),$(XCHECK_DIR)/$$first.log); \
 		status=$$?; grep -E 'unknown|first:|XCHECK' $(XCHECK_DIR)/$$first.log | head -8; \
 		[ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(XCHECK_DIR)/$$first.log || failed=1; \
 	done; [ $$failed -eq 0 ]
@@ -436,6 +489,31 @@ eco-sources:
 		echo "applied $$patch"; \
 	done
 
+# Release 1.2 sources
+# Release 1.2's patches sit in eco/release_1_2 and are applied, in name order,
+# on top of release 1.1's to a copy of its sources under build/eco_1_2, so
+# that release 1.1's copy, netlist and configuration stay as they are. The
+# copy is synthesized by the unchanged script into a build folder of its own.
+ECO_1_2 = eco/release_1_2
+ECO_1_2_SOURCES = build/eco_1_2
+ECO_1_2_PATCHES = $(sort $(wildcard $(ECO_1_2)/*.patch))
+ECO_1_2_DESIGN = $(ECO_1_2)/design.json
+ECO_1_2_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_1_2_DESIGN)"))["files"]))')
+ECO_1_2_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_1_2_DESIGN)"))["bench"]["files"]))')
+BUILD_1_2 = build/naivasha_ici_1_2
+SYNTH_1_2_NETLIST = $(BUILD_1_2)/synth/$(DESIGN_TOP).v
+
+.PHONY: eco-sources-1-2 synth-1-2
+eco-sources-1-2: eco-sources
+	@rm -rf $(ECO_1_2_SOURCES) && cp -r $(ECO_SOURCES) $(ECO_1_2_SOURCES)
+	@for patch in $(ECO_1_2_PATCHES); do \
+		patch -p1 -s --no-backup-if-mismatch -d $(ECO_1_2_SOURCES) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+		echo "applied $$patch"; \
+	done
+
+synth-1-2: eco-sources-1-2
+	@$(MAKE) --no-print-directory synth BUILD=$(BUILD_1_2) RTL_FILES="$(ECO_1_2_RTL_FILES)"
+
 # Random start
 # The smoke test runs on the patched sources from random register values.
 # Seed 7 starts the reset synchronizers released and needs the bench's reset
@@ -446,17 +524,22 @@ eco-sources:
 RANDOM_START_DIR = $(BUILD)/random_start
 RANDOM_START_SEEDS ?= 7 49
 ECO_DESIGN = eco/design.json
-ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
-ECO_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["bench"]["files"]))')
+ifeq ($(RELEASE),1.1)
+RANDOM_DESIGN = $(ECO_DESIGN)
+else
+RANDOM_DESIGN = $(ECO_1_2_DESIGN)
+endif
+RANDOM_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RANDOM_DESIGN)"))["files"]))')
+RANDOM_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RANDOM_DESIGN)"))["bench"]["files"]))')
 
 # $(call random_bench,FOLDER,EXTRA FILES)
 random_bench = verilator --binary --timing --x-initial unique -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD \
 		-DFUNCTIONAL --timescale 1ns/1ps --top-module naivasha_ici_tb -Mdir $(1)/obj -o bench -j $(THREADS) \
-		$(KIT_MODELS) $(ECO_RTL_FILES) $(ECO_BENCH_FILES) $(2) > $(1)/build.log 2>&1 \
+		$(KIT_MODELS) $(RANDOM_RTL_FILES) $(RANDOM_BENCH_FILES) $(2) > $(1)/build.log 2>&1 \
 		|| { tail -20 $(1)/build.log; exit 1; }
 
 .PHONY: random-start random-sweep
-random-start: eco-sources
+random-start: $(RELEASE_COPY)
 	@rm -rf $(RANDOM_START_DIR) && mkdir -p $(RANDOM_START_DIR)
 	@$(call random_bench,$(RANDOM_START_DIR))
 	@failed=0; for seed in $(RANDOM_START_SEEDS); do \
@@ -478,7 +561,7 @@ random-start: eco-sources
 RANDOM_SWEEP_DIR = $(BUILD)/random_sweep
 RANDOM_SWEEP_SEEDS ?= 200
 
-random-sweep: eco-sources
+random-sweep: $(RELEASE_COPY)
 	@rm -rf $(RANDOM_SWEEP_DIR) && mkdir -p $(RANDOM_SWEEP_DIR)/plain $(RANDOM_SWEEP_DIR)/edge
 	@$(call random_bench,$(RANDOM_SWEEP_DIR)/plain)
 	@$(call random_bench,$(RANDOM_SWEEP_DIR)/edge,tests/reset_sync_edge.sv)

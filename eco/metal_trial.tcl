@@ -6,6 +6,8 @@ set flop {u_cancel_equalize.line[1][23]$_DFF_P_}
 set data [[find_pin $flop/D] getNet]
 if {$data eq "NULL"} { error "$flop/D is not connected" }
 
+eco_use spare_c37_inv0 "first inverter ahead of $flop/D"
+eco_use spare_c37_inv1 "second inverter ahead of $flop/D"
 eco_net eco_trial_0
 eco_net eco_trial_1
 eco_connect spare_c37_inv0/A [$data getName]

@@ -41,6 +41,7 @@ foreach pin $moved {
     if {[net_of $pin] ne $q} { error "$pin is not a load of $flop" }
 }
 
+eco_use $copy "copy of $flop"
 eco_connect $copy/CLK $leaf
 eco_connect $copy/D [net_of $flop/D]
 eco_connect $copy/RESET_B [net_of $flop/RESET_B]

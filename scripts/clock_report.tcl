@@ -8,8 +8,7 @@ source [file join [file dirname [info script]] read_layout.tcl]
 set corner $env(CLOCK_CORNER)
 set lead_limit 0.9
 
-# Spare flops have their clock pin tied low, so they are left out by name.
-set spare_pattern spare_*
+# Unused spare flops have their clock pin tied low and are left out.
 
 # Arrivals are taken without the SDC's derates, so that they give the tree
 # as built. Without a tree the clocks still propagate, through the gates and
@@ -94,7 +93,7 @@ foreach inst [$block getInsts] {
     } else {
         set iterm [$inst findITerm CLK]
         if {$iterm eq "NULL" || [is_gate $inst]} continue
-        if {[string match $spare_pattern $name]} {
+        if {[unused_spare $inst]} {
             lappend spares $name
             continue
         }
@@ -212,7 +211,7 @@ foreach row $leads {
     puts $report [format "%-34s %9.3f %8d %9.3f %8d %9.3f" {*}$row]
 }
 puts $report ""
-puts $report "[llength $spares] spare flops left out ($spare_pattern)"
+puts $report "[llength $spares] unused spare flops left out"
 if {[llength $unowned]} {
     lappend failures "[llength $unowned] clock pins trace to no clock port, such as [lindex $unowned 0]"
 }

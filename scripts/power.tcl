@@ -21,9 +21,8 @@ proc failure {text} {
 
 # Flops without a clock
 # A flop that no clock reaches has no clock power in the figures, so it would
-# go unnoticed. Spare flops have their clock pin tied low and are left out by
-# name alone.
-set spare_pattern spare_*
+# go unnoticed. Unused spare flops have their clock pin tied low and are left
+# out.
 set spare_flops 0
 set flops 0
 set unclocked {}
@@ -31,7 +30,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master findMTerm CLK] eq "NULL" || [$master findMTerm GCLK] ne "NULL"} continue
     set name [$inst getName]
-    if {[string match $spare_pattern $name]} {
+    if {[unused_spare $inst]} {
         incr spare_flops
         continue
     }
@@ -210,7 +209,7 @@ puts $report [format "%-30s %9.1f%% %9.0f%%  %s" "idle / full" [expr {100 * $idl
 puts $report [format "%-30s %9.1f%% %9.0f%%  %s" "partial / full" [expr {100 * $partial_ratio}] [expr {100 * $partial_limit}] [verdict $partial_ok]]
 puts $report [format "%-30s %7.2f pJ %7.0f pJ  %s" "idle energy per clk cycle" $idle_energy_pj $energy_budget_pj [verdict $energy_ok]]
 puts $report [format "%-30s %10d %10d  %s" "flops without a clock" [llength $unclocked] 0 [verdict [expr {![llength $unclocked]}]]]
-puts $report "$flops flops judged for a clock, $spare_flops spare flops left out ($spare_pattern)"
+puts $report "$flops flops judged for a clock, $spare_flops unused spare flops left out"
 puts $report ""
 puts $report "The workload and partial windows open at the start carrier of symbol 1, and the idle"
 puts $report "window once the register reads that open the idle test are over."

@@ -55,3 +55,17 @@ if {[info exists env(SPEF_FILE)] && $env(SPEF_FILE) ne ""} {
 
 set stage [expr {$routed ? "routed" : "placed, not routed"}]
 append stage [expr {$tree_built ? ", with a clock tree" : ", without a clock tree"}]
+
+# Spare flops
+# A spare flop is in use once its output drives a load, and is then judged as
+# any other flop. An unused one has its inputs tied low and is left out.
+proc unused_spare {inst} {
+    if {![string match spare_* [$inst getName]]} { return 0 }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} { return 0 }
+        }
+    }
+    return 1
+}

@@ -39,8 +39,31 @@ proc inputs_of {object} {
     }
 }
 
+# Spares in use
+# A metal-only change lists each spare it uses and what it became. Every
+# spare whose output drives a load must be on that list, and no other.
+set uses [dict create]
+if {[info exists env(SPARE_USE)] && $env(SPARE_USE) ne ""} {
+    set channel [open $env(SPARE_USE) r]
+    while {[gets $channel line] >= 0} {
+        if {[string match #* $line] || [string trim $line] eq ""} continue
+        lassign [split $line \t] inst_name role
+        dict set uses $inst_name $role
+    }
+    close $channel
+}
+
+proc drives_load {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[llength [inputs_of [$iterm getNet]]]} { return 1 }
+    }
+    return 0
+}
+
 # Spares
 set findings {}
+set used 0
 set rows {}
 set clusters [dict create]
 set flops 0
@@ -58,7 +81,15 @@ foreach inst [$block getInsts] {
         continue
     }
     lassign [centre $inst] x y
-    lappend rows [list $cluster $name $cell $x $y]
+    set role -
+    if {[dict exists $uses $name]} {
+        set role [dict get $uses $name]
+        incr used
+        if {![drives_load $inst]} { lappend findings "$name is listed as used ($role) but drives no load" }
+    } elseif {[drives_load $inst] && [$inst findITerm L_LO] eq "NULL"} {
+        lappend findings "$name drives a load but is not listed as used"
+    }
+    lappend rows [list $cluster $name $cell $x $y $role]
     dict lappend clusters $cluster [list $x $y]
     if {[is_flop $inst]} { incr flops }
 
@@ -156,12 +187,13 @@ foreach cluster [lsort [dict keys $clusters]] {
 # Report
 set report [open $env(SPARE_LIST) w]
 puts $report "Spare cells of $env(CHECK_DEF)"
-puts $report "X and Y are the centre of each cell, in um."
+puts $report "X and Y are the centre of each cell, in um. Use names what a spare became in a"
+puts $report "metal-only change, and is - for a spare that is still unused."
 puts $report ""
-puts $report [format "%-28s %-18s %-10s %10s %10s" Instance Cell Cluster "X um" "Y um"]
+puts $report [format "%-28s %-18s %-10s %10s %10s  %s" Instance Cell Cluster "X um" "Y um" Use]
 foreach row [lsort -dictionary -index 0 [lsort -dictionary -index 1 $rows]] {
-    lassign $row cluster name cell x y
-    puts $report [format "%-28s %-18s %-10s %10.3f %10.3f" $name $cell $cluster $x $y]
+    lassign $row cluster name cell x y role
+    puts $report [format "%-28s %-18s %-10s %10.3f %10.3f  %s" $name $cell $cluster $x $y $role]
 }
 puts $report ""
 puts $report "Nearest clock leaf of each clock with fewer than $fanout_limit loads, by Manhattan distance"
@@ -172,8 +204,8 @@ foreach row $nearest {
     puts $report [format "%-10s %-6s %-30s %-30s %-40s %6s %12s" $cluster $port $net $driver [string map {\\ {}} $gate] $loads \
         [expr {$distance eq "-" ? "-" : [format %.1f $distance]}]]
 }
-set summary [format "%d spare cells in %d clusters, %d flops and %d ties, %d clock leaves with a free load" \
-    [llength $rows] [dict size $clusters] $flops $ties [llength $leaves]]
+set summary [format "%d spare cells in %d clusters, %d flops and %d ties, %d in use, %d clock leaves with a free load" \
+    [llength $rows] [dict size $clusters] $flops $ties $used [llength $leaves]]
 puts $report ""
 puts $report $summary
 if {[llength $findings]} {

@@ -200,25 +200,35 @@ module xcheck_tb;
   // Clock sweep
   // scan_en opens every clock gate through its SCE pin, so the clock pin of
   // every flop must then rise from 0 to 1. The outputs are no longer judged, as
-  // the flops shift. Spare flops have their clock tied low and are left out
-  // by name alone.
+  // the flops shift. Unused spare flops have their clock tied low and are
+  // left out by name. Spare flops in use come as +used_spares=NAME,NAME and
+  // are judged as any other flop.
   event judge_flops;
   int flops_clocked;
   int flops_unclocked;
   int spare_flops;
   string first_unclocked;
 
-  function automatic bit is_spare(string name);
+  string used_spares;
+
+  function automatic bit is_unused_spare(string name);
     string prefix = SPARE_PATTERN;
+    string list = {",", used_spares, ","};
+    string item = {",", name, ","};
     prefix = prefix.substr(0, prefix.len() - 2);
-    return name.len() >= prefix.len() && name.substr(0, prefix.len() - 1) == prefix;
+    if (name.len() < prefix.len() || name.substr(0, prefix.len() - 1) != prefix)
+      return 0;
+    for (int i = 0; i + item.len() <= list.len(); i++)
+      if (list.substr(i, i + item.len() - 1) == item)
+        return 0;
+    return 1;
   endfunction
 
   function automatic void count_flop(string path, int rises);
     string top = "xcheck_tb.dut.";
     string watch = ".clock_watch";
     string name = path.substr(top.len(), path.len() - watch.len() - 1);
-    if (is_spare(name))
+    if (is_unused_spare(name))
       spare_flops++;
     else if (rises == 0) begin
       flops_unclocked++;
@@ -265,6 +275,8 @@ module xcheck_tb;
     hresetn = 1'b1;
     if (!$value$plusargs("first=%s", first))
       first = "";
+    if (!$value$plusargs("used_spares=%s", used_spares))
+      used_spares = "";
 
     // The reset named first acts alone on the X state, or both together.
     case (first)
@@ -297,8 +309,8 @@ module xcheck_tb;
              fabric_checks, unknowns);
     if (unknowns != 0)
       $display("%s first: the last unknown sample was at %0.3f ns", first, last_unknown);
-    $display("%s first: %0d flops clocked in the sweep, %0d spare flops left out (%s)", first, flops_clocked,
-             spare_flops, SPARE_PATTERN);
+    $display("%s first: %0d flops clocked in the sweep, %0d unused spare flops left out (%s, in use: %s)", first,
+             flops_clocked, spare_flops, SPARE_PATTERN, used_spares == "" ? "none" : used_spares);
     if (!compute_judged || !fabric_judged || compute_checks == 0 || fabric_checks == 0)
       $fatal(1, "XCHECK FAIL: a domain was never judged");
     if (unknowns != 0)
