@@ -577,7 +577,7 @@ random-sweep: $(RELEASE_COPY)
 	done; exit $$status
 
 # Continuous integration: the model check, lock, design, bench, coverage and mutants
-# of the release 1.1 sources, the random-start runs,
+# of the release 1.2 sources, the random-start runs,
 # the flow through placement with its checks, equivalence, the early
 # sign-off, the floorplan check, the clock gate rules and the mutant proofs.
 .PHONY: ci

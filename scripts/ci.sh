@@ -36,9 +36,9 @@ signoff_check() {
 }
 
 check model python3 model/check_model.py
-check sources make eco-sources
+check sources make eco-sources-1-2
 check function signoff_check build/ci/function.out \
-    run signoff/naivasha_ici_1_1.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
+    run signoff/naivasha_ici_1_2.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 check random-start make random-start THREADS=4
 check flow make ci-flow THREADS=4
 check equivalence make equivalence THREADS=4
