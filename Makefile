@@ -514,6 +514,14 @@ eco-sources-1-2: eco-sources
 synth-1-2: eco-sources-1-2
 	@$(MAKE) --no-print-directory synth BUILD=$(BUILD_1_2) RTL_FILES="$(ECO_1_2_RTL_FILES)"
 
+# Mutants of the release 1.2 logic
+# Each of the script's mutants of the writer's length event, the LENGTH
+# register, its read-back and the ID version goes through every bench run,
+# after the unchanged sources have passed them all.
+.PHONY: status-mutants
+status-mutants: eco-sources-1-2
+	@python3 tests/status_length_mutants.py --out $(BUILD)/status_length_mutants --jobs 3 --threads $(THREADS)
+
 # Random start
 # The smoke test runs on the patched sources from random register values.
 # Seed 7 starts the reset synchronizers released and needs the bench's reset
@@ -579,7 +587,8 @@ random-sweep: $(RELEASE_COPY)
 # Continuous integration: the model check, lock, design, bench, coverage and mutants
 # of the release 1.2 sources, the random-start runs,
 # the flow through placement with its checks, equivalence, the early
-# sign-off, the floorplan check, the clock gate rules and the mutant proofs.
+# sign-off, the floorplan check, the clock gate rules, the mutants of the
+# release 1.2 logic and the mutant proofs.
 .PHONY: ci
 ci:
 	bash scripts/ci.sh

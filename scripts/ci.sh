@@ -45,6 +45,7 @@ check equivalence make equivalence THREADS=4
 check early make early THREADS=4
 check floorplan make check-floorplan THREADS=4
 check gate-rules make gate-rules THREADS=4
+check status-mutants make status-mutants THREADS=4
 check proofs make proofs THREADS=4
 
 echo "ci: ${failures[*]:-no} failures"
