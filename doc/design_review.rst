@@ -237,3 +237,81 @@ spares, and the release 1.0 flow. The run records named below are in
        DEF.
      - ``make signoff`` on a clean checkout with an empty build folder
        (``runs/release.rst``).
+
+Release 1.2
+-----------
+
+The plan for release 1.2, ``STATUS.LENGTH`` and the ID version made in metal
+only on release 1.1's spares, was reviewed against the requirements, the
+sign-off command's notes on equivalence and the bench, and the release 1.1
+project. The event decode, the writer's carrier count in the pulse's cycle,
+held in every case tried. The findings are numbered R1 to R5 within this
+release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The new flop's clock differs from the register it implements. Every
+       register of the register file runs on ``clk_active`` behind the
+       root gate ``u_gate_compute``. A spare flop on an ungated leaf, or on
+       a shadow or bank leaf, has another clock than the RTL's ``LENGTH``,
+       so equiv fails, and on a bank leaf the bit never sets.
+     - serious
+     - The flop hangs on ``u_regfile.framing``'s own leaf, and the change
+       file stops on a leaf whose innermost gate is not
+       ``u_gate_compute``.
+     - The change file stopped on a copy that named a bank leaf. Sign-off
+       equiv and rtl proved the clock and edge of all 5,025 registers, and
+       gatesim passed the register checks on the final netlist
+       (``runs/status_length.rst``).
+   * - R2
+     - The 1.2 patch would change release 1.1's sources: patches in
+       ``eco/`` go, in name order, to the one copy that 1.1's
+       configuration, bench runs and random-start check read, and a
+       resynthesis into the default build folder overwrites 1.0's layout
+       input and 1.1's netlist.
+     - serious
+     - The patches sit in ``eco/release_1_2``, applied on top of 1.1's to
+       ``build/eco_1_2`` with its own design description, and synthesis
+       writes to ``build/naivasha_ici_1_2``.
+     - Release 1.1's configuration still passed design and bench on its
+       own copy after the change, and its synthesis stage stayed
+       unchanged (``make signoff RELEASE=1.1`` rebuilds and judges it).
+   * - R3
+     - New bench runs would exceed the bench's twelve runs, the most that
+       the command allows, and a thirteenth fails the design check.
+     - serious
+     - The framing and register runs gain the checks of the new bit and
+       the version.
+     - Sign-off design (14 of 14) and bench (16 of 16) on the 1.2 sources,
+       and gatesim (24 of 24) on both 1.2 netlists.
+   * - R4
+     - Narrowing the spare exclusion breaks the scan check: the used flop
+       is off the chains by design, and the chain tracer would report a
+       flop in no chain.
+     - serious
+     - Only the clock report, x-check and power check stop skipping used
+       spares. The scan check still skips every spare, and the
+       integration notes give the unscanned flop.
+     - ``make scan-sim`` on the 1.2 netlist (126 spare flops left out,
+       SCAN PASS). The other three judge ``spare_c16_dff0``, and each
+       failed on a copy with that flop's clock on its tie net.
+   * - R5
+     - The bit's first wording ("arrives without ``si_last``") set
+       ``LENGTH`` for a start on the 8,192nd carrier, which the writer
+       takes as a start error, so a bench written from the document
+       would fail on the RTL and both netlists.
+     - moderate
+     - ``LENGTH`` is set when the 8,192nd carrier has neither flag, and
+       the framing table lists a start there as setting ``FRAMING``
+       alone.
+     - The framing run's start on the 8,192nd carrier (``FRAMING`` alone)
+       in bench and gatesim, and the mutant that lets every framing
+       error set ``LENGTH`` (``tests/status_length_mutants.py``).
