@@ -18,6 +18,7 @@ RELEASE_LAYOUT := spares-gds
 RELEASE_SOURCES := eco-sources
 RELEASE_COPY := eco-sources
 RELEASE_DESIGN := design.json
+ROUTED_PICTURE := $(BUILD)/naivasha_ici_routed_1_1.png
 else ifeq ($(RELEASE),1.2)
 RELEASE_CONFIG := signoff/naivasha_ici_1_2.toml
 RELEASE_STAGE := release_1_2
@@ -25,11 +26,11 @@ RELEASE_LAYOUT := release-1-2
 RELEASE_SOURCES := eco-sources-1-2 synth-1-2
 RELEASE_COPY := eco-sources-1-2
 RELEASE_DESIGN := eco/release_1_2/design.json
+ROUTED_PICTURE := doc/naivasha_ici_routed.png
 else
 $(error RELEASE is 1.1 or 1.2)
 endif
 PICTURE := doc/naivasha_ici_placement.png
-ROUTED_PICTURE := doc/naivasha_ici_routed.png
 PLACED_DEF ?= $(BUILD)/place.def
 
 include flow/config.mk
