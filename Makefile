@@ -430,7 +430,9 @@ scan-sim:
 # checker bound beside it. The sign-off bench keeps to the ports, so it
 # cannot see the gates.
 GATE_RULES_DIR = $(BUILD)/gate_rules
-BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", "") for a in json.load(open("$(RELEASE_DESIGN)"))["bench"]["plusargs"]))')
+# A run that sets Verilator's own random start is left out, because the
+# simulator takes no such plusargs and the same test runs here plainly.
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", "") for a in json.load(open("$(RELEASE_DESIGN)"))["bench"]["plusargs"] if "+verilator+" not in a))')
 
 gate-rules: $(RELEASE_COPY)
 	@mkdir -p $(GATE_RULES_DIR)
