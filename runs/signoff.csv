@@ -4,13 +4,13 @@ naivasha_ici,bench_latency_cycles,27688
 naivasha_ici,cell_area_um2,681752
 naivasha_ici,core_area_um2,6.62886e+06
 naivasha_ici,die_area_um2,6.77194e+06
-naivasha_ici,excepted_endpoints,2936
+naivasha_ici,excepted_endpoints,2942
 naivasha_ici,exceptions,12
-naivasha_ici,hold_slack_ns,0.063825
+naivasha_ici,hold_slack_ns,0.063897
 naivasha_ici,max_delays_ns,71.7708
 naivasha_ici,period_ns,10.9375
 naivasha_ici,power_mw,12.0478
-naivasha_ici,setup_slack_ns,0.885808
+naivasha_ici,setup_slack_ns,0.885803
 naivasha_ici,synth_cells,35894
-naivasha_ici,timed_endpoints,23535
+naivasha_ici,timed_endpoints,23539
 naivasha_ici,wire_length_um,2.97967e+06
