@@ -9,18 +9,45 @@ parasitics for flat timing, the netlist and the layout. Ports, registers and
 behaviour are given in the interface document, and this document covers what
 the chip must provide around the block.
 
-The figures here were read from the release 1.1 run of ``make signoff``
+The figures here were read from the release 1.2 run of ``make signoff``
 (``runs/release.rst``), from the report that ``make views`` writes (``reports/views.txt`` in the build
 folder), from the views themselves and from the files named in each section.
 A new layout moves pin positions and timing a little, so the views of the
 layout that is handed over always win over this text.
+
+Release 1.2
+-----------
+
+Release 1.2 changes the metal and via layers of release 1.1 and nothing
+else. It adds one status bit and moves the version, made from 15 of the
+spare cells (``runs/status_length.rst``).
+
+Firmware sees ``STATUS[2]`` ``LENGTH``, sticky and write 1 to clear, which
+is set when a symbol is cut at its 8,192nd carrier. The stream is then longer
+than any FFT size the block serves, and the block must be set up again. A
+lost last flag still sets ``FRAMING`` alone, and the cut sets both, so
+firmware that reads only ``FRAMING`` sees what it saw before. ``ID`` reads
+0x49434922 (version 2 in ``ID[7:4]``, Q = 2 in ``ID[3:0]``), against
+0x49434912 in releases 1.0 and 1.1.
+
+The chip must take these views again: the GDS, whose changes are all in the
+metal and via layers (the base layers compare equal to release 1.1's, mask
+by mask), the netlist, the three Liberty models and the three SPEF files.
+The spare list now marks the cells in use. The LEF, both SDC files and the
+scan chain description are byte for byte release 1.1's, so the outline,
+pins, antenna figures, constraints and test program stay as they are. The
+new register ``u_regfile.length`` is the spare flop ``spare_c16_dff0``, a
+plain reset flop that is not scanned: the chains still hold 5,024 flops and
+the test program does not reach this one.
 
 Views
 -----
 
 ``make views`` builds the routed block if needed and writes the views into
 ``build/naivasha_ici/views/``. Every view comes from the final database of
-release 1.1, which is release 1.0's routed database with the spare cells.
+release 1.2, which is release 1.1's routed database (release 1.0's with the
+spare cells) with the metal-only change. ``make views RELEASE=1.1`` writes
+release 1.1's.
 The Liberty files are written by the router's timing model
 command, each in a session of its own with only that corner's libraries and
 parasitics loaded. With several corners in one session the faster models get
@@ -57,8 +84,8 @@ otherwise be counted into every input arc.
    * - ``naivasha_ici_chains.txt``
      - The scan chains, their ports, clocks and flop order (see Scan)
    * - ``naivasha_ici_spares.txt``
-     - The spare cells with their cluster and place, and the nearest clock
-       leaf with a free load for each cluster (see Spare cells)
+     - The spare cells with their cluster, place and use, and the nearest
+       clock leaf with a free load for each cluster (see Spare cells)
    * - ``naivasha_ici_manifest.txt``
      - Size and SHA-256 of every other view
 
@@ -110,8 +137,8 @@ manifest. One run gave these figures:
      - 6.212
      - 4.092
    * - Minimum period of ``hclk`` (ns)
-     - 4.665
-     - 3.070
+     - 4.666
+     - 3.071
      - 2.181
    * - Largest clock to ``so_valid`` in the tables (ns)
      - 7.830
@@ -123,13 +150,13 @@ manifest. One run gave these figures:
      - 1.067
      - 1.333
    * - Block hold slack when the model was written (ns)
-     - 0.212
+     - 0.216
      - 0.136
      - 0.068
 
-The SPEF files hold 41,573 nets. The func SDC read back at the slow corner
+The SPEF files hold 41,588 nets. The func SDC read back at the slow corner
 gives a setup slack of 0.566 ns, with the drivers, and a hold slack of
-0.249 ns. The Liberty area is the outline's, 6,771,943 um2. The model as
+0.254 ns. The Liberty area is the outline's, 6,771,943 um2. The model as
 written gave the sum of the instances' areas (6,323,636 um2 in release 1.0),
 which would count the block about 7% low in the chip's area report, so the
 target sets the outline's area and the read-back check requires it. OpenROAD's ``read_lef`` and ``read_liberty`` read the
@@ -476,8 +503,11 @@ layout chains 0 to 7 hold 618 or 619 flops on ``clk``, chain 8 holds 75 on
 ``hclk``, 5,024 in all, and no chain inverts.
 
 The 126 spare flops are plain reset flops, not scan flops, and lie on no
-chain. Their clock and reset pins are tied low, so they hold 0 in every
-mode.
+chain. In 125 of them the clock and reset pins are tied low, so they hold 0
+in every mode. Release 1.2 uses ``spare_c16_dff0`` as ``STATUS.LENGTH``, on
+the compute clock and reset. It is clocked in shift mode like every other
+compute flop, but it is on no chain, so the test program can neither load
+nor observe it.
 
 Spare cells
 -----------
@@ -487,12 +517,17 @@ that a logic fix after tape-out can be made in the metal and via layers
 alone. Every cell of the units' logic lies within 150 um of a cluster (141 um
 at most in this layout). A cluster holds two reset flops
 (``sg13g2_dfrbpq_1``), a NAND2, a NOR2, two inverters, an AOI21, an OAI21, a
-2:1 mux, an XOR2, a ``sg13g2_buf_8`` and three tie cells. All inputs are tied
-low and all outputs are open, so the spares draw only leakage. The
+2:1 mux, an XOR2, a ``sg13g2_buf_8`` and three tie cells. In an unused
+spare all inputs are tied low and all outputs are open, so it draws only
+leakage. The
 specification (Spare cells) gives the grid and the reasons for the mix.
 
-``naivasha_ici_spares.txt`` lists each spare with its cell, its cluster and
-the centre of the cell in um. After the list it gives, for each cluster and
+Release 1.2 uses 15 of them (two mux2, two buf_8, three NOR2, a NAND2,
+three AOI21, three inverters and a flop in clusters ``spare_c00``, ``c13``,
+``c16``, ``c25`` and ``c36``), and 867 remain.
+
+``naivasha_ici_spares.txt`` lists each spare with its cell, its cluster, the
+centre of the cell in um, and what the cells in use became. After the list it gives, for each cluster and
 each clock, the nearest clock-tree leaf net that drives fewer than eight
 loads, with its driver, the clock gate above it and the Manhattan distance.
 The Liberty fanout limit of 8 binds the tree's leaves, so a fix that clocks a
@@ -508,6 +543,9 @@ into the logic changes the logic in the frozen check's terms, so its
 configuration keeps placement and the base layers in place of logic and
 relies on equiv against the resynthesized netlist, as
 ``signoff/naivasha_ici_metal_trial_flop.toml`` does for the second trial.
+Release 1.2's configuration, ``signoff/naivasha_ici_1_2.toml``, keeps the
+base layers, which hold every cell's master and place, and proves the
+function with equiv against its resynthesized sources.
 
 Power
 -----
@@ -529,11 +567,11 @@ random register values. Each run is one test of the testbench.
    * - Full
      - ``workload``: DVB-T2 2K, 64-QAM, four iterations, symbols back to
        back, 21,120 ``clk`` cycles from the start of symbol 1
-     - 8.158
+     - 8.160
      - 100%
    * - Partial
      - ``partial``: the same stream with cancellation off, same window
-     - 1.611
+     - 1.612
      - 19.8%
    * - Idle
      - ``idle``: clocks running, no symbols and no register access,
@@ -554,13 +592,19 @@ be taken for the full-load figure above. Both are at the typical corner, but
 the sign-off figure covers the whole ``workload`` test, from reset through
 start-up, register set-up, every symbol and the drain (793.7 us), and it
 includes the six SRAMs. It comes from sign-off's own extraction, activity
-and power analysis. In the release 1.1 run it was 12.048 mW, of which
-0.744 mW was the SRAMs (12.046 mW in release 1.0). The figures above cover one
+and power analysis. In the release 1.2 run it was 12.049 mW, of which
+0.743 mW was the SRAMs (12.048 mW in release 1.1). The figures above cover one
 symbol period of steady operation, standard cells only, which is what the
-idle and partial ratios are measured against. Over the whole test the
-power check gives 9.428 mW of standard cells, against sign-off's 11.304 mW;
-the clock tree and the combinational cells agree within 0.5%, and the rest
-lies in the flops (``runs/power_figures.rst``).
+idle and partial ratios are measured against. Over the whole test of the
+release 1.1 layout the power check gave 9.428 mW of standard cells, against
+sign-off's 11.304 mW. The clock tree and the combinational cells agree
+within 0.5%, and the rest lies in the flops, where sign-off counts 1.88 mW
+more. The power check's charge for each flop was checked against the
+Liberty energies and the simulated toggles and agrees with them, so where
+the extra share comes from is not known. With the flops' power of every
+window raised by sign-off's factor (5.254 / 3.370), idle stays at most 5.5%
+of full load, partial 24.2% and the idle energy 4.9 pJ a cycle
+(``runs/power_figures.rst``).
 
 Not run or not checked
 ----------------------
@@ -570,10 +614,8 @@ Not run or not checked
   fill must keep the block's keep-outs and may fill every layer up to
   TopMetal1 inside the outline.
 - The sign-off DRC runs the kit's main rules. The kit's extra rules ran
-  once, on release 1.0's layout, and found no marker
-  (``runs/extra_drc.rst``). They were not run again on release 1.1, whose
-  only new shapes are the spares, the fill put back around them and their
-  tie wires.
+  apart, on the layouts of releases 1.0 and 1.1 (``runs/extra_drc.rst``),
+  and found no marker either time.
 - The SPEF files come from the platform's nominal extraction rules, scaled
   for the slow and fast corners as described under Views.
 - The IR analysis is static, at the typical corner, with the assumed chip

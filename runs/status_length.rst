@@ -84,7 +84,9 @@ net and the clock leaf). The reset net and ``net10530`` now drive 8 loads,
 the Liberty limit, and the clock leaf 7. The stage also took out the 1,232
 nets that held no pin, port or wire, so the DEF has 41,588 nets against
 42,805 in release 1.1, and the netlist no longer declares them. The router
-ended with 0 DRC markers and 0 antenna violations.
+ended with 0 DRC markers and 0 antenna violations. Sign-off's routing and
+antenna checks passed on the result (6 of 6 and 1 of 1), as did its drc (3
+of 3) and lvs (10 of 10).
 
 Timing
 ------
@@ -163,8 +165,11 @@ changed read data registers, before and after (worst corner):
      - 0.283
      - 0.355
 
-No hold repair was needed, so no spare went to delay cells. The long wire
-ended with no antenna violation, with the repeater halfway and no diode.
+No hold repair was needed, so no spare went to delay cells. The stage's
+incremental global route found two antenna violations on the changed nets
+and mended both with jumpers, the router's own layer changes
+(``Found 2 antenna violations``, ``Inserted 2 jumpers for 2 nets``). After
+detailed routing the antenna check found none, with no diode added.
 
 Base layers
 -----------
@@ -196,3 +201,26 @@ Of the views, the LEF, both SDC files and the chain description are byte
 for byte release 1.1's (``runs/release_1_1_manifest.txt``). The GDS, the
 netlist, the three Liberty models, the three SPEF files and the spare list
 differ.
+
+Checks that see the used spare
+------------------------------
+
+The clock report, the x-check and the power check now judge
+``spare_c16_dff0`` and leave out the 125 unused spare flops, and the scan
+check still leaves out all 126. On the release 1.2 layout the clock report
+put the flop with the other 222 sinks behind ``u_gate_compute``, the three
+x-check runs clocked 5,025 flops in the sweep, the power check judged 5,025
+flops for a clock, and the shift simulation passed on the nine chains. Each
+of the first three was run once more on a copy of the layout and netlist in
+which the flop's clock pin was moved to its cluster's tie net, and each
+failed:
+
+.. code-block:: text
+
+   clock report  FAIL: 1 clock pins trace to no clock port, such as spare_c16_dff0
+   x-check       XCHECK FAIL: 1 flops saw no rising clock edge in the sweep, such as spare_c16_dff0
+   power         FAIL: 1 of 5025 flops have no clock at their clock pin, such as spare_c16_dff0
+
+The clock report and the power check read that copy with the parasitics of
+the real layout, since the extraction stops on a net whose pins no longer
+match its wires.
