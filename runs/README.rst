@@ -195,9 +195,51 @@ design or the flow.
      - 0 (router and kit deck)
      - 0.68
      - ``release.rst``
+   * - Release 1.2 change on the release 1.1 database
+     - 88afc02
+     - metal-only stage, GDS, mask compare; sign-off groups one at a time
+     - +0.886
+     - 0
+     - +0.064
+     - 0
+     - 0 (router and kit deck)
+     - 0.68
+     - ``status_length.rst``
+   * - Release 1.2, first clean run
+     - 42332e0
+     - GDS, views, whole sign-off with ``--release``, own checks; record and
+       gate-rules failed
+     - +0.886
+     - 0
+     - +0.064
+     - 0
+     - 0 (router and kit deck)
+     - 0.68
+     - ``release.rst``
+   * - Release 1.2
+     - a69d4c0
+     - GDS, views, whole sign-off with ``--release``, own checks
+     - +0.886
+     - 0
+     - +0.064
+     - 0
+     - 0 (router and kit deck)
+     - 0.68
+     - ``release.rst``
    * - Power figures compared
      - e33cd51 build (release 1.1 layout)
      - power script on the whole workload test
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``power_figures.rst``
+   * - Flops' share of the power check, flop by flop
+     - f7ce438 build (release 1.1 layout)
+     - power script's session, with per-instance power against Liberty and
+       SAIF toggles
      - 
      - 
      - 
