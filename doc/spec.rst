@@ -652,7 +652,10 @@ example ``spare_c37_inv0``) and the tie nets are ``spare_cNN_low0`` to
 ``low2``. The gates and ties are dont_touch. The flops are not, because the
 tree builder stops on a dont_touch flop, and they stay off the scan chains.
 The project's checks that look at every flop (clock report, scan shift,
-x-check, power) leave out ``spare_*`` by that name alone.
+x-check, power) leave out the unused spares, those named ``spare_*`` whose
+output drives no load. A spare flop that a fix puts to use is judged as any
+other by the clock report, x-check and power check. The scan check leaves
+out every spare, since a used spare flop stays off the chains.
 
 Grid. Every cell of the units' logic must lie within 150 um of a cluster.
 The logic is the cells that synthesis made, so repeaters on the long buses
@@ -695,3 +698,9 @@ over the east end of the band, where the next free leaf lies 161 to 1,597 um
 away (spare list of the release 1.1 layout). A flop fix there either takes a
 long clock wire, whose delay must be balanced against the register it
 feeds, or uses the flops of a nearer cluster.
+
+Release 1.2 is the first fix made on the spares. It uses 15 of them in
+clusters ``spare_c00``, ``c13``, ``c16``, ``c25`` and ``c36`` for
+``STATUS.LENGTH`` and the ID version, and clocks ``spare_c16_dff0`` from the
+leaf of ``u_regfile.framing``, which drove six sinks. The spare list of the
+views marks the spares in use and what each became.
