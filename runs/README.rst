@@ -113,14 +113,14 @@ design or the flow.
      - 0.67
      - ``release.rst``
    * - Extra DRC rules
-     - 3d20dcb, 712ac67 and be7c5ee layouts
+     - 3d20dcb, 712ac67, be7c5ee and a69d4c0 layouts
      - sign-off drc with the kit's extra rules
      - 
      - 
      - 
      - 
      - 0 (one part stopped at the time-out on 3d20dcb; all parts finished on
-       712ac67 and be7c5ee)
+       712ac67, be7c5ee and a69d4c0)
      - 
      - ``extra_drc.rst``
    * - Power unknowns

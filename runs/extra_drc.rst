@@ -154,6 +154,49 @@ break none of the kit's extra rules either. Parts 0 and 4 again took most of
 the 180 minutes that the command allows; the run shared the machine with
 the second metal-only trial's checks and a release rebuild.
 
+Release 1.2's layout (a69d4c0)
+------------------------------
+
+The extra rules ran once on the GDS of release 1.2, from a working build
+whose GDS has the SHA-256 that the clean release run of a69d4c0 then gave
+(dd28b4f...). The configuration was a copy of
+``signoff/naivasha_ici_1_2.toml`` whose shared settings leave out ``[decks]
+extra_rules = false``, with ``patience = 2`` because the run shared the
+machine with the release runs and parts 0 and 4 had taken most of the 180
+minutes before. It ran with ``--only drc`` and an output folder of its own,
+and passed in 11,326 s (3 h 9 min), with no marker in any session:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 11326 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_2048x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Time (s)
+     - Markers
+   * - Main rules: back end, front end, wells
+     - 689, 608, 630
+     - 0
+   * - Extra, parts 1 to 3 (LU)
+     - 1,165, 1,540, 1,431
+     - 0
+   * - Extra, part 4 (LU.c, LU.c1)
+     - 10,029
+     - 0
+   * - Extra, part 5 (metal, via, fill and slot rules)
+     - 1,022
+     - 0
+   * - Extra, part 0 (front-end rules)
+     - 9,451
+     - 0
+
+So the rewired spares, the event wire and its jumpers break none of the
+kit's extra rules either.
+
 Metal fill and density
 ----------------------
 
