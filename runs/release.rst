@@ -18,7 +18,10 @@ the kit's extra DRC rules ran (SHA-256 dd28b4f...), and
 ``runs/release_1_2_manifest.txt`` lists every view with its size and
 SHA-256. ``runs/excerpts/release_1_2_signoff.txt``,
 ``release_1_2_checks.txt``, ``release_1_2_power.txt`` and
-``release_1_2_views.txt`` hold the report lines.
+``release_1_2_views.txt`` hold the report lines. On the same build folder,
+``make gds THREADS=8`` then streamed release 1.0's final database, and its
+GDS had the SHA-256 of ``runs/release_1_0_manifest.txt`` (b574897...), so
+the release 1.0 stages still rebuild release 1.0.
 
 Frozen compared the release 1.2 layout with release 1.1's final DEF, as the
 run rebuilt it, and kept ports, pins, pin order, outline and base layers
