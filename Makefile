@@ -3,15 +3,48 @@
 Q ?= 2
 THREADS ?= 4
 DESIGN_TOP := naivasha_ici
+
+# The part: the 91.43 MHz releases by default, or with GRADE=114 the
+# 114.29 MHz grade, which has its own sources, design description,
+# constraints, layout settings and build folder.
+GRADE ?=
+ifeq ($(GRADE),114)
+DESIGN_FILE := design_114.json
+BUILD ?= build/naivasha_ici_114
+SDC_FILE := constraints/naivasha_ici_114.sdc
+FLOW_CONFIG := flow/config_114.mk
+FLOW_CONFIG_FILES := flow/config.mk flow/config_114.mk
+SIGNOFF_CONFIG := signoff/naivasha_ici_114.toml
+else ifeq ($(GRADE),)
+DESIGN_FILE := design.json
 BUILD ?= build/naivasha_ici
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILE := constraints/naivasha_ici.sdc
+FLOW_CONFIG := flow/config.mk
+FLOW_CONFIG_FILES := flow/config.mk
 SIGNOFF_CONFIG := signoff/naivasha_ici.toml
+else
+$(error GRADE is empty or 114)
+endif
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 
 # The release that views, make signoff and the checks on the layout take:
-# 1.2 by default, or 1.1
+# 1.2 by default, or 1.1. The grade is judged on its own routed layout.
 RELEASE ?= 1.2
-ifeq ($(RELEASE),1.1)
+RELEASE_ARGS := --release
+BENCH_PERIOD_ARGS :=
+PICTURE := doc/naivasha_ici_placement.png
+ifeq ($(GRADE),114)
+RELEASE_CONFIG := $(SIGNOFF_CONFIG)
+RELEASE_STAGE := final
+RELEASE_LAYOUT := gds
+RELEASE_SOURCES :=
+RELEASE_COPY :=
+RELEASE_DESIGN := $(DESIGN_FILE)
+RELEASE_ARGS :=
+BENCH_PERIOD_ARGS := +period_ns=8.75
+PICTURE := doc/naivasha_ici_114_placement.png
+ROUTED_PICTURE := doc/naivasha_ici_114_routed.png
+else ifeq ($(RELEASE),1.1)
 RELEASE_CONFIG := signoff/naivasha_ici_1_1.toml
 RELEASE_STAGE := spares
 RELEASE_LAYOUT := spares-gds
@@ -30,10 +63,9 @@ ROUTED_PICTURE := doc/naivasha_ici_routed.png
 else
 $(error RELEASE is 1.1 or 1.2)
 endif
-PICTURE := doc/naivasha_ici_placement.png
 PLACED_DEF ?= $(BUILD)/place.def
 
-include flow/config.mk
+include $(FLOW_CONFIG)
 include tools/tools.mk
 
 RESULTS_DIR = $(BUILD)
@@ -50,13 +82,13 @@ OWN_CHECKS ?= power scan-sim xcheck clock-report gate-rules proofs random-start
 # The layout reads the SDC in its flow mode, with scan_en and test_mode free.
 SIGNOFF_MODE = flow
 
-FLOW_SETTINGS := $(shell sed -n 's/^\([A-Z_]*\) *=.*/\1/p' flow/config.mk)
+FLOW_SETTINGS := $(sort $(shell sed -n 's/^\([A-Z_]*\) *=.*/\1/p' $(FLOW_CONFIG_FILES)))
 export $(FLOW_SETTINGS)
 export Q THREADS DESIGN_TOP RTL_FILES SDC_FILE SIGNOFF_MODE
 export RESULTS_DIR REPORTS_DIR SYNTH_NETLIST SYNTH_STAGES SYNTH_REPORTS
 
 KIT_FILES = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(CELL_SLOW_LIB) $(SRAM_SLOW_LIB) $(CELL_FAST_LIB) $(SRAM_FAST_LIB) $(WIRE_RC) $(RCX_RULES)
-LAYOUT_FILES = flow/setup.tcl flow/config.mk $(SDC_FILE) $(KIT_FILES)
+LAYOUT_FILES = flow/setup.tcl $(FLOW_CONFIG_FILES) $(SDC_FILE) $(KIT_FILES)
 
 # Stage control
 # A stage runs again only when the sum of its inputs' contents differs from
@@ -85,7 +117,7 @@ cases:
 	python3 model/gen_cases.py --q $(Q) --out tests/cases
 
 synth:
-	@$(call stage,synth,$(RTL_FILES) design.json $(SDC_FILE) $(SYNTH_SCRIPTS) flow/config.mk $(KIT_FILES),$(SYNTH_NETLIST),\
+	@$(call stage,synth,$(RTL_FILES) $(DESIGN_FILE) $(SDC_FILE) $(SYNTH_SCRIPTS) $(FLOW_CONFIG_FILES) $(KIT_FILES),$(SYNTH_NETLIST),\
 		$(SYNTH_COMMAND) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; false; })
 	@grep -E '^ +[0-9]+ +[0-9.]+ +cells$$' $(SYNTH_REPORTS)/cells.txt
 
@@ -289,9 +321,13 @@ spare-list:
 # that moves the main figures.
 SIGNOFF_ARGS ?=
 
-signoff: $(RELEASE_SOURCES) $(RELEASE_LAYOUT) routed-picture views
+# The grade's views come with its release, so its sign-off takes the routed
+# layout alone.
+SIGNOFF_INPUTS = $(RELEASE_SOURCES) $(RELEASE_LAYOUT) routed-picture $(if $(GRADE),,views)
+
+signoff: $(SIGNOFF_INPUTS)
 	@status=0; \
-	env -u SIGNOFF_MODE signoff run $(RELEASE_CONFIG) --release --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
+	env -u SIGNOFF_MODE signoff run $(RELEASE_CONFIG) $(RELEASE_ARGS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 		echo "=== $$check"; \
 		make --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; \
@@ -330,10 +366,13 @@ RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 KIT_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/,sg13g2_stdcell/verilog/sg13g2_udp.v \
 	sg13g2_stdcell/verilog/sg13g2_stdcell.v sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	sg13g2_sram/verilog/$(SRAM_CELL).v)
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))')
 # Release 1.1 kept release 1.0's RTL and bench for these checks, and release
 # 1.2 takes its own patched copy.
-ifeq ($(RELEASE),1.1)
+ifneq ($(GRADE),)
+CHECK_RTL_FILES = $(RTL_FILES)
+CHECK_BENCH_FILES = $(BENCH_FILES)
+else ifeq ($(RELEASE),1.1)
 CHECK_RTL_FILES = $(RTL_FILES)
 CHECK_BENCH_FILES = $(BENCH_FILES)
 else
@@ -357,7 +396,7 @@ require_layout = @for file in $(1); do \
 # that no net is unknown in the window and drops out of the activity.
 # POWER_SIM_ARGS adds plusargs to every run (+sram_start=unknown keeps the
 # SRAM models unknown at the start).
-POWER_SIM_ARGS ?=
+POWER_SIM_ARGS ?= $(BENCH_PERIOD_ARGS)
 POWER_DIR = $(BUILD)/power
 POWER_ACTIVITY_WORKLOAD ?= $(POWER_DIR)/workload.saif
 POWER_ACTIVITY_PARTIAL ?= $(POWER_DIR)/partial.saif
@@ -431,14 +470,15 @@ scan-sim:
 # cannot see the gates.
 GATE_RULES_DIR = $(BUILD)/gate_rules
 # A run that sets Verilator's own random start is left out, because the
-# simulator takes no such plusargs and the same test runs here plainly.
-BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", "") for a in json.load(open("$(RELEASE_DESIGN)"))["bench"]["plusargs"] if "+verilator+" not in a))')
+# simulator takes no such plusargs and the same test runs here plainly. The
+# grade's runs carry their period, which BENCH_PERIOD_ARGS gives here.
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", "") for a in json.load(open("$(RELEASE_DESIGN)"))["bench"]["plusargs"] if "+verilator+" not in a))' | sed 's/+period_ns=[0-9.]*//g')
 
 gate-rules: $(RELEASE_COPY)
 	@mkdir -p $(GATE_RULES_DIR)
 	@failed=0; for run in $(BENCH_RUNS); do \
 		name=$$(echo $$run | sed 's/^+test=//; s/+/_/g'); \
-		$(call run_netlist_sim,naivasha_ici_tb,$(KIT_MODELS) $(CHECK_RTL_FILES) $(CHECK_BENCH_FILES) tests/clock_gate_rules.sv $$run,$(GATE_RULES_DIR)/$$name.log); \
+		$(call run_netlist_sim,naivasha_ici_tb,$(KIT_MODELS) $(CHECK_RTL_FILES) $(CHECK_BENCH_FILES) tests/clock_gate_rules.sv $$run $(BENCH_PERIOD_ARGS),$(GATE_RULES_DIR)/$$name.log); \
 		status=$$?; \
 		if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(GATE_RULES_DIR)/$$name.log \
 			&& grep -q '^clock gate rules:' $(GATE_RULES_DIR)/$$name.log; then \
@@ -465,13 +505,14 @@ proofs:
 # Three runs start from an all-X state with the compute reset, the fabric
 # reset or both together. The other resets follow alone in each run.
 XCHECK_DIR = $(BUILD)/xcheck
+XCHECK_BENCH = $(if $(GRADE),tests/xcheck_$(GRADE)_tb.sv,tests/xcheck_tb.sv)
 
 xcheck:
 	$(call require_layout,$(CHECK_NETLIST))
 	@mkdir -p $(XCHECK_DIR)
 	@python3 scripts/used_spares.py $(CHECK_NETLIST) --lef $(CELL_LEF) > $(XCHECK_DIR)/used_spares.args
 	@failed=0; for first in compute fabric both; do \
-		$(call run_netlist_sim,xcheck_tb,$(KIT_MODELS) $(CHECK_NETLIST) tests/xcheck_tb.sv +first=$$first \
+		$(call run_netlist_sim,xcheck_tb,$(KIT_MODELS) $(CHECK_NETLIST) $(XCHECK_BENCH) +first=$$first \
 			$$(cat $(XCHECK_DIR)/used_spares.args),$(XCHECK_DIR)/$$first.log); \
 		status=$$?; grep -E 'unknown|first:|XCHECK' $(XCHECK_DIR)/$$first.log | head -8; \
 		[ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(XCHECK_DIR)/$$first.log || failed=1; \
@@ -535,7 +576,9 @@ status-mutants: eco-sources-1-2
 RANDOM_START_DIR = $(BUILD)/random_start
 RANDOM_START_SEEDS ?= 7 49
 ECO_DESIGN = eco/design.json
-ifeq ($(RELEASE),1.1)
+ifneq ($(GRADE),)
+RANDOM_DESIGN = $(DESIGN_FILE)
+else ifeq ($(RELEASE),1.1)
 RANDOM_DESIGN = $(ECO_DESIGN)
 else
 RANDOM_DESIGN = $(ECO_1_2_DESIGN)
@@ -555,7 +598,7 @@ random-start: $(RELEASE_COPY)
 	@$(call random_bench,$(RANDOM_START_DIR))
 	@failed=0; for seed in $(RANDOM_START_SEEDS); do \
 		log=$(RANDOM_START_DIR)/smoke_seed$$seed.log; \
-		$(RANDOM_START_DIR)/obj/bench +verilator+rand+reset+2 +verilator+seed+$$seed +test=smoke > $$log 2>&1; \
+		$(RANDOM_START_DIR)/obj/bench +verilator+rand+reset+2 +verilator+seed+$$seed +test=smoke $(BENCH_PERIOD_ARGS) > $$log 2>&1; \
 		status=$$?; \
 		if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -qE 'Assertion failed|BENCH FAIL' $$log; then \
 			echo "seed $$seed: $$(grep -m1 'results checked' $$log)"; \
@@ -580,7 +623,7 @@ random-sweep: $(RELEASE_COPY)
 		failed=""; \
 		for seed in $$(seq 1 $(RANDOM_SWEEP_SEEDS)); do \
 			log=$(RANDOM_SWEEP_DIR)/$$build/seed$$seed.log; \
-			$(RANDOM_SWEEP_DIR)/$$build/obj/bench +verilator+rand+reset+2 +verilator+seed+$$seed +test=smoke > $$log 2>&1 \
+			$(RANDOM_SWEEP_DIR)/$$build/obj/bench +verilator+rand+reset+2 +verilator+seed+$$seed +test=smoke $(BENCH_PERIOD_ARGS) > $$log 2>&1 \
 				&& grep -q '^BENCH PASS' $$log && ! grep -qE 'Assertion failed|BENCH FAIL' $$log || failed="$$failed $$seed"; \
 		done; \
 		echo "$$build: $$(( $(RANDOM_SWEEP_SEEDS) - $$(echo $$failed | wc -w) )) of $(RANDOM_SWEEP_SEEDS) seeds pass; failing:$${failed:- none}"; \
@@ -595,3 +638,8 @@ random-sweep: $(RELEASE_COPY)
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# 114.29 MHz grade
+# make grade-TARGET runs TARGET with GRADE=114, into the grade's build folder.
+grade-%:
+	@$(MAKE) --no-print-directory GRADE=114 $*
