@@ -1,8 +1,8 @@
 // Cancel-and-equalize datapath. A delay line of Q positions holds Y and H
 // until the position that completes the carrier arrives, and the carrier then
 // runs alongside the regenerator's stages so that its leakage meets it at
-// stage 8. We subtract the leakage, rotate by conj(H), form abs(H)^2, and
-// round and saturate both, with the results held at stage 11.
+// stage 9. We subtract the leakage, rotate by conj(H), form abs(H)^2, and
+// round and saturate both, with the results held at stage 12.
 module ici_cancel_equalize #(
     parameter Q = 2
 ) (
@@ -35,7 +35,7 @@ module ici_cancel_equalize #(
 
     // Clock gates
     wire entering = pos_valid & pos_emit;
-    reg  [11:5] valid;
+    reg  [12:6] valid;
     wire line_clock;
     wire pipe_clock;
 
@@ -73,34 +73,34 @@ module ici_cancel_equalize #(
 
     wire [5:0] entering_tags = {(pos_first | first_pending), pos_last, pos_final, pos_parity, pos_const};
 
-    // Valid bits and tags of stages 5 to 11
-    reg [5:0] tags [5:11];
+    // Valid bits and tags of stages 6 to 12
+    reg [5:0] tags [6:12];
 
     always @(posedge pipe_clock or negedge rst_n) begin
         if (!rst_n)
             valid <= 7'd0;
         else
-            valid <= {valid[10:5], entering};
+            valid <= {valid[11:6], entering};
     end
 
     always @(posedge pipe_clock) begin
-        tags[5] <= entering_tags;
-        for (stage = 6; stage <= 11; stage = stage + 1)
+        tags[6] <= entering_tags;
+        for (stage = 7; stage <= 12; stage = stage + 1)
             tags[stage] <= tags[stage-1];
     end
 
-    // Y and H wait for the leakage in stages 5 to 8
-    reg [43:0] carrier [5:8];
+    // Y and H wait for the leakage in stages 6 to 9
+    reg [43:0] carrier [6:9];
 
     always @(posedge pipe_clock) begin
-        carrier[5] <= line[Q-1];
-        for (stage = 6; stage <= 8; stage = stage + 1)
+        carrier[6] <= line[Q-1];
+        for (stage = 7; stage <= 9; stage = stage + 1)
             carrier[stage] <= carrier[stage-1];
     end
 
-    // E = Y - L at stage 9
-    wire signed [12:0] y_re = {{2{carrier[8][10]}}, carrier[8][10:0]};
-    wire signed [12:0] y_im = {{2{carrier[8][21]}}, carrier[8][21:11]};
+    // E = Y - L at stage 10
+    wire signed [12:0] y_re = {{2{carrier[9][10]}}, carrier[9][10:0]};
+    wire signed [12:0] y_im = {{2{carrier[9][21]}}, carrier[9][21:11]};
     wire signed [12:0] leak_re = {leak_i[11], leak_i};
     wire signed [12:0] leak_im = {leak_q[11], leak_q};
 
@@ -112,11 +112,11 @@ module ici_cancel_equalize #(
     always @(posedge pipe_clock) begin
         error_re <= y_re - leak_re;
         error_im <= y_im - leak_im;
-        channel_re <= carrier[8][32:22];
-        channel_im <= carrier[8][43:33];
+        channel_re <= carrier[9][32:22];
+        channel_im <= carrier[9][43:33];
     end
 
-    // Z = E * conj(H) and abs(H)^2 at stage 10, rounded and saturated
+    // Z = E * conj(H) and abs(H)^2 at stage 11, rounded and saturated
     wire signed [23:0] rotated_re = error_re * channel_re + error_im * channel_im;
     wire signed [23:0] rotated_im = error_im * channel_re - error_re * channel_im;
     wire signed [23:0] biased_re = rotated_re + 24'sd32;
@@ -145,7 +145,7 @@ module ici_cancel_equalize #(
         csi <= (|biased_power[21:20]) ? 12'hfff : biased_power[19:8];
     end
 
-    // Outputs at stage 11
+    // Outputs at stage 12
     reg [13:0] result_re;
     reg [13:0] result_im;
     reg [11:0] result_csi;
@@ -156,8 +156,8 @@ module ici_cancel_equalize #(
         result_csi <= csi;
     end
 
-    assign eq_valid = valid[11];
-    assign {eq_first, eq_last, eq_final, eq_parity, eq_const} = tags[11];
+    assign eq_valid = valid[12];
+    assign {eq_first, eq_last, eq_final, eq_parity, eq_const} = tags[12];
     assign eq_i = result_re;
     assign eq_q = result_im;
     assign eq_csi = result_csi;

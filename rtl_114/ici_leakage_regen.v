@@ -1,4 +1,4 @@
-// Leakage regenerator. Each position entering at stage 4 has its slope
+// Leakage regenerator. Each position entering at stage 5 has its slope
 // multiplied by its previous-pass decision, and that neighbour product P goes
 // into a window of the last 2Q+1 positions. We weight the 2Q neighbours of the
 // middle carrier with the working coefficients, and the Booth rows of all
@@ -116,18 +116,18 @@ module ici_leakage_regen #(
 
     // Stage tags
     wire entering = pos_valid & pos_cancel;
-    reg  active_5;
-    reg  first_5;
     reg  active_6;
+    reg  first_6;
     reg  active_7;
     reg  active_8;
+    reg  active_9;
 
     // Clock gates
     wire regen_clock;
     wire window_clock;
     wire coefficient_clock;
-    wire regen_enable = entering | active_5 | active_6 | active_7 | active_8;
-    wire load_coefficients = active_5 & first_5;
+    wire regen_enable = entering | active_6 | active_7 | active_8 | active_9;
+    wire load_coefficients = active_6 & first_6;
 
     ici_clock_gate u_regen_gate (
         .clk         (clk),
@@ -152,17 +152,17 @@ module ici_leakage_regen #(
 
     always @(posedge regen_clock or negedge rst_n) begin
         if (!rst_n) begin
-            active_5 <= 1'b0;
-            first_5 <= 1'b0;
             active_6 <= 1'b0;
+            first_6 <= 1'b0;
             active_7 <= 1'b0;
             active_8 <= 1'b0;
+            active_9 <= 1'b0;
         end else begin
-            active_5 <= entering;
-            first_5 <= entering & pos_first;
-            active_6 <= active_5;
+            active_6 <= entering;
+            first_6 <= entering & pos_first;
             active_7 <= active_6;
             active_8 <= active_7;
+            active_9 <= active_8;
         end
     end
 
@@ -275,7 +275,7 @@ module ici_leakage_regen #(
         end
     endgenerate
 
-    // Sum and carry rows at stage 6
+    // Sum and carry rows at stage 7
     reg [WIDTH-1:0] sum_re;
     reg [WIDTH-1:0] carry_re;
     reg [WIDTH-1:0] sum_im;
@@ -288,7 +288,7 @@ module ici_leakage_regen #(
         carry_im <= tree_carry[1];
     end
 
-    // Final add, rounding and saturation at stage 7
+    // Final add, rounding and saturation at stage 8
     wire [WIDTH-1:0] total_re = sum_re + carry_re;
     wire [WIDTH-1:0] total_im = sum_im + carry_im;
     reg  [11:0] rounded_re;
@@ -299,7 +299,7 @@ module ici_leakage_regen #(
         rounded_im <= saturate(total_im[WIDTH-1:22]);
     end
 
-    // The output at stage 8 is 0 unless the position belongs to a cancelling
+    // The output at stage 9 is 0 unless the position belongs to a cancelling
     // pass. The gate stays open one cycle past the last such position to clear it.
     reg [11:0] leak_re;
     reg [11:0] leak_im;
@@ -309,8 +309,8 @@ module ici_leakage_regen #(
             leak_re <= 12'd0;
             leak_im <= 12'd0;
         end else begin
-            leak_re <= active_7 ? rounded_re : 12'd0;
-            leak_im <= active_7 ? rounded_im : 12'd0;
+            leak_re <= active_8 ? rounded_re : 12'd0;
+            leak_im <= active_8 ? rounded_im : 12'd0;
         end
     end
 

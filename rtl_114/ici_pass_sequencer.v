@@ -1,10 +1,11 @@
 // Runs the passes of the oldest symbol record through the engine, issuing one
 // position a cycle: pass 0 trails the writer, and each later pass follows the
 // previous one directly but never gets ahead of its decision writes. For each
-// position we request the ring word and carry the pass tags to stage 4, where
-// the previous pass's decision byte is added from the decision SRAM. That
-// SRAM alternates read slots for the prefetch with write slots for the
-// slicer, and the last pass only issues a result against an output credit.
+// position we request the ring word, a cycle late if the writer takes the
+// same macro, and carry the pass tags to stage 5, where the previous pass's
+// decision byte is added from the decision SRAM. That SRAM takes a read slot,
+// an idle cycle, a write slot and another idle cycle in turn, and the last
+// pass only issues a result against an output credit.
 module ici_pass_sequencer #(
     parameter Q = 2
 ) (
@@ -23,6 +24,8 @@ module ici_pass_sequencer #(
     output        rd_valid,
     output [2:0]  rd_macro,
     output [10:0] rd_row,
+    input         wr_accept,
+    input  [2:0]  wr_macro,
     output        pos_valid,
     output        pos_first,
     output        pos_zero,
@@ -64,7 +67,7 @@ module ici_pass_sequencer #(
     reg [5:0]  credits;
 
     // Decision bookkeeping
-    reg        slot_phase;
+    reg [1:0]  slot;
     reg [11:0] takes;
     reg [11:0] base_current;
     reg [11:0] base_previous;
@@ -75,6 +78,7 @@ module ici_pass_sequencer #(
     reg        dec_write;
     reg        dec_read_stage1;
     reg        dec_read_stage2;
+    reg        dec_read_stage3;
     reg [1:0]  fifo_count;
     reg        fifo_head;
     reg        fifo_tail;
@@ -110,12 +114,15 @@ module ici_pass_sequencer #(
     // Pass 0 may only issue a position once its ring word is written, or
     // once the symbol's length is known for the zero positions. A later pass
     // claims a fetched decision word at every eighth position, and the last
-    // pass takes an output credit for every carrier it completes.
+    // pass takes an output credit for every carrier it completes. A ring read
+    // waits a cycle when the writer takes its macro now, because the macro
+    // must not be clocked again at the next edge.
     wire word_present = cancel | length_known | (position < rec_count);
     wire decision_ready = ~word_start | (tokens != 2'd0);
     wire credit_needed = last_pass & emit;
     wire credit_ready = ~credit_needed | (credits != 6'd0);
-    wire issue = active & word_present & decision_ready & credit_ready;
+    wire macro_free = zero | ~wr_accept | (wr_macro != read_macro);
+    wire issue = active & word_present & decision_ready & credit_ready & macro_free;
 
     // The writer drops a released record at the edge after rec_release, so we
     // wait out the pulse before loading the next one.
@@ -123,8 +130,9 @@ module ici_pass_sequencer #(
     wire release_now = active & last_pass & length_known & ~released & (position >= length);
 
     // Decision SRAM schedule
-    // Even cycles are read slots for the prefetch and odd cycles write slots
-    // for the slicer. A word of copy (p-1) mod 2 is fetched only after the
+    // Slot 0 reads for the prefetch and slot 2 writes for the slicer, and
+    // slots 1 and 3 stay idle, so the macro is never clocked at two
+    // consecutive edges. A word of copy (p-1) mod 2 is fetched only after the
     // previous pass has written it, counted from the writes taken so far.
     // The count is signed because the words of older passes can still be
     // on their way when a short pass ends.
@@ -135,10 +143,10 @@ module ici_pass_sequencer #(
                      & (outstanding != 2'd2)
                      & ~previous_written[11]
                      & (previous_written[10:0] > fetch_word);
-    wire read_request = ~slot_phase & fetch_ready;
-    wire write_request = slot_phase & dw_valid;
+    wire read_request = (slot == 2'd0) & fetch_ready;
+    wire write_request = (slot == 2'd2) & dw_valid;
     wire dec_access_next = read_request | write_request;
-    wire fifo_push = dec_read_stage2;
+    wire fifo_push = dec_read_stage3;
     wire fifo_pop;
 
     assign dw_take = write_request;
@@ -266,7 +274,7 @@ module ici_pass_sequencer #(
     // Decision fetch and write control
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            slot_phase <= 1'b0;
+            slot <= 2'd0;
             takes <= 12'd0;
             fetch_word <= 11'd0;
             tokens <= 2'd0;
@@ -274,14 +282,16 @@ module ici_pass_sequencer #(
             dec_access <= 1'b0;
             dec_read_stage1 <= 1'b0;
             dec_read_stage2 <= 1'b0;
+            dec_read_stage3 <= 1'b0;
             fifo_count <= 2'd0;
             fifo_head <= 1'b0;
             fifo_tail <= 1'b0;
         end else begin
-            slot_phase <= ~slot_phase;
+            slot <= slot + 2'd1;
             dec_access <= dec_access_next;
             dec_read_stage1 <= dec_access & ~dec_write;
             dec_read_stage2 <= dec_read_stage1;
+            dec_read_stage3 <= dec_read_stage2;
             tokens <= tokens + {1'b0, read_request} - {1'b0, issue & word_start};
             outstanding <= outstanding + {1'b0, read_request} - {1'b0, fifo_pop};
             fifo_count <= fifo_count + {1'b0, fifo_push} - {1'b0, fifo_pop};
@@ -307,6 +317,8 @@ module ici_pass_sequencer #(
     end
 
     // Decision SRAM interface registers
+    // The read data register takes the word at the second edge after the
+    // access, as at the ring.
     wire dec_clk;
     wire dec_address_clk;
     wire dec_wdata_clk;
@@ -339,7 +351,7 @@ module ici_pass_sequencer #(
 
     ici_clock_gate u_gate_dec_rdata (
         .clk         (clk),
-        .enable      (dec_read_stage1),
+        .enable      (dec_read_stage2),
         .test_enable (scan_en),
         .gclk        (dec_rdata_clk)
     );
@@ -373,6 +385,12 @@ module ici_pass_sequencer #(
         .rdata  (dec_dout)
     );
 
+    // The macro is never clocked at two consecutive edges
+    always @(posedge clk) begin
+        if (rst_n)
+            assert (!(dec_access_next & dec_access));
+    end
+
     // Fetched words
     wire [127:0] fifo_words;
 
@@ -398,34 +416,34 @@ module ici_pass_sequencer #(
         end
     endgenerate
 
-    // Stages 1 to 4
-    reg [3:1]  stage_valid;
-    reg [3:1]  stage_first;
-    reg [3:1]  stage_zero;
-    reg [3:1]  stage_emit;
-    reg [3:1]  stage_last;
-    reg [3:1]  stage_cancel;
-    reg [3:1]  stage_final;
-    reg [3:1]  stage_parity;
-    reg [3:1]  stage_pop;
-    reg [1:0]  stage_const [1:3];
-    reg [1:0]  stage_fft [1:3];
-    reg [2:0]  stage_byte [1:3];
-    reg        stage4_valid;
-    reg        stage4_first;
-    reg        stage4_zero;
-    reg        stage4_emit;
-    reg        stage4_last;
-    reg        stage4_cancel;
-    reg        stage4_final;
-    reg        stage4_parity;
-    reg [1:0]  stage4_const;
-    reg [7:0]  stage4_dec;
+    // Stages 1 to 5
+    reg [4:1]  stage_valid;
+    reg [4:1]  stage_first;
+    reg [4:1]  stage_zero;
+    reg [4:1]  stage_emit;
+    reg [4:1]  stage_last;
+    reg [4:1]  stage_cancel;
+    reg [4:1]  stage_final;
+    reg [4:1]  stage_parity;
+    reg [4:1]  stage_pop;
+    reg [1:0]  stage_const [1:4];
+    reg [1:0]  stage_fft [1:4];
+    reg [2:0]  stage_byte [1:4];
+    reg        stage5_valid;
+    reg        stage5_first;
+    reg        stage5_zero;
+    reg        stage5_emit;
+    reg        stage5_last;
+    reg        stage5_cancel;
+    reg        stage5_final;
+    reg        stage5_parity;
+    reg [1:0]  stage5_const;
+    reg [7:0]  stage5_dec;
     reg [1:0]  bank;
-    reg [13:5] flight;
+    reg [14:6] flight;
 
-    // The engine's clock runs while a position is anywhere in stages 0 to 13.
-    wire engine_enable = stage0_valid | (|stage_valid) | stage4_valid | (|flight);
+    // The engine's clock runs while a position is anywhere in stages 0 to 14.
+    wire engine_enable = stage0_valid | (|stage_valid) | stage5_valid | (|flight);
     wire engine_clk;
 
     ici_clock_gate u_gate_engine (
@@ -435,93 +453,95 @@ module ici_pass_sequencer #(
         .gclk        (engine_clk)
     );
 
-    // Decision byte of the position entering stage 4
-    wire dec_used = stage_valid[3] & stage_cancel[3] & ~stage_zero[3];
+    // Decision byte of the position entering stage 5
+    wire dec_used = stage_valid[4] & stage_cancel[4] & ~stage_zero[4];
     wire [63:0] head_word = fifo_words[64*fifo_head +: 64];
-    wire [7:0] head_byte = head_word[{stage_byte[3], 3'b000} +: 8];
+    wire [7:0] head_byte = head_word[{stage_byte[4], 3'b000} +: 8];
 
-    assign fifo_pop = stage_valid[3] & stage_pop[3];
+    assign fifo_pop = stage_valid[4] & stage_pop[4];
 
     integer s;
 
     always @(posedge engine_clk or negedge rst_n) begin
         if (!rst_n) begin
-            stage_valid <= 3'd0;
-            stage_first <= 3'd0;
-            stage_zero <= 3'd0;
-            stage_emit <= 3'd0;
-            stage_last <= 3'd0;
-            stage_cancel <= 3'd0;
-            stage_final <= 3'd0;
-            stage_parity <= 3'd0;
-            stage_pop <= 3'd0;
-            for (s = 1; s <= 3; s = s + 1) begin
+            stage_valid <= 4'd0;
+            stage_first <= 4'd0;
+            stage_zero <= 4'd0;
+            stage_emit <= 4'd0;
+            stage_last <= 4'd0;
+            stage_cancel <= 4'd0;
+            stage_final <= 4'd0;
+            stage_parity <= 4'd0;
+            stage_pop <= 4'd0;
+            for (s = 1; s <= 4; s = s + 1) begin
                 stage_const[s] <= 2'd0;
                 stage_fft[s] <= 2'd0;
                 stage_byte[s] <= 3'd0;
             end
-            stage4_valid <= 1'b0;
-            stage4_first <= 1'b0;
-            stage4_zero <= 1'b0;
-            stage4_emit <= 1'b0;
-            stage4_last <= 1'b0;
-            stage4_cancel <= 1'b0;
-            stage4_final <= 1'b0;
-            stage4_parity <= 1'b0;
-            stage4_const <= 2'd0;
-            stage4_dec <= 8'd0;
+            stage5_valid <= 1'b0;
+            stage5_first <= 1'b0;
+            stage5_zero <= 1'b0;
+            stage5_emit <= 1'b0;
+            stage5_last <= 1'b0;
+            stage5_cancel <= 1'b0;
+            stage5_final <= 1'b0;
+            stage5_parity <= 1'b0;
+            stage5_const <= 2'd0;
+            stage5_dec <= 8'd0;
             bank <= 2'd0;
             flight <= 9'd0;
         end else begin
-            stage_valid <= {stage_valid[2:1], stage0_valid};
-            stage_first <= {stage_first[2:1], stage0_first};
-            stage_zero <= {stage_zero[2:1], stage0_zero};
-            stage_emit <= {stage_emit[2:1], stage0_emit};
-            stage_last <= {stage_last[2:1], stage0_last};
-            stage_cancel <= {stage_cancel[2:1], stage0_cancel};
-            stage_final <= {stage_final[2:1], stage0_final};
-            stage_parity <= {stage_parity[2:1], stage0_parity};
-            stage_pop <= {stage_pop[2:1], stage0_pop};
+            stage_valid <= {stage_valid[3:1], stage0_valid};
+            stage_first <= {stage_first[3:1], stage0_first};
+            stage_zero <= {stage_zero[3:1], stage0_zero};
+            stage_emit <= {stage_emit[3:1], stage0_emit};
+            stage_last <= {stage_last[3:1], stage0_last};
+            stage_cancel <= {stage_cancel[3:1], stage0_cancel};
+            stage_final <= {stage_final[3:1], stage0_final};
+            stage_parity <= {stage_parity[3:1], stage0_parity};
+            stage_pop <= {stage_pop[3:1], stage0_pop};
             stage_const[1] <= stage0_const;
             stage_fft[1] <= stage0_fft;
             stage_byte[1] <= stage0_byte;
-            for (s = 2; s <= 3; s = s + 1) begin
+            for (s = 2; s <= 4; s = s + 1) begin
                 stage_const[s] <= stage_const[s - 1];
                 stage_fft[s] <= stage_fft[s - 1];
                 stage_byte[s] <= stage_byte[s - 1];
             end
 
-            stage4_valid <= stage_valid[3];
-            stage4_first <= stage_first[3];
-            stage4_zero <= stage_zero[3];
-            stage4_emit <= stage_emit[3];
-            stage4_last <= stage_last[3];
-            stage4_cancel <= stage_cancel[3];
-            stage4_final <= stage_final[3];
-            stage4_parity <= stage_parity[3];
-            stage4_const <= stage_const[3];
-            stage4_dec <= dec_used ? head_byte : 8'd0;
-            flight <= {flight[12:5], stage4_valid};
+            stage5_valid <= stage_valid[4];
+            stage5_first <= stage_first[4];
+            stage5_zero <= stage_zero[4];
+            stage5_emit <= stage_emit[4];
+            stage5_last <= stage_last[4];
+            stage5_cancel <= stage_cancel[4];
+            stage5_final <= stage_final[4];
+            stage5_parity <= stage_parity[4];
+            stage5_const <= stage_const[4];
+            stage5_dec <= dec_used ? head_byte : 8'd0;
+            flight <= {flight[13:6], stage5_valid};
 
-            // The bank changes as a pass's first position enters stage 4, and
+            // The bank changes as a pass's first position enters stage 5, and
             // holds while that position goes through the band products.
-            if (stage_valid[3] & stage_first[3]) begin
-                bank <= stage_fft[3];
+            if (stage_valid[4] & stage_first[4]) begin
+                bank <= stage_fft[4];
             end
         end
     end
 
-    assign pos_valid = stage4_valid;
-    assign pos_first = stage4_first;
-    assign pos_zero = stage4_zero;
-    assign pos_emit = stage4_emit;
-    assign pos_last = stage4_last;
-    assign pos_cancel = stage4_cancel;
-    assign pos_final = stage4_final;
-    assign pos_parity = stage4_parity;
-    assign pos_const = stage4_const;
-    assign pos_dec = stage4_dec;
+    assign pos_valid = stage5_valid;
+    assign pos_first = stage5_first;
+    assign pos_zero = stage5_zero;
+    assign pos_emit = stage5_emit;
+    assign pos_last = stage5_last;
+    assign pos_cancel = stage5_cancel;
+    assign pos_final = stage5_final;
+    assign pos_parity = stage5_parity;
+    assign pos_const = stage5_const;
+    assign pos_dec = stage5_dec;
     assign coef_bank = bank;
-    assign engine_busy = active | engine_enable;
+    // The block stays clocked until the slicer's last decision words are
+    // written, since a write slot comes only every fourth cycle.
+    assign engine_busy = active | engine_enable | dw_valid;
 
 endmodule

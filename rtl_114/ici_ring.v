@@ -1,9 +1,10 @@
 // The ring holds 10,240 carrier words in five SRAMs, ring index i in macro
-// i mod 5 at row i div 5. Each cycle every macro takes at most one access:
-// the engine's read named at stage 0 or, on any other macro, the writer's
-// queue head. The word read is registered at its macro, merged by an
-// AND-OR bus per side (macros 0 to 2 west, 3 and 4 east) and registered again
-// at the engine as rd_data, four edges after the request.
+// i mod 5 at row i div 5. A macro takes at most one access every other cycle:
+// the engine's read named at stage 0 or the writer's queue head, which waits
+// while its macro is read now or was accessed in the last cycle. The word read
+// is registered at its macro two edges after the access, merged by an AND-OR
+// bus per side (macros 0 to 2 west, 3 and 4 east) and registered again at the
+// engine as rd_data, five edges after the request.
 module ici_ring (
     input         clk,
     input         rst_n,
@@ -23,8 +24,13 @@ module ici_ring (
     wire [4:0] read_hit;
     wire [4:0] write_hit;
     wire [4:0] load;
+    wire [4:0] access;
+    wire [4:0] write_held = read_hit | access;
 
-    assign wr_accept = wr_valid & ~(rd_valid & (rd_macro == wr_macro));
+    // The queue head waits while its macro is read now or was accessed in the
+    // last cycle, and the sequencer holds back a read of the macro written
+    // now, so that no macro is clocked at two consecutive edges.
+    assign wr_accept = wr_valid & ~write_held[wr_macro];
 
     genvar m;
     generate
@@ -40,11 +46,11 @@ module ici_ring (
     // Trunk beyond the engine, one gate per half
     // A half's clock runs while any of its macros has a request or an access
     // in its pipeline, so every flag below gets the edge that clears it.
-    wire [4:0] access;
     wire [4:0] read_stage2;
     wire [4:0] read_stage3;
+    wire [4:0] read_stage4;
     wire [4:0] ring_write;
-    wire [4:0] macro_enable = load | access | read_stage2 | read_stage3;
+    wire [4:0] macro_enable = load | access | read_stage2 | read_stage3 | read_stage4;
     wire west_clk;
     wire east_clk;
 
@@ -66,7 +72,10 @@ module ici_ring (
     // The SRAM clock gate hangs straight off the half trunk. The interface
     // registers sit one gate further down, behind the macro gate and their
     // own gate, so the SRAM clock arrives first and covers the macro's input
-    // hold time.
+    // hold time. The read data register takes the word at the second edge
+    // after the access, because the macro's clock-to-output is longer than
+    // a cycle. The macro is never clocked at the edge in between, so its
+    // outputs hold and the path is a two-cycle one.
     wire [4:0] half_clk = {east_clk, east_clk, west_clk, west_clk, west_clk};
     wire [4:0] sram_clk;
     wire [4:0] address_clk;
@@ -79,6 +88,7 @@ module ici_ring (
             reg  access_flag;
             reg  read_flag2;
             reg  read_flag3;
+            reg  read_flag4;
 
             ici_clock_gate u_gate_sram (
                 .clk         (half_clk[m]),
@@ -110,7 +120,7 @@ module ici_ring (
 
             ici_clock_gate u_gate_rdata (
                 .clk         (macro_clk),
-                .enable      (read_stage2[m]),
+                .enable      (read_stage3[m]),
                 .test_enable (scan_en),
                 .gclk        (rdata_clk[m])
             );
@@ -120,16 +130,25 @@ module ici_ring (
                     access_flag <= 1'b0;
                     read_flag2 <= 1'b0;
                     read_flag3 <= 1'b0;
+                    read_flag4 <= 1'b0;
                 end else begin
                     access_flag <= load[m];
                     read_flag2 <= access_flag & ~ring_write[m];
                     read_flag3 <= read_flag2;
+                    read_flag4 <= read_flag3;
                 end
             end
 
             assign access[m] = access_flag;
             assign read_stage2[m] = read_flag2;
             assign read_stage3[m] = read_flag3;
+            assign read_stage4[m] = read_flag4;
+
+            // A macro is never clocked at two consecutive edges
+            always @(posedge clk) begin
+                if (rst_n)
+                    assert (!(load[m] & access[m]));
+            end
         end
     endgenerate
 
@@ -316,11 +335,11 @@ module ici_ring (
     assign ring_write = {ring4_write, ring3_write, ring2_write, ring1_write, ring0_write};
 
     // Read merge per side
-    wire [63:0] west_bus = ({64{read_stage3[0]}} & ring0_rdata)
-                         | ({64{read_stage3[1]}} & ring1_rdata)
-                         | ({64{read_stage3[2]}} & ring2_rdata);
-    wire [63:0] east_bus = ({64{read_stage3[3]}} & ring3_rdata)
-                         | ({64{read_stage3[4]}} & ring4_rdata);
+    wire [63:0] west_bus = ({64{read_stage4[0]}} & ring0_rdata)
+                         | ({64{read_stage4[1]}} & ring1_rdata)
+                         | ({64{read_stage4[2]}} & ring2_rdata);
+    wire [63:0] east_bus = ({64{read_stage4[3]}} & ring3_rdata)
+                         | ({64{read_stage4[4]}} & ring4_rdata);
 
     // Merged read register at the engine
     wire merge_clk;
@@ -328,7 +347,7 @@ module ici_ring (
 
     ici_clock_gate u_gate_merge (
         .clk         (clk),
-        .enable      (|read_stage3),
+        .enable      (|read_stage4),
         .test_enable (scan_en),
         .gclk        (merge_clk)
     );

@@ -68,7 +68,7 @@ module ici_slicer (
     endfunction
 
     // Clock gates
-    reg  valid_12;
+    reg  valid_13;
     reg  head_full;
     reg  second_full;
     wire push;
@@ -81,7 +81,7 @@ module ici_slicer (
 
     ici_clock_gate u_stage_gate (
         .clk         (clk),
-        .enable      (eq_valid | valid_12),
+        .enable      (eq_valid | valid_13),
         .test_enable (scan_en),
         .gclk        (stage_clock)
     );
@@ -95,7 +95,7 @@ module ici_slicer (
 
     ici_clock_gate u_pack_gate (
         .clk         (clk),
-        .enable      (valid_12),
+        .enable      (valid_13),
         .test_enable (scan_en),
         .gclk        (pack_clock)
     );
@@ -114,38 +114,38 @@ module ici_slicer (
         .gclk        (second_clock)
     );
 
-    // Step T and the carrier's values at stage 12
-    reg        last_12;
-    reg        parity_12;
-    reg [1:0]  const_12;
-    reg [21:0] step_12;
-    reg [13:0] z_i_12;
-    reg [13:0] z_q_12;
-    reg [12:0] carrier_12;
+    // Step T and the carrier's values at stage 13
+    reg        last_13;
+    reg        parity_13;
+    reg [1:0]  const_13;
+    reg [21:0] step_13;
+    reg [13:0] z_i_13;
+    reg [13:0] z_q_13;
+    reg [12:0] carrier_13;
 
     always @(posedge stage_clock or negedge rst_n) begin
         if (!rst_n)
-            valid_12 <= 1'b0;
+            valid_13 <= 1'b0;
         else
-            valid_12 <= eq_valid;
+            valid_13 <= eq_valid;
     end
 
     always @(posedge stage_clock) begin
-        last_12 <= eq_last;
-        parity_12 <= eq_parity;
-        const_12 <= eq_const;
-        step_12 <= threshold_step(eq_csi, eq_const);
-        z_i_12 <= eq_i;
-        z_q_12 <= eq_q;
+        last_13 <= eq_last;
+        parity_13 <= eq_parity;
+        const_13 <= eq_const;
+        step_13 <= threshold_step(eq_csi, eq_const);
+        z_i_13 <= eq_i;
+        z_q_13 <= eq_q;
     end
 
     // Carrier index within the pass
     always @(posedge index_clock) begin
-        carrier_12 <= eq_first ? 13'd0 : carrier_12 + 13'd1;
+        carrier_13 <= eq_first ? 13'd0 : carrier_13 + 13'd1;
     end
 
-    // Thresholds j*T and level indices, packed at stage 13
-    wire [24:0] step = {3'd0, step_12};
+    // Thresholds j*T and level indices, packed at stage 14
+    wire [24:0] step = {3'd0, step_13};
     wire [24:0] multiple1 = step;
     wire [24:0] multiple2 = step << 1;
     wire [24:0] multiple3 = step + (step << 1);
@@ -153,19 +153,19 @@ module ici_slicer (
     wire [24:0] multiple5 = step + (step << 2);
     wire [24:0] multiple6 = multiple3 << 1;
     wire [24:0] multiple7 = (step << 3) - step;
-    wire [7:1]  allowed = const_12 == 2'd3 ? 7'b1111111
-                        : const_12 == 2'd2 ? 7'b0000111
-                        : const_12 == 2'd1 ? 7'b0000001
+    wire [7:1]  allowed = const_13 == 2'd3 ? 7'b1111111
+                        : const_13 == 2'd2 ? 7'b0000111
+                        : const_13 == 2'd1 ? 7'b0000001
                         : 7'b0000000;
 
-    wire [3:0] level_i = level_index(z_i_12, const_12, allowed, multiple1, multiple2, multiple3,
+    wire [3:0] level_i = level_index(z_i_13, const_13, allowed, multiple1, multiple2, multiple3,
                                      multiple4, multiple5, multiple6, multiple7);
-    wire [3:0] level_q = level_index(z_q_12, const_12, allowed, multiple1, multiple2, multiple3,
+    wire [3:0] level_q = level_index(z_q_13, const_13, allowed, multiple1, multiple2, multiple3,
                                      multiple4, multiple5, multiple6, multiple7);
     wire [7:0] decision = {level_q, level_i};
 
     // Packing, carrier j in byte j mod 8 of word j div 8
-    wire [2:0] byte_index = carrier_12[2:0];
+    wire [2:0] byte_index = carrier_13[2:0];
     reg  [55:0] pack;
     reg  [63:0] packed_word;
     integer byte_slot;
@@ -188,7 +188,7 @@ module ici_slicer (
                 pack[8*byte_slot +: 8] <= decision;
     end
 
-    assign push = valid_12 & ((&byte_index) | last_12);
+    assign push = valid_13 & ((&byte_index) | last_13);
 
     // Two-word write buffer, head word on the outputs
     reg        head_copy;
@@ -212,23 +212,24 @@ module ici_slicer (
     end
 
     always @(posedge second_clock) begin
-        second_copy <= parity_12;
-        second_word <= carrier_12[12:3];
+        second_copy <= parity_13;
+        second_word <= carrier_13[12:3];
         second_data <= packed_word;
     end
 
     always @(posedge head_clock) begin
-        head_copy <= second_full ? second_copy : parity_12;
-        head_word <= second_full ? second_word : carrier_12[12:3];
+        head_copy <= second_full ? second_copy : parity_13;
+        head_word <= second_full ? second_word : carrier_13[12:3];
         head_data <= second_full ? second_data : packed_word;
     end
 
     // A word must never arrive at a full buffer. That holds with a write slot
-    // every other cycle, as the sequencer offers. Slots only eight cycles apart
-    // come no faster than words and never catch up on the extra word from the
-    // end of a pass, so the next pass can overflow the buffer. The check waits
-    // for rst_n because the buffer flags hold any value until the reset clears
-    // them.
+    // every fourth cycle, as the sequencer offers, which empties the buffer
+    // of the pair from the end of a pass before the next pass's first word.
+    // Slots only eight cycles apart come no faster than words and never catch
+    // up on that extra word, so the next pass can overflow the buffer. The
+    // check waits for rst_n because the buffer flags hold any value until the
+    // reset clears them.
     always @(posedge clk) begin
         if (rst_n)
             assert (!(push && second_full && !pop));

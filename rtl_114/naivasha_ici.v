@@ -102,7 +102,7 @@ module naivasha_ici #(
     wire [10:0] rd_row;
     wire [63:0] rd_data;
 
-    // Position stream at stage 4
+    // Position stream at stage 5
     wire        pos_valid;
     wire        pos_first;
     wire        pos_zero;
@@ -114,11 +114,11 @@ module naivasha_ici #(
     wire [1:0]  pos_const;
     wire [7:0]  pos_dec;
 
-    // Leakage at stage 8
+    // Leakage at stage 9
     wire [11:0] leak_i;
     wire [11:0] leak_q;
 
-    // Equalized carriers at stage 11
+    // Equalized carriers at stage 12
     wire        eq_valid;
     wire        eq_first;
     wire        eq_last;
@@ -280,6 +280,8 @@ module naivasha_ici #(
         .rd_valid        (rd_valid),
         .rd_macro        (rd_macro),
         .rd_row          (rd_row),
+        .wr_accept       (wr_accept),
+        .wr_macro        (wr_macro),
         .pos_valid       (pos_valid),
         .pos_first       (pos_first),
         .pos_zero        (pos_zero),
