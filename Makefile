@@ -447,6 +447,20 @@ clock-report:
 	cat $(CLOCK_DIR)/clock.txt; \
 	[ $$slow -eq 0 ] && [ $$fast -eq 0 ] && [ -s $(CLOCK_DIR)/slow.txt ] && [ -s $(CLOCK_DIR)/fast.txt ]
 
+# Port-fed enables and the read bus
+# The worst paths from si_valid to the root clock gate, from si_start to
+# si_ready, along ring 0's read bus and of clk, at the slow corner. CHECK_DEF
+# points it at the placed layout.
+PATHS_DIR = $(BUILD)/paths
+
+.PHONY: paths
+paths:
+	$(call require_layout,$(CHECK_DEF))
+	@mkdir -p $(PATHS_DIR) && rm -f $(PATHS_DIR)/paths.txt
+	@CHECK_LIBS="$(CELL_SLOW_LIB) $(SRAM_SLOW_LIB)" CHECK_WORK=$(PATHS_DIR) PATHS_REPORT=$(PATHS_DIR)/paths.txt \
+		$(call run_layout,scripts/port_paths.tcl,$(PATHS_DIR)/paths.log); \
+		status=$$?; grep -E '^(==|Layout| *[-0-9.]+ +slack|no path)' $(PATHS_DIR)/paths.txt 2>/dev/null; exit $$status
+
 # Scan shift
 # The chains are traced in the netlist first, which gives the bench their
 # lengths and polarity and checks that every scan flop is in the chain of its
@@ -641,5 +655,9 @@ ci:
 
 # 114.29 MHz grade
 # make grade-TARGET runs TARGET with GRADE=114, into the grade's build folder.
+# The variables that this make exports and a default may not override are
+# taken out of the environment first, so that the grade's own apply.
+GRADE_UNEXPORT = RTL_FILES CHECK_DEF CHECK_NETLIST POWER_ACTIVITY_WORKLOAD POWER_ACTIVITY_PARTIAL POWER_ACTIVITY_IDLE
+
 grade-%:
-	@$(MAKE) --no-print-directory GRADE=114 $*
+	@env $(addprefix -u ,$(GRADE_UNEXPORT)) $(MAKE) --no-print-directory GRADE=114 $*

@@ -28,6 +28,11 @@ set routed [expr {$wired_nets > 0.9 * $signal_nets}]
 # Behind a tree the clock port drives a root buffer or two, not every gate and flop.
 set clock_port_loads [llength [[$block findNet clk] getITerms]]
 set tree_built [expr {$clock_port_loads < 40}]
+# A placed layout's clock port drives only the root gates, so a caller that
+# reads one says so.
+if {[info exists env(CLOCK_TREE_BUILT)] && $env(CLOCK_TREE_BUILT) ne ""} {
+    set tree_built $env(CLOCK_TREE_BUILT)
+}
 
 # Constraints in the functional mode, with clocks propagated once a tree exists
 set ::env(SIGNOFF_MODE) func
