@@ -315,3 +315,107 @@ release.
      - The framing run's start on the 8,192nd carrier (``FRAMING`` alone)
        in bench and gatesim, and the mutant that lets every framing
        error set ``LENGTH`` (``tests/status_length_mutants.py``).
+
+Release 2.0
+-----------
+
+The plan for release 2.0, the 114.29 MHz grade, was reviewed against the
+requirements, the release 1.2 RTL with its patches, the testbench,
+the proposed limits and the SRAM's Liberty, datasheet and model. The
+engine's reads, pass 0's lead over the writer, the AHB wait states, the cut
+and reset sweeps, the backpressure and workload bounds and the read data
+register's hold at 8.75 ns held in every case tried. The findings are
+numbered G1 to G6 within this release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The SRAMs were still clocked at consecutive edges, faster than they
+       are characterized. Pass p writes its flushed last decision word in
+       one slot and pass p+1 reads in the next, 8.75 ns later, and in a
+       later pass the ring writer writes macro m at one edge and the reader
+       reads it at the next. The macro's clock-to-output is 8.99 to 9.29 ns
+       at the slow corner, the datasheet gives no minimum cycle time and timing analysis
+       checks none. The plan's rule protected only the read data.
+     - serious
+     - Each macro is accessed at most on every other edge. The writer avoids
+       the macro read now or accessed in the last cycle, a read waits one
+       cycle when the writer takes its macro, and the decision SRAM's slots
+       run read, idle, write, idle.
+     - The assertion per macro in ``ici_ring.v`` and
+       ``ici_pass_sequencer.v``. With the reader's stall, the writer's
+       avoidance or the decision slots removed, each in a scratch copy, it
+       failed in 6, 7 and 10 of the 12 bench runs respectively. The formal
+       proof in ``make grade-proofs``.
+   * - G2
+     - The plan's stall at the pass turn and its shorter write-to-read loop
+       rested on wrong premises. Every pass ends with Q positions that need
+       no ring read, so the last read of a pass and the first of the next
+       are at least Q+1 cycles apart, and the loop is already two cycles.
+     - moderate
+     - Both changes were dropped. The writer's longer waits in a later pass
+       are stated instead (specification, 114.29 MHz grade).
+     - ``workload`` and ``latency8k`` at 8.75 ns: ``si_ready`` high
+       throughout, ``bench_cycles`` 71,928.
+   * - G3
+     - The extra read stage is not a local change. The ring data reach the
+       regenerator a cycle later while the tags and the decision byte join
+       further down, so a carrier would meet another carrier's tags and
+       decision.
+     - moderate
+     - The sequencer's tag stages and its decision buffer pop move with the
+       read data. The output buffer keeps its size, since its 32 credits
+       bound everything in flight.
+     - All twelve bench runs pass bit-exact at 8.75 ns on the grade's RTL.
+   * - G4
+     - A multicycle of two for setup alone moves the hold check to the next
+       edge, and hold repair would then add about 5 ns to each of the 384
+       read data bits.
+     - moderate
+     - The hold check stays at the launch edge, and the exception applies
+       in the functional mode only.
+     - The hold multiplier of 1, in func only, in
+       ``constraints/naivasha_ici_114.sdc``, and the grade's first sign-off
+       run.
+   * - G5
+     - The root gate takes ``si_valid`` from the port, and the ``idle`` run
+       needs ``si_ready`` high throughout, so neither that enable nor the
+       ``si_start`` to ``si_ready`` feed-through can take a register. At
+       8.75 ns the first loses about 1.22 ns, and the second has 1.49 ns
+       between the port budgets instead of 1.81 ns.
+     - moderate
+     - The plan no longer claims every enable one cycle ahead, and the first
+       placement reports both paths.
+     - Both paths' report from the first placement, recorded in the grade's
+       placement run record.
+   * - G6
+     - Lesser items:
+
+       * An assertion that does not wait for ``rst_n`` stops the
+         random-start run at its first edge, before the reset has acted.
+       * A merge register at the centre channel would sit at the engine's
+         end of the 3.2 mm read bus.
+       * The SDC, the x-check bench and the mode file carry 10.9375 ns and
+         4.4 ns.
+       * ``ID`` cannot change, because the bench checks it whole.
+     - minor
+     - * It waits for ``rst_n``, as the slicer's does.
+       * If the bus does not fit its cycle, the register goes midway along
+         the row. It timed at about 3.3 ns in release 1.x.
+       * The grade has its own copies with 8.75 ns and 3.5 ns.
+       * ``ID`` stays, and the integration notes say that software cannot
+         tell the grades apart by it.
+     - * The random-start run (``smoke``, seed 7) in the bench and
+         ``make grade-random-start``.
+       * The grade's placement run record.
+       * ``constraints/naivasha_ici_114.sdc``,
+         ``tests/xcheck_114_tb.sv`` and
+         ``signoff/naivasha_ici_114.common.toml``.
+       * The integration notes (114.29 MHz grade).

@@ -40,6 +40,33 @@ new register ``u_regfile.length`` is the spare flop ``spare_c16_dff0``, a
 plain reset flop that is not scanned: the chains still hold 5,024 flops and
 the test program does not reach this one.
 
+114.29 MHz grade
+----------------
+
+Release 2.0 is a faster grade of the block for demodulators that serve
+10 MHz DVB-T2 channels. It is the level ``naivasha_ici_114``, and its top
+module is still ``naivasha_ici``. The grade drops into release 1.2's slot.
+Its outline, ports, pin positions and pin order are release 1.2's, and the
+grade's sign-off holds them to release 1.2's final layout. Function and
+registers are release 1.2's too.
+
+The chip must drive ``clk`` at 8.75 ns (114.29 MHz) and meet stream input and
+output delays of 3.5 ns, 40% of that period, at the block's pins. ``hclk``,
+the 10.4 ns AHB budgets and scan shift at 40 ns stay as Clocks and Port
+timing give them.
+
+``ID`` reads 0x49434922 in both parts, since the testbench checks it
+whole. Software therefore cannot tell the grades apart by ``ID``. The chip
+needs its own identification for that, for example a chip-level register
+that firmware reads.
+
+``STATUS.LENGTH`` is an ordinary register in the grade, so it is on the scan
+chains and the test program reaches it. In release 1.2 it is the spare flop
+``spare_c16_dff0`` off the chains (see Scan), so the grade's chains differ.
+
+The grade's views come with its release, which is not made yet. Until then
+the views, pin coordinates and figures in this document are release 1.2's.
+
 Views
 -----
 

@@ -494,3 +494,57 @@ for at least two ``hclk`` cycles.
 In test mode (``test_mode`` 1) the reset synchronizers pass ``rst_n`` and
 ``hresetn`` straight through, and every clock gate passes the clock while
 ``scan_en`` is 1.
+
+114.29 MHz grade
+----------------
+
+Release 2.0, the 114.29 MHz grade (level ``naivasha_ici_114``), has the ports,
+registers, framing rules and arithmetic of release 1.2, and everything in
+this document holds for it except what the table lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.2
+     - Grade
+   * - ``clk``
+     - 10.9375 ns (91.43 MHz)
+     - 8.75 ns (114.29 MHz)
+   * - Stream input and output delays
+     - 4.4 ns
+     - 3.5 ns
+   * - ``ID``
+     - 0x49434922
+     - 0x49434922
+   * - Pipeline depth from issue to output (cycles)
+     - 13
+     - 14
+   * - Last result of the 6,913-carrier 8K symbol at four iterations after
+       its last carrier
+     - 27,687 cycles
+     - 27,696 cycles (242.3 us)
+   * - Cycles with ``si_ready`` low from a full write queue, ``framing`` run
+     - 107
+     - 192
+   * - The same, ``backpressure`` run
+     - 0
+     - 4
+
+The path from ``si_start`` to ``si_ready`` is timed within the two 3.5 ns
+port budgets. ``hclk`` must still be at most 55 MHz (see Resets).
+
+``ID`` reads release 1.2's value, version 2, because the testbench
+checks it whole. Software therefore cannot tell the grades apart by ``ID``
+and must rely on the chip's own identification, such as a chip-level
+register.
+
+The bounds in cycles are release 1.2's, and the 8K case, 9 cycles longer,
+stays within 35,200. Inside the block a ring write now also waits a cycle
+after any access to its SRAM, and a read waits a cycle when the writer takes
+its SRAM. With ``so_ready`` high and clean framing this does not show at the
+ports (``workload`` and ``latency8k`` keep ``si_ready`` high throughout).
+Under output backpressure or framing errors the write queue fills more often,
+and ``si_ready`` falls for a few more cycles, as the table shows for the
+testbench at 8.75 ns.

@@ -704,3 +704,178 @@ clusters ``spare_c00``, ``c13``, ``c16``, ``c25`` and ``c36`` for
 ``STATUS.LENGTH`` and the ID version, and clocks ``spare_c16_dff0`` from the
 leaf of ``u_regfile.framing``, which drove six sinks. The spare list of the
 views marks the spares in use and what each became.
+
+114.29 MHz grade
+----------------
+
+Release 2.0 is a faster grade for demodulators that serve 10 MHz DVB-T2
+channels, whose sample rate is 80/7 MHz. Its compute clock is ten times that,
+114.29 MHz (8.75 ns). The grade is a level of its own, ``naivasha_ici_114``,
+with the top module still ``naivasha_ici``, and release 1.2 stays the
+91.43 MHz part, unchanged. The function is release 1.2's bit for bit, with the
+same registers, ``ID``, model and test cases, and the outline, ports, pin
+positions and pin order are release 1.2's too. The sources in ``rtl_114/``
+started from release 1.2's, and the grade has its own ``design_114.json``,
+``constraints/naivasha_ici_114.sdc``, ``flow/config_114.mk`` and
+``signoff/naivasha_ici_114.toml``. ``make grade-TARGET``, which is
+``make GRADE=114 TARGET``, builds into ``build/naivasha_ici_114``.
+``STATUS.LENGTH`` is an ordinary register of the grade's RTL and joins the
+scan chains, where release 1.2 has it as a spare flop off the chains.
+
+=====================================  ===================  ==========
+Item                                   Release 1.2          Grade
+=====================================  ===================  ==========
+``clk`` period                         10.9375 ns           8.75 ns
+``clk`` setup uncertainty (3%)         0.33 ns              0.2625 ns
+Hold uncertainty                       0.05 ns              0.05 ns
+Stream input and output delays (40%)   4.4 ns               3.5 ns
+``hclk`` period, AHB delays            20.8333 ns, 10.4 ns  unchanged
+Scan shift                             40 ns (25 MHz)       unchanged
+=====================================  ===================  ==========
+
+The targets in cycles stay: 35,200 cycles for the 8K latency, one carrier a
+cycle per pass, and 4 x 1,705 + 200 cycles a symbol in the workload.
+
+SRAM access rule
+~~~~~~~~~~~~~~~~
+
+At 8.75 ns the SRAM is the hard limit. Its clock-to-output at the slow corner
+is 8.99 to 9.29 ns in the kit's Liberty, about 9.5 ns with the 5% derate,
+which is longer than the period. The datasheet gives no minimum cycle time,
+so a macro clocked at two consecutive edges would run outside its
+characterization, and timing analysis cannot see that. In the grade each of
+the six macros is accessed at most on every other edge. After an access the
+macro takes no access of any kind at the next edge, and since its clock gate
+opens only for an access, it is not clocked there at all.
+
+Each read is then a two-cycle path from the macro's clock to its read data
+register, which takes the word at the second edge after the access. The SDC
+gives every path from a macro a multicycle of 2 for setup and keeps the hold
+check at the launch edge, in the functional mode only, since in scan shift
+the macros may be clocked at every edge. Each macro has an assertion of the
+rule, live in every bench run once ``rst_n`` is high:
+``assert (!(load[m] & access[m]))`` in the ``g_macro`` loop of
+``ici_ring.v``, and ``assert (!(dec_access_next & dec_access))`` in
+``ici_pass_sequencer.v``. ``make grade-proofs`` proves the rule formally
+(``tests/formal/prove_access_rule.py``).
+
+The two-cycle read no longer needs the SRAM clock's lead over the interface
+registers, but the macro inputs' hold at the slow corner still does (up to
+1.2 ns on A_DIN and 1.4 ns on A_ADDR). The lead stays at least 0.9 ns, and
+``flow/config_114.mk`` asks for 1.1 ns as before. It costs only the address
+and write data paths, which get 8.75 ns less the lead.
+
+Access scheduling
+~~~~~~~~~~~~~~~~~
+
+Engine reads keep their priority over the ring writer, with two new rules:
+
+* The writer's queue head waits while its macro is read in this cycle or was
+  accessed in the last cycle.
+* A read waits one cycle when the writer takes its macro in the issue cycle,
+  because the sequencer does not issue the position then. Zero positions
+  need no read and never wait.
+
+For example, the writer takes macro 2 in cycle c. Its address register loads
+at the end of c, and the macro is clocked at the end of c+1. A read of
+macro 2 issued in c would clock it again at the end of c+2, so the sequencer
+holds that position and issues it in c+1. The read then clocks macro 2 at the
+end of c+3, and the macro sees no clock at the end of c+2.
+
+The engine's own reads never meet the rule. Consecutive positions lie in
+different macros, and each pass ends with Q positions that need no read,
+which puts the last read of a pass and the first of the next at least Q+1
+cycles apart. Pass 0 trails the writer by two words, and ordinary streaming
+never waits. The writer meets a reader only in a later pass, which reads the
+current symbol while the writer streams the next one. There the writer can
+now wait two cycles (the read cycle and the one after it) where it waited one
+in release 1.2, and the four-entry write queue absorbs that.
+
+A 2-bit slot counter takes the decision SRAM through read, idle, write and
+idle (the prefetch reads in slot 0 and the slicer writes in slot 2). That is
+four accesses in eight cycles against the two that a pass needs, one read
+and one write per eight carriers, and the write slots empty the slicer's
+two-word buffer of the end-of-pass pair before the next pass's first word.
+A fetched word reaches the sequencer five edges after its read slot, against
+four, and the decision words stall issue for 1 to 4 cycles at the start of
+each later pass.
+
+Pipeline depth
+~~~~~~~~~~~~~~
+
+The ring word reaches the engine one edge later. The sequencer's tag stages
+and its decision buffer pop move with it, because the tags and the decision
+byte join the ring data in the position stream, now at stage 5. Every later
+stage moves up by one, in the regenerator, the cancel-and-equalize datapath
+and the slicer. Edges are counted as in Unit connections, with the issue
+register loading at edge 0. Counting the end of the issue cycle as edge 1
+instead adds one to each.
+
+===============================================  ===========  =====
+Step                                             Release 1.2  Grade
+===============================================  ===========  =====
+Issue registers (``rd_valid``)                   0            0
+Address register and access flag at the macro    1            1
+SRAM access                                      2            2
+No clock at the macro                                         3
+Read data register at the macro                  3            4
+Merged read register at the engine               4            5
+Tags and decision byte join (``pos_*``)          4            5
+Regenerator output (``leak_*``)                  8            9
+Equalized carrier (``eq_*``)                     11           12
+``so_valid``                                     12           13
+===============================================  ===========  =====
+
+A carrier issued in cycle c is offered on the south port from cycle c+14,
+against c+13 in release 1.2. The extra stage and the longer decision stalls
+at the four pass starts add 9 cycles to the 8K latency in all.
+
+Clock enables
+~~~~~~~~~~~~~
+
+The root gate's enable takes ``engine_busy``, which in the grade also covers
+the slicer's decision write buffer (``dw_valid``). With a write slot only
+every fourth cycle, the root gate could otherwise close while the end-of-pass
+word pair still waits for its slots.
+
+The root gate's ``si_valid`` term and the ``si_start`` to ``si_ready``
+feed-through come straight from ports. They cannot be registered, because the
+``idle`` run needs ``si_ready`` high throughout, and both lose time at
+8.75 ns. After the input delay and uncertainty the ``si_valid`` term has
+8.75 - 3.5 - 0.2625 = 4.99 ns, about 1.22 ns less than in release 1.2. The
+feed-through has 8.75 - 2 x 3.5 - 0.2625 = 1.49 ns between the two port
+budgets, against 1.81 ns. The grade's placement reports both paths.
+
+Power
+~~~~~
+
+The power targets stay as ratios and as energy a cycle, which holds the grade
+to the same design quality at the higher rate. Idle power must stay within
+15% of full load and partial load within 40%, and what stays clocked in idle
+has 12 pJ a cycle, or 1.37 mW at 114.29 MHz. The README's section on the
+grade gives the measured figures.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's figures come from the RTL bench at 8.75 ns, where all twelve runs
+pass bit-exact. The column headed 1.2 gives release 1.2's RTL in the same
+bench at 8.75 ns, and all figures are in cycles. The locked goals read the first two as ``bench_latency_cycles``
+and ``bench_cycles``.
+
+=====================================  ================  ======  ======  ======
+Figure                                 Run               Grade   1.2     Limit
+=====================================  ================  ======  ======  ======
+``FIGURE latency_cycles``              ``latency8k``     27,696  27,687  35,200
+``FIGURE cycles``                      ``workload``      71,928  71,920  72,084
+Last symbol, last carrier to result    ``workload``      6,864   6,856   7,020
+Decision stalls at pass starts         ``workload``      72      43
+``si_ready`` low, full queue           ``framing``       192     107
+``si_ready`` low, full queue           ``backpressure``  4       0
+=====================================  ================  ======  ======  ======
+
+The workload's limit is the cycle of the last symbol's last carrier,
+3 x 21,120 + 1,705 - 1, plus the 7,020 cycles that its result may take.
+``si_ready`` stays high throughout ``workload`` and ``latency8k``. The other
+two runs have framing errors or output backpressure, where the bench allows
+``si_ready`` to fall. The 8K latency of 27,696 cycles is 242.3 us.
