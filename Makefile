@@ -506,14 +506,20 @@ gate-rules: $(RELEASE_COPY)
 # Each proof compares a module with a copy that the script changes at run
 # time, by k-induction from the reset. Each has a control change that must
 # give a counterexample, and an undecided proof fails. The ring's proof
-# assumes its requests low in reset, which the second script proves.
+# assumes its requests low in reset, which the second script proves. Both
+# read the release sources, so the grade runs its own proof instead, that no
+# SRAM is clocked at two consecutive edges.
 FORMAL_DIR = $(BUILD)/formal
 
 proofs:
+ifneq ($(GRADE),)
+	@python3 tests/formal/prove_access_rule.py --out $(FORMAL_DIR)/access_rule
+else
 	@status=0; \
 	python3 tests/formal/prove_mutants.py --out $(FORMAL_DIR) || status=1; \
 	python3 tests/formal/prove_quiet_reset.py --out $(FORMAL_DIR)/quiet_reset || status=1; \
 	exit $$status
+endif
 
 # Four-state start
 # Three runs start from an all-X state with the compute reset, the fabric
@@ -587,8 +593,10 @@ status-mutants: eco-sources-1-2
 # The simulator starts RTL registers at X rather than at random values, and the
 # reset clears X at time 0, so these runs are built with Verilator as the
 # sign-off bench is.
+# The grade's added registers move every seed's start, so it takes seed 53,
+# which starts as seed 49 does for release 1.2.
 RANDOM_START_DIR = $(BUILD)/random_start
-RANDOM_START_SEEDS ?= 7 49
+RANDOM_START_SEEDS ?= $(if $(GRADE),7 53,7 49)
 ECO_DESIGN = eco/design.json
 ifneq ($(GRADE),)
 RANDOM_DESIGN = $(DESIGN_FILE)

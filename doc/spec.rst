@@ -833,10 +833,11 @@ at the four pass starts add 9 cycles to the 8K latency in all.
 Clock enables
 ~~~~~~~~~~~~~
 
-The root gate's enable takes ``engine_busy``, which in the grade also covers
-the slicer's decision write buffer (``dw_valid``). With a write slot only
-every fourth cycle, the root gate could otherwise close while the end-of-pass
-word pair still waits for its slots.
+With a write slot only every fourth cycle, the root gate can close while the
+end-of-pass word pair still waits in the slicer's buffer. The pair is then
+written at the next wake-up, ahead of any word of a later pass, and the
+``takes`` count holds the next pass's fetches back until then. The gate is
+not held open for it, so that it keeps the closing rules above.
 
 The root gate's ``si_valid`` term and the ``si_start`` to ``si_ready``
 feed-through come straight from ports. They cannot be registered, because the

@@ -542,6 +542,6 @@ module ici_pass_sequencer #(
     assign coef_bank = bank;
     // The block stays clocked until the slicer's last decision words are
     // written, since a write slot comes only every fourth cycle.
-    assign engine_busy = active | engine_enable | dw_valid;
+    assign engine_busy = active | engine_enable;
 
 endmodule

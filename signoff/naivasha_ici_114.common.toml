@@ -98,7 +98,7 @@ text = ["default: begin"]
 reason = "the fabric state holds only its six coded values 0 to 5 after hrst_n, so no input reaches codes 6 and 7"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=8.75"
 
 # The block is about 36,000 cells on a 6.8 mm2 die; its decks run the main rules,
 # as a release does above 10,000 cells.
