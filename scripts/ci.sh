@@ -48,6 +48,16 @@ check gate-rules make gate-rules THREADS=4
 check status-mutants make status-mutants THREADS=4
 check proofs make proofs THREADS=4
 
+# The 114.29 MHz grade
+check grade-function signoff_check build/ci/grade_function.out \
+    run signoff/naivasha_ici_114.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_114
+check grade-random-start make grade-random-start THREADS=4
+check grade-flow make grade-ci-flow THREADS=4
+check grade-equivalence make grade-equivalence THREADS=4
+check grade-early make grade-early THREADS=4
+check grade-floorplan make grade-check-floorplan THREADS=4
+check grade-proofs make grade-proofs THREADS=4
+
 echo "ci: ${failures[*]:-no} failures"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
