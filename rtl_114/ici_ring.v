@@ -25,12 +25,13 @@ module ici_ring (
     wire [4:0] write_hit;
     wire [4:0] load;
     wire [4:0] access;
+    wire [4:0] write_target;
     wire [4:0] write_held = read_hit | access;
 
     // The queue head waits while its macro is read now or was accessed in the
     // last cycle, and the sequencer holds back a read of the macro written
     // now, so that no macro is clocked at two consecutive edges.
-    assign wr_accept = wr_valid & ~write_held[wr_macro];
+    assign wr_accept = wr_valid & ~|(write_held & write_target);
 
     genvar m;
     generate
@@ -38,7 +39,8 @@ module ici_ring (
             localparam [2:0] MACRO = m;
 
             assign read_hit[m] = rd_valid & (rd_macro == MACRO);
-            assign write_hit[m] = wr_accept & (wr_macro == MACRO);
+            assign write_target[m] = (wr_macro == MACRO);
+            assign write_hit[m] = wr_accept & write_target[m];
             assign load[m] = read_hit[m] | write_hit[m];
         end
     endgenerate
