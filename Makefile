@@ -15,6 +15,8 @@ SDC_FILE := constraints/naivasha_ici_114.sdc
 FLOW_CONFIG := flow/config_114.mk
 FLOW_CONFIG_FILES := flow/config.mk flow/config_114.mk
 SIGNOFF_CONFIG := signoff/naivasha_ici_114.toml
+# The grade keeps release 1.2's pin-out, which make slot-pins writes.
+FLOORPLAN_SCRIPTS := flow/floorplan_114.tcl flow/floorplan.tcl flow/slot_pins.tcl
 else ifeq ($(GRADE),)
 DESIGN_FILE := design.json
 BUILD ?= build/naivasha_ici
@@ -22,6 +24,7 @@ SDC_FILE := constraints/naivasha_ici.sdc
 FLOW_CONFIG := flow/config.mk
 FLOW_CONFIG_FILES := flow/config.mk
 SIGNOFF_CONFIG := signoff/naivasha_ici.toml
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl
 else
 $(error GRADE is empty or 114)
 endif
@@ -122,8 +125,8 @@ synth:
 	@grep -E '^ +[0-9]+ +[0-9.]+ +cells$$' $(SYNTH_REPORTS)/cells.txt
 
 floorplan: synth
-	@$(call stage,floorplan,flow/floorplan.tcl $(LAYOUT_FILES) $(SYNTH_NETLIST),$(BUILD)/floorplan.odb $(BUILD)/floorplan.def,\
-		$(call run_layout,flow/floorplan.tcl,$(LOGS)/floorplan.log))
+	@$(call stage,floorplan,$(FLOORPLAN_SCRIPTS) $(LAYOUT_FILES) $(SYNTH_NETLIST),$(BUILD)/floorplan.odb $(BUILD)/floorplan.def,\
+		$(call run_layout,$(firstword $(FLOORPLAN_SCRIPTS)),$(LOGS)/floorplan.log))
 	@cat $(REPORTS_DIR)/floorplan.txt
 
 pdn: floorplan
@@ -660,6 +663,15 @@ random-sweep: $(RELEASE_COPY)
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# The grade's pin-out
+# Release 1.2's signal pins as place_pin commands, for the grade's floorplan.
+# The file is committed, so that the grade builds without release 1.2's
+# layout, and is written again only by this target.
+.PHONY: slot-pins
+slot-pins: release-1-2
+	python3 scripts/slot_pins.py $(RELEASE_1_2)/$(DESIGN_TOP).def --out flow/slot_pins.tcl \
+		--source "release 1.2's final DEF ($(RELEASE_1_2)/$(DESIGN_TOP).def)"
 
 # 114.29 MHz grade
 # make grade-TARGET runs TARGET with GRADE=114, into the grade's build folder.
