@@ -353,7 +353,9 @@ numbered G1 to G6 within this release.
        ``ici_pass_sequencer.v``. With the reader's stall, the writer's
        avoidance or the decision slots removed, each in a scratch copy, it
        failed in 6, 7 and 10 of the 12 bench runs respectively. The formal
-       proof in ``make grade-proofs``.
+       proof in ``make grade-proofs`` (k-induction on the writer, ring and
+       sequencer as the top wires them), whose controls without the stall,
+       the avoidance or the new slots each give a counterexample.
    * - G2
      - The plan's stall at the pass turn and its shorter write-to-read loop
        rested on wrong premises. Every pass ends with Q positions that need
@@ -383,7 +385,8 @@ numbered G1 to G6 within this release.
        in the functional mode only.
      - The hold multiplier of 1, in func only, in
        ``constraints/naivasha_ici_114.sdc``, and the grade's first sign-off
-       run.
+       run: hold slack +0.065 ns at the fast corner
+       (``runs/grade_signoff.rst``).
    * - G5
      - The root gate takes ``si_valid`` from the port, and the ``idle`` run
        needs ``si_ready`` high throughout, so neither that enable nor the

@@ -247,3 +247,43 @@ design or the flow.
      - 
      - 
      - ``power_figures.rst``
+   * - Grade trial: release 1.2's RTL at 8.75 ns
+     - 3c51366 (flow), release 1.2's sources
+     - detailed placement
+     - -0.26 (flow mode only; clk +0.19)
+     - -0.26
+     - -0.64 (ideal clocks)
+     -
+     -
+     - 0.66
+     - ``grade_placement.rst``
+   * - Grade, first placement and routing
+     - 54213bb
+     - GDS; sign-off stopped on power and IR
+     - +0.10 placed, +0.328 routed
+     - 0
+     - +0.005
+     - 0
+     - 0 (router)
+     - 0.66
+     - ``grade_placement.rst``, ``grade_signoff.rst``
+   * - Grade, root gate without the decision pair
+     - 2291495
+     - GDS, own checks; sign-off failed frozen (pins)
+     - -0.10 placed, +0.395 routed
+     - 0
+     - +0.016
+     - 0
+     - 0 (router)
+     - 0.66
+     - ``grade_placement.rst``, ``grade_signoff.rst``
+   * - Grade, first full sign-off
+     - 0ac1006 (RTL of 696e393)
+     - GDS, whole sign-off (record failed: no row yet), own checks
+     - +0.398
+     - 0
+     - +0.065
+     - 0
+     - 0 (router and kit deck)
+     - 0.68
+     - ``grade_signoff.rst``
