@@ -509,14 +509,18 @@ gate-rules: $(RELEASE_COPY)
 # Each proof compares a module with a copy that the script changes at run
 # time, by k-induction from the reset. Each has a control change that must
 # give a counterexample, and an undecided proof fails. The ring's proof
-# assumes its requests low in reset, which the second script proves. Both
-# read the release sources, so the grade runs its own proof instead, that no
-# SRAM is clocked at two consecutive edges.
+# assumes its requests low in reset, which the second script proves. The
+# grade runs both on its own sources, after its proof that no SRAM is
+# clocked at two consecutive edges.
 FORMAL_DIR = $(BUILD)/formal
 
 proofs:
 ifneq ($(GRADE),)
-	@python3 tests/formal/prove_access_rule.py --out $(FORMAL_DIR)/access_rule
+	@status=0; \
+	python3 tests/formal/prove_access_rule.py --out $(FORMAL_DIR)/access_rule || status=1; \
+	python3 tests/formal/prove_mutants.py --rtl rtl_$(GRADE) --out $(FORMAL_DIR) || status=1; \
+	python3 tests/formal/prove_quiet_reset.py --rtl rtl_$(GRADE) --out $(FORMAL_DIR)/quiet_reset || status=1; \
+	exit $$status
 else
 	@status=0; \
 	python3 tests/formal/prove_mutants.py --out $(FORMAL_DIR) || status=1; \

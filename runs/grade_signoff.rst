@@ -125,9 +125,14 @@ has the first run's report.
 The mutant survivors are the grade's counterparts of release 1.2's:
 ``active_tail[0]`` and ``input_enable`` stuck at 1 (clock enables, power
 only), the stage-0 tag loads taken on every cycle, and the ring's
-``access_flag`` without its reset. ``make proofs`` proves the last two
-equivalent for release 1.x's RTL, and the grade's proofs do not cover them
-yet. The RTL check proved 16,868 of 16,959 compare points, and the other 91
+``access_flag`` without its reset. ``make grade-proofs`` proves the last two
+equivalent on the grade's RTL (each with a control that gives a
+counterexample), with the proof that the ring's requests are low in reset,
+which the second rests on. Run on scratch copies with the first two applied,
+``make grade-gate-rules`` failed in all eleven runs, on the root gate
+(``root gate passed a clk edge 1 edges after the last one the rules
+allow``) and on the input stage gate (``input stage clocked 1 times without
+si_valid or a recent carrier``). The RTL check proved 16,868 of 16,959 compare points, and the other 91
 rest on 20,000 random cycles, the same datapath registers as in release 1.2.
 
 Own checks
@@ -151,7 +156,8 @@ Own checks
    * - ``make grade-gate-rules``
      - every run of the bench on the RTL keeps the closing rules
    * - ``make grade-proofs``
-     - access rule proved, four controls fail
+     - access rule proved, four controls fail; survivors 99 and 104 proved
+       equivalent, the ring's requests low in reset, every control fails
    * - ``make grade-random-start``
      - seeds 7 and 53 pass
 

@@ -10,41 +10,46 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 
-# The last file of a module is the one that a case changes. The changed copy
-# is renamed <module>_mutant.
-MODULES = {
-    "ici_ring": {
-        "files": ["tb/models/sg13g2_slgcp_1.v", "rtl/ici_clock_gate.v", "rtl/ici_ring.v"],
-        # The sequencer's stage-0 read and the writer's queue are cleared by
-        # the same reset, so the ring sees no request while it is low.
-        "quiet_in_reset": ["rd_valid", "wr_valid"],
-    },
-    "ici_pass_sequencer": {
-        "files": ["tb/models/sg13g2_slgcp_1.v", "rtl/ici_clock_gate.v", "rtl/ici_pass_sequencer.v"],
-        "quiet_in_reset": [],
-    },
-    # Where the sequencer's stage-4 tags go
-    "tag_consumers": {
-        "files": ["tb/models/sg13g2_slgcp_1.v", "rtl/ici_clock_gate.v", "rtl/ici_cancel_equalize.v",
-                  "rtl/ici_slicer.v", "tests/formal/tag_consumers.v"],
-        "quiet_in_reset": [],
-    },
-}
-
-# Macro 0 of the ring with access_flag in a block of its own, so that a case
-# can change that flop's reset alone
-RING_FLAGS = """            always @(posedge macro_clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    access_flag <= 1'b0;
-                    read_flag2 <= 1'b0;
-                    read_flag3 <= 1'b0;
-                end else begin
-                    access_flag <= load[m];
-                    read_flag2 <= access_flag & ~ring_write[m];"""
+# Source folders: release 1.x's RTL, and the 114.29 MHz grade's, whose
+# pipeline has one more stage from stage 1 on. The value is that shift.
+SOURCES = {"rtl": 0, "rtl_114": 1}
 
 
-def ring_flag_edit(flag_block):
-    return (RING_FLAGS, f"""            if (m == 0) begin : g_changed
+def modules(rtl):
+    """The last file of a module is the one that a case changes. The changed
+    copy is renamed <module>_mutant."""
+    return {
+        "ici_ring": {
+            "files": ["tb/models/sg13g2_slgcp_1.v", f"{rtl}/ici_clock_gate.v", f"{rtl}/ici_ring.v"],
+            # The sequencer's stage-0 read and the writer's queue are cleared
+            # by the same reset, so the ring sees no request while it is low.
+            "quiet_in_reset": ["rd_valid", "wr_valid"],
+        },
+        "ici_pass_sequencer": {
+            "files": ["tb/models/sg13g2_slgcp_1.v", f"{rtl}/ici_clock_gate.v", f"{rtl}/ici_pass_sequencer.v"],
+            "quiet_in_reset": [],
+        },
+        # Where the sequencer's last-stage tags go
+        "tag_consumers": {
+            "files": ["tb/models/sg13g2_slgcp_1.v", f"{rtl}/ici_clock_gate.v", f"{rtl}/ici_cancel_equalize.v",
+                      f"{rtl}/ici_slicer.v", "tests/formal/tag_consumers.v"],
+            "quiet_in_reset": [],
+        },
+    }
+
+
+def ring_flag_edit(flag_block, read_flags):
+    """Macro 0 of the ring with access_flag in a block of its own, so that a
+    case can change that flop's reset alone"""
+    resets = "".join(f"                    {flag} <= 1'b0;\n" for flag in read_flags)
+    flags = ("            always @(posedge macro_clk or negedge rst_n) begin\n"
+             "                if (!rst_n) begin\n"
+             "                    access_flag <= 1'b0;\n"
+             f"{resets}"
+             "                end else begin\n"
+             "                    access_flag <= load[m];\n"
+             "                    read_flag2 <= access_flag & ~ring_write[m];")
+    return (flags, f"""            if (m == 0) begin : g_changed
 {flag_block}
             end else begin : g_kept
                 always @(posedge macro_clk or negedge rst_n)
@@ -56,130 +61,148 @@ def ring_flag_edit(flag_block):
 
             always @(posedge macro_clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    read_flag2 <= 1'b0;
-                    read_flag3 <= 1'b0;
-                end else begin
+{resets}                end else begin
                     read_flag2 <= access_flag & ~ring_write[m];""")
 
 
-# Each case changes one module by text edits, each of which must match
-# exactly once. Every proof ("equal") has a control ("differ"): the same
-# harness on a change that does reach an output, which must give a
-# counterexample.
-CASES = [
-    {
-        "name": "stage0_parity_without_issue",
-        "module": "ici_pass_sequencer",
-        "expect": "equal",
-        "edits": [("            stage0_read <= issue & ~zero;\n",
-                   "            stage0_read <= issue & ~zero;\n            stage0_parity <= pass[0];\n")],
-        # The tags mean something only with the valid bit of their stage
-        "qualified": {"pos_parity": "pos_valid"},
-        "differ": [r"stage0_parity", r"stage_parity", r"stage4_parity"],
-    },
-    {
-        "name": "stage0_parity_inverted",
-        "module": "ici_pass_sequencer",
-        "expect": "differ",
-        "edits": [("                stage0_parity <= pass[0];\n", "                stage0_parity <= ~pass[0];\n")],
-        "qualified": {"pos_parity": "pos_valid"},
-        "differ": [r"stage0_parity", r"stage_parity", r"stage4_parity"],
-    },
-    # The cancel datapath and the slicer carry a bubble's parity, which must
-    # reach no output that matters
-    {
-        "name": "bubble_parity_ignored",
-        "module": "tag_consumers",
-        "expect": "equal",
-        "edits": [("    wire entering_parity = pos_parity;\n",
-                   "    wire entering_parity = pos_valid ? pos_parity : bubble_parity;\n")],
-        "qualified": {"eq_parity": "eq_valid", "dw_copy": "dw_valid"},
-        "differ": [r"u_cancel_equalize\.tags\[", r"u_slicer\.parity_12", r"u_slicer\.second_copy",
-                   r"u_slicer\.head_copy"],
-        # The arithmetic lies outside the parity's forward cone, which is
-        # checked on the netlist, so the sequential proof leaves it out.
-        "outside_cone": ("entering_parity", ["eq_i", "eq_q", "eq_csi", "dw_data"]),
-        # A parity bit may differ only where no carrier is held
-        "invariants": [f"(({{o:u_cancel_equalize.tags[{k}]}} ^ {{m:u_cancel_equalize.tags[{k}]}}) & 6'b111011) == 0"
-                       for k in range(5, 12)]
-                    + [f"!{{o:u_cancel_equalize.valid}}[{k - 5}] || "
-                       f"{{o:u_cancel_equalize.tags[{k}]}}[2] == {{m:u_cancel_equalize.tags[{k}]}}[2]"
-                       for k in range(5, 12)]
-                    + ["!{o:u_slicer.valid_12} || {o:u_slicer.parity_12} == {m:u_slicer.parity_12}",
-                       "!{o:u_slicer.second_full} || {o:u_slicer.second_copy} == {m:u_slicer.second_copy}",
-                       "!{o:u_slicer.head_full} || {o:u_slicer.head_copy} == {m:u_slicer.head_copy}"],
-    },
-    {
-        "name": "bubble_parity_everywhere",
-        "module": "tag_consumers",
-        "expect": "differ",
-        "edits": [("    wire entering_parity = pos_parity;\n", "    wire entering_parity = bubble_parity;\n")],
-        "qualified": {"eq_parity": "eq_valid", "dw_copy": "dw_valid"},
-        "differ": [r"u_cancel_equalize\.tags\[", r"u_slicer\.parity_12", r"u_slicer\.second_copy",
-                   r"u_slicer\.head_copy"],
-        "outside_cone": ("entering_parity", ["eq_i", "eq_q", "eq_csi", "dw_data"]),
-    },
-    # The sequencer reads the copy bit of a decision word only with its valid bit
-    {
-        "name": "decision_copy_ignored",
-        "module": "ici_pass_sequencer",
-        "expect": "equal",
-        "edits": [("{dw_copy, dw_word}", "{dw_valid ? dw_copy : ~dw_copy, dw_word}")],
-        "qualified": {},
-        "differ": [],
-    },
-    {
-        "name": "decision_copy_inverted",
-        "module": "ici_pass_sequencer",
-        "expect": "differ",
-        "edits": [("{dw_copy, dw_word}", "{~dw_copy, dw_word}")],
-        "qualified": {},
-        "differ": [],
-    },
-    {
-        "name": "stage0_pop_without_reset",
-        "module": "ici_pass_sequencer",
-        "expect": "equal",
-        "edits": [("            stage0_pop <= 1'b0;\n", ""),
-                  ("                stage0_pop <= word_end;\n", ""),
-                  ("    assign rd_valid = stage0_read;\n",
-                   "    always @(posedge clk)\n        if (issue)\n            stage0_pop <= word_end;\n\n"
-                   "    assign rd_valid = stage0_read;\n")],
-        "qualified": {},
-        "differ": [r"stage0_pop", r"stage_pop"],
-    },
-    {
-        "name": "stage0_valid_reset_high",
-        "module": "ici_pass_sequencer",
-        "expect": "differ",
-        "edits": [("            stage0_valid <= 1'b0;\n", "            stage0_valid <= 1'b1;\n")],
-        "qualified": {},
-        "differ": [r"stage0_pop", r"stage_pop"],
-    },
-    {
-        "name": "access_flag_without_reset",
-        "module": "ici_ring",
-        "expect": "equal",
-        "edits": [ring_flag_edit("                always @(posedge macro_clk)\n"
-                                 "                    access_flag <= load[m];")],
-        "qualified": {},
-        # The flag and the gates it opens in macro 0 and the west half
-        "differ": [r"g_macro\[0\]\.access_flag", r"g_macro\[0\]\.u_gate_(sram|macro)\.", r"u_gate_west\."],
-    },
-    {
-        "name": "access_flag_reset_high",
-        "module": "ici_ring",
-        "expect": "differ",
-        "edits": [ring_flag_edit("                always @(posedge macro_clk or negedge rst_n)\n"
-                                 "                    if (!rst_n)\n"
-                                 "                        access_flag <= 1'b1;\n"
-                                 "                    else\n"
-                                 "                        access_flag <= load[m];")],
-        "qualified": {},
-        # The flag and the gates it opens in macro 0 and the west half
-        "differ": [r"g_macro\[0\]\.access_flag", r"g_macro\[0\]\.u_gate_(sram|macro)\.", r"u_gate_west\."],
-    },
-]
+def cases(rtl):
+    """Each case changes one module by text edits, each of which must match
+    exactly once. Every proof ("equal") has a control ("differ"): the same
+    harness on a change that does reach an output, which must give a
+    counterexample."""
+    later = SOURCES[rtl]
+    issued = f"stage{4 + later}_parity"
+    tags = range(5 + later, 12 + later)
+    sliced = 12 + later
+    read_flags = ["read_flag2", "read_flag3", "read_flag4"][:2 + later]
+    modules_of = modules(rtl)
+    found = [
+        {
+            "name": "stage0_parity_without_issue",
+            "module": "ici_pass_sequencer",
+            "expect": "equal",
+            "edits": [("            stage0_read <= issue & ~zero;\n",
+                       "            stage0_read <= issue & ~zero;\n            stage0_parity <= pass[0];\n")],
+            # The tags mean something only with the valid bit of their stage
+            "qualified": {"pos_parity": "pos_valid"},
+            "differ": [r"stage0_parity", r"stage_parity", issued],
+        },
+        {
+            "name": "stage0_parity_inverted",
+            "module": "ici_pass_sequencer",
+            "expect": "differ",
+            "edits": [("                stage0_parity <= pass[0];\n", "                stage0_parity <= ~pass[0];\n")],
+            "qualified": {"pos_parity": "pos_valid"},
+            "differ": [r"stage0_parity", r"stage_parity", issued],
+        },
+        # The cancel datapath and the slicer carry a bubble's parity, which must
+        # reach no output that matters
+        {
+            "name": "bubble_parity_ignored",
+            "module": "tag_consumers",
+            "expect": "equal",
+            "edits": [("    wire entering_parity = pos_parity;\n",
+                       "    wire entering_parity = pos_valid ? pos_parity : bubble_parity;\n")],
+            "qualified": {"eq_parity": "eq_valid", "dw_copy": "dw_valid"},
+            "differ": [r"u_cancel_equalize\.tags\[", rf"u_slicer\.parity_{sliced}", r"u_slicer\.second_copy",
+                       r"u_slicer\.head_copy"],
+            # The arithmetic lies outside the parity's forward cone, which is
+            # checked on the netlist, so the sequential proof leaves it out.
+            "outside_cone": ("entering_parity", ["eq_i", "eq_q", "eq_csi", "dw_data"]),
+            # A parity bit may differ only where no carrier is held
+            "invariants": [f"(({{o:u_cancel_equalize.tags[{k}]}} ^ {{m:u_cancel_equalize.tags[{k}]}}) & 6'b111011) == 0"
+                           for k in tags]
+                        + [f"!{{o:u_cancel_equalize.valid}}[{k - tags[0]}] || "
+                           f"{{o:u_cancel_equalize.tags[{k}]}}[2] == {{m:u_cancel_equalize.tags[{k}]}}[2]"
+                           for k in tags]
+                        + [f"!{{o:u_slicer.valid_{sliced}}} || "
+                           f"{{o:u_slicer.parity_{sliced}}} == {{m:u_slicer.parity_{sliced}}}",
+                           "!{o:u_slicer.second_full} || {o:u_slicer.second_copy} == {m:u_slicer.second_copy}",
+                           "!{o:u_slicer.head_full} || {o:u_slicer.head_copy} == {m:u_slicer.head_copy}"],
+        },
+        {
+            "name": "bubble_parity_everywhere",
+            "module": "tag_consumers",
+            "expect": "differ",
+            "edits": [("    wire entering_parity = pos_parity;\n", "    wire entering_parity = bubble_parity;\n")],
+            "qualified": {"eq_parity": "eq_valid", "dw_copy": "dw_valid"},
+            "differ": [r"u_cancel_equalize\.tags\[", rf"u_slicer\.parity_{sliced}", r"u_slicer\.second_copy",
+                       r"u_slicer\.head_copy"],
+            "outside_cone": ("entering_parity", ["eq_i", "eq_q", "eq_csi", "dw_data"]),
+        },
+        # The sequencer reads the copy bit of a decision word only with its valid bit
+        {
+            "name": "decision_copy_ignored",
+            "module": "ici_pass_sequencer",
+            "expect": "equal",
+            "edits": [("{dw_copy, dw_word}", "{dw_valid ? dw_copy : ~dw_copy, dw_word}")],
+            "qualified": {},
+            "differ": [],
+        },
+        {
+            "name": "decision_copy_inverted",
+            "module": "ici_pass_sequencer",
+            "expect": "differ",
+            "edits": [("{dw_copy, dw_word}", "{~dw_copy, dw_word}")],
+            "qualified": {},
+            "differ": [],
+        },
+    ]
+
+    # Mutant 27 is caught in the grade
+    if later == 0:
+        found += [
+            {
+                "name": "stage0_pop_without_reset",
+                "module": "ici_pass_sequencer",
+                "expect": "equal",
+                "edits": [("            stage0_pop <= 1'b0;\n", ""),
+                          ("                stage0_pop <= word_end;\n", ""),
+                          ("    assign rd_valid = stage0_read;\n",
+                           "    always @(posedge clk)\n        if (issue)\n            stage0_pop <= word_end;\n\n"
+                           "    assign rd_valid = stage0_read;\n")],
+                "qualified": {},
+                "differ": [r"stage0_pop", r"stage_pop"],
+            },
+            {
+                "name": "stage0_valid_reset_high",
+                "module": "ici_pass_sequencer",
+                "expect": "differ",
+                "edits": [("            stage0_valid <= 1'b0;\n", "            stage0_valid <= 1'b1;\n")],
+                "qualified": {},
+                "differ": [r"stage0_pop", r"stage_pop"],
+            },
+        ]
+
+    found += [
+        {
+            "name": "access_flag_without_reset",
+            "module": "ici_ring",
+            "expect": "equal",
+            "edits": [ring_flag_edit("                always @(posedge macro_clk)\n"
+                                     "                    access_flag <= load[m];", read_flags)],
+            "qualified": {},
+            # The flag and the gates it opens in macro 0 and the west half
+            "differ": [r"g_macro\[0\]\.access_flag", r"g_macro\[0\]\.u_gate_(sram|macro)\.", r"u_gate_west\."],
+        },
+        {
+            "name": "access_flag_reset_high",
+            "module": "ici_ring",
+            "expect": "differ",
+            "edits": [ring_flag_edit("                always @(posedge macro_clk or negedge rst_n)\n"
+                                     "                    if (!rst_n)\n"
+                                     "                        access_flag <= 1'b1;\n"
+                                     "                    else\n"
+                                     "                        access_flag <= load[m];", read_flags)],
+            "qualified": {},
+            # The flag and the gates it opens in macro 0 and the west half
+            "differ": [r"g_macro\[0\]\.access_flag", r"g_macro\[0\]\.u_gate_(sram|macro)\.", r"u_gate_west\."],
+        },
+    ]
+    for case in found:
+        case.update(modules_of[case["module"]])
+    return found
+
 
 SRAM_STUB = """(* blackbox *)
 module ici_sram_2048x64 (
@@ -205,7 +228,7 @@ def fail(message):
 
 def write_mutant(case, work):
     module = case["module"]
-    path = MODULES[module]["files"][-1]
+    path = case["files"][-1]
     source = (ROOT / path).read_text()
     for old, new in case["edits"]:
         count = source.count(old)
@@ -219,9 +242,10 @@ def write_mutant(case, work):
     (work / "mutant.v").write_text(source)
 
 
-def module_ports(module, work):
+def module_ports(case, work):
     """Port names, directions and widths, read by Yosys"""
-    files = [str(ROOT / f) for f in MODULES[module]["files"]]
+    module = case["module"]
+    files = [str(ROOT / f) for f in case["files"]]
     script = (f"read_verilog -sv {' '.join(files)}; read_verilog -sv sram_stub.v; "
               f"hierarchy -top {module}; proc; write_json ports.json")
     if run(["yosys", "-q", "-p", script], work / "ports.log", work) != 0:
@@ -255,9 +279,9 @@ def write_pair(module, ports, work):
     (work / "pair.v").write_text("\n".join(lines) + "\n")
 
 
-def flatten_pair(module, work):
+def flatten_pair(case, work):
     """Flattens both copies into one module, with every register and the SRAM pins as ports"""
-    files = [str(ROOT / f) for f in MODULES[module]["files"]]
+    files = [str(ROOT / f) for f in case["files"]]
     script = "; ".join([
         f"read_verilog -sv {' '.join(files)} mutant.v pair.v",
         "read_verilog -sv sram_stub.v",
@@ -291,7 +315,7 @@ def outside_cone(case, work):
     the changed copy, and returns the registers that the other outputs read"""
     module = case["module"]
     wire, outputs = case["outside_cone"]
-    files = [str(ROOT / f) for f in MODULES[module]["files"]]
+    files = [str(ROOT / f) for f in case["files"]]
     top = f"{module}_mutant"
     read = [f"read_verilog -sv {' '.join(files[:-1])} mutant.v", f"hierarchy -top {top}", "proc", "flatten",
             "chformal -remove", "opt_clean", f"select -assert-any w:{wire}"]
@@ -425,7 +449,7 @@ def write_harness(case, ports, pair_ports, cone, work):
     body.append("            assume (clk != past_clk);")
     body.append(f"        if (past_valid && rst_n && !clk_rose)")
     body.append(f"            assume ({stimulus} == past_stimulus);")
-    for name in MODULES[module]["quiet_in_reset"]:
+    for name in case["quiet_in_reset"]:
         body.append(f"        if (!rst_n)")
         body.append(f"            assume (!{name});")
     body.append("")
@@ -479,7 +503,7 @@ def failed_assertion(work):
     return f"; fails {line}"
 
 
-def prove(case, depth, work):
+def prove(case, depth, rtl, work):
     mode = "prove" if case["expect"] == "equal" else "bmc"
     sby = f"""[options]
 mode {mode}
@@ -498,7 +522,7 @@ prep -top harness
 [files]
 {work / 'pair.il'}
 {work / 'harness.sv'}
-{ROOT / 'rtl' / 'ici_reset_sync.v'}
+{ROOT / rtl / 'ici_reset_sync.v'}
 """
     (work / "proof.sby").write_text(sby)
     run(["sby", "-f", "proof.sby"], work / "sby.log", work)
@@ -509,29 +533,35 @@ prep -top harness
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(ROOT / "build" / "formal"))
-    parser.add_argument("--depth", type=int, default=10, help="induction depth in global clock steps")
+    parser.add_argument("--rtl", default="rtl", choices=sorted(SOURCES), help="source folder")
+    parser.add_argument("--depth", type=int, help="induction depth in global clock steps")
     parser.add_argument("--control-depth", type=int, default=40, help="search depth for the controls")
     parser.add_argument("cases", nargs="*", help="case names, all by default")
     args = parser.parse_args()
 
-    names = [case["name"] for case in CASES]
+    # The induction spans the sequencer from stage 0 to its tag outputs, two
+    # global steps a stage, and the grade has one stage more.
+    depth = args.depth or 10 + 2 * SOURCES[args.rtl]
+
+    found = cases(args.rtl)
+    names = [case["name"] for case in found]
     for name in args.cases:
         if name not in names:
             fail(f"no case {name}; cases are {', '.join(names)}")
     wrong = 0
-    for case in CASES:
+    for case in found:
         if args.cases and case["name"] not in args.cases:
             continue
         work = pathlib.Path(args.out).resolve() / case["name"]
         work.mkdir(parents=True, exist_ok=True)
         (work / "sram_stub.v").write_text(SRAM_STUB)
         write_mutant(case, work)
-        ports = module_ports(case["module"], work)
+        ports = module_ports(case, work)
         write_pair(case["module"], ports, work)
-        pair_ports = flatten_pair(case["module"], work)
+        pair_ports = flatten_pair(case, work)
         cone = outside_cone(case, work) if "outside_cone" in case else None
         registers, excluded, srams = write_harness(case, ports, pair_ports, cone, work)
-        status = prove(case, args.depth if case["expect"] == "equal" else args.control_depth, work)
+        status = prove(case, depth if case["expect"] == "equal" else args.control_depth, args.rtl, work)
         wanted = "PASS" if case["expect"] == "equal" else "FAIL"
         verdict = "as expected" if status == wanted else "WRONG"
         wrong += status != wanted

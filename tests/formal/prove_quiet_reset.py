@@ -9,27 +9,31 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import json  # noqa: E402
 
-from prove_mutants import MODULES, ROOT, run  # noqa: E402
+from prove_mutants import ROOT, SOURCES, modules, run  # noqa: E402
 
-# The proof of mutant 108 assumes that rd_valid and wr_valid stay low while
-# the ring's reset is low. Each is proved here on the module that drives it,
-# and the top is checked to give all three modules the same reset.
-CASES = [
-    {"name": "rd_valid_quiet", "module": "ici_pass_sequencer", "output": "rd_valid",
-     "files": MODULES["ici_pass_sequencer"]["files"], "expect": "PASS"},
-    {"name": "wr_valid_quiet", "module": "ici_input_writer", "output": "wr_valid",
-     "files": ["tb/models/sg13g2_slgcp_1.v", "rtl/ici_clock_gate.v", "rtl/ici_input_writer.v"],
-     "expect": "PASS"},
-    # Controls: the same proofs with the driving register reset to a non-zero
-    # value must fail.
-    {"name": "rd_valid_reset_high", "module": "ici_pass_sequencer", "output": "rd_valid",
-     "files": MODULES["ici_pass_sequencer"]["files"], "expect": "FAIL",
-     "edit": ("            stage0_read <= 1'b0;\n", "            stage0_read <= 1'b1;\n")},
-    {"name": "wr_valid_reset_high", "module": "ici_input_writer", "output": "wr_valid",
-     "files": ["tb/models/sg13g2_slgcp_1.v", "rtl/ici_clock_gate.v", "rtl/ici_input_writer.v"],
-     "expect": "FAIL",
-     "edit": ("            queue_count <= 3'd0;\n", "            queue_count <= 3'd1;\n")},
-]
+
+def cases(rtl):
+    """The proofs of mutants 108 of release 1.x and 104 of the grade assume
+    that rd_valid and wr_valid stay low while the ring's reset is low. Each is
+    proved here on the module that drives it, and the top is checked to give
+    all three modules the same reset."""
+    sequencer = modules(rtl)["ici_pass_sequencer"]["files"]
+    writer = ["tb/models/sg13g2_slgcp_1.v", f"{rtl}/ici_clock_gate.v", f"{rtl}/ici_input_writer.v"]
+    return [
+        {"name": "rd_valid_quiet", "module": "ici_pass_sequencer", "output": "rd_valid",
+         "files": sequencer, "expect": "PASS"},
+        {"name": "wr_valid_quiet", "module": "ici_input_writer", "output": "wr_valid",
+         "files": writer, "expect": "PASS"},
+        # Controls: the same proofs with the driving register reset to a
+        # non-zero value must fail.
+        {"name": "rd_valid_reset_high", "module": "ici_pass_sequencer", "output": "rd_valid",
+         "files": sequencer, "expect": "FAIL",
+         "edit": ("            stage0_read <= 1'b0;\n", "            stage0_read <= 1'b1;\n")},
+        {"name": "wr_valid_reset_high", "module": "ici_input_writer", "output": "wr_valid",
+         "files": writer, "expect": "FAIL",
+         "edit": ("            queue_count <= 3'd0;\n", "            queue_count <= 3'd1;\n")},
+    ]
+
 
 # The SRAM's read data is free: the proofs do not rest on it.
 SRAM_FREE = """module ici_sram_2048x64 (
@@ -53,9 +57,9 @@ def fail(message):
     sys.exit(f"prove_quiet_reset: {message}")
 
 
-def top_resets():
+def top_resets(rtl):
     """The net on each instance's rst_n in the top"""
-    source = (ROOT / "rtl" / "naivasha_ici.v").read_text()
+    source = (ROOT / rtl / "naivasha_ici.v").read_text()
     nets = {}
     for instance, module in SHARED_RESET.items():
         match = re.search(rf"\b{module}\b(?:\s*#\s*\((?:[^()]|\([^()]*\))*\))?\s+{instance}\s*\((.*?)\);",
@@ -116,6 +120,9 @@ def write_harness(case, ports, work):
 def prove(files, work):
     sby = "[options]\nmode prove\ndepth 4\nmulticlock on\n\n[engines]\nsmtbmc yices\n\n[script]\n"
     sby += "".join(f"read_verilog -formal -sv {name}\n" for name in files)
+    # The modules' own assertions are dropped, because the harness starts
+    # from any state and not from a reset.
+    sby += "chformal -remove\n"
     sby += "read_verilog -formal -sv harness.sv\nprep -top harness\n\n[files]\n"
     sby += "".join(f"{work / name}\n" for name in files + ["harness.sv"])
     (work / "proof.sby").write_text(sby)
@@ -127,14 +134,15 @@ def prove(files, work):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(ROOT / "build" / "formal_reset"))
+    parser.add_argument("--rtl", default="rtl", choices=sorted(SOURCES), help="source folder")
     args = parser.parse_args()
 
-    nets = top_resets()
+    nets = top_resets(args.rtl)
     shared = len(set(nets.values())) == 1
     print(f"top: rst_n of {', '.join(f'{i} = {n}' for i, n in nets.items())}: "
           f"{'one reset' if shared else 'NOT one reset'}")
     wrong = 0 if shared else 1
-    for case in CASES:
+    for case in cases(args.rtl):
         work = pathlib.Path(args.out).resolve() / case["name"]
         work.mkdir(parents=True, exist_ok=True)
         files = write_sources(case, work)
