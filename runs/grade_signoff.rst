@@ -70,9 +70,15 @@ The layout of 0ac1006 (RTL of 696e393, eight threads) gave:
    SIGNOFF FAIL naivasha_ici_114 (not signed off): 30 passed; failed: record
 
 Every check passed but the record check, which had no recorded figures for
-the new level to compare against. A second run of the same layout with
-``--record`` wrote them to ``runs/signoff.csv``. ``runs/excerpts/grade_first_signoff.txt``
-has the first run's report.
+the new level to compare against. A second whole run of the same layout with
+``--record`` wrote its 16 main figures to ``runs/signoff.csv``, the same as
+the first run's, and ended::
+
+   SIGNOFF PASS naivasha_ici_114: 30 passed; not applicable: rebuilt, levels, faults, record
+
+``runs/excerpts/grade_first_signoff.txt`` and
+``runs/excerpts/grade_record_signoff.txt`` hold the two reports. Neither run
+had ``--release``, since the grade's spares, views and release follow.
 
 .. list-table::
    :header-rows: 1
