@@ -287,3 +287,13 @@ design or the flow.
      - 0 (router and kit deck)
      - 0.68
      - ``grade_signoff.rst``
+   * - Grade, figures recorded
+     - 0ac1006 (RTL of 696e393)
+     - whole sign-off with ``--record``: SIGNOFF PASS
+     - +0.398
+     - 0
+     - +0.065
+     - 0
+     - 0 (router and kit deck)
+     - 0.68
+     - ``grade_signoff.rst``
