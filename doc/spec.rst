@@ -826,6 +826,13 @@ Equalized carrier (``eq_*``)                     11           12
 ``so_valid``                                     12           13
 ===============================================  ===========  =====
 
+The sequencer's rules hold at the new depth. The last pass still takes an
+output credit for each result at issue, and the 32 entries of the output
+buffer cover the 14 stages from issue to the buffer with room, so the credit
+count stays. The engine's clock enable covers the added stage, so the engine
+drains as before, and a pass still starts from the decisions counted as
+written, which the longer fetch reaches one cycle ahead of the stage-4 pop.
+
 A carrier issued in cycle c is offered on the south port from cycle c+14,
 against c+13 in release 1.2. The extra stage and the longer decision stalls
 at the four pass starts add 9 cycles to the 8K latency in all.
