@@ -325,8 +325,14 @@ spare-list:
 SIGNOFF_ARGS ?=
 
 # The grade's views come with its release, so its sign-off takes the routed
-# layout alone.
-SIGNOFF_INPUTS = $(RELEASE_SOURCES) $(RELEASE_LAYOUT) routed-picture $(if $(GRADE),,views)
+# layout alone, and release 1.2's final DEF, which its frozen check holds the
+# grade to.
+SIGNOFF_INPUTS = $(RELEASE_SOURCES) $(RELEASE_LAYOUT) routed-picture $(if $(GRADE),slot-reference,views)
+
+# Release 1.2's layout, built by a make of its own with the release's defaults
+.PHONY: slot-reference
+slot-reference:
+	@env $(addprefix -u ,$(GRADE_UNEXPORT)) $(MAKE) --no-print-directory GRADE= release-1-2
 
 signoff: $(SIGNOFF_INPUTS)
 	@status=0; \
