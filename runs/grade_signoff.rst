@@ -170,3 +170,19 @@ Own checks
 The power check's figures are from the layout of 0ac1006. Its sign-off
 counterpart, 14.713 mW over the whole workload test, counts the whole test
 and the SRAMs, as the integration notes explain for release 1.x.
+
+Clean rebuild
+-------------
+
+A clean checkout of 470c705, with an empty build folder, ran ``make
+grade-signoff THREADS=8``. It rebuilt release 1.2's layout for the frozen
+check and the grade from its RTL, with the same routed figures as the build
+above (router's setup +0.124 ns, hold +0.158 and +0.032 ns), and ended::
+
+   SIGNOFF PASS naivasha_ici_114: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The record check passed 18 of 18 items against the recorded figures, and
+every own check passed (power 4.9%, 19.9% and 4.50 pJ again). The whole
+target took 52 minutes. The lock check was not applicable there, since
+that folder has no lock to compare with.
+
