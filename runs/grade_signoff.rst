@@ -186,3 +186,13 @@ every own check passed (power 4.9%, 19.9% and 4.50 pJ again). The whole
 target took 52 minutes. The lock check was not applicable there, since
 that folder has no lock to compare with.
 
+
+On a replaced machine, a clean clone of 3fbbb53 (the same build inputs as
+470c705), with an empty build folder, first ran ``make signoff THREADS=8``:
+``SIGNOFF PASS naivasha_ici: 30 passed`` with ``--release``, every own check
+passed, and every view equal in size and SHA-256 to
+``runs/release_1_2_manifest.txt`` (22 minutes). ``make grade-signoff
+THREADS=8`` then ran in the same checkout, reusing release 1.2's layout from
+the first run, and ended ``SIGNOFF PASS naivasha_ici_114: 30 passed`` with
+record 18 of 18, setup +0.398 ns and hold +0.065 ns as recorded, and every
+own check passed (power 4.9%, 19.9% and 4.50 pJ; 20 minutes).
