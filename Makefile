@@ -47,6 +47,10 @@ RELEASE_ARGS :=
 BENCH_PERIOD_ARGS := +period_ns=8.75
 PICTURE := doc/naivasha_ici_114_placement.png
 ROUTED_PICTURE := doc/naivasha_ici_114_routed.png
+# Spare clusters go into the placed rows ahead of the tree, and every later
+# stage counts them.
+CTS_INPUT := place_spares
+GUARDED_STAGES := cts global_route detail_route eco final
 else ifeq ($(RELEASE),1.1)
 RELEASE_CONFIG := signoff/naivasha_ici_1_1.toml
 RELEASE_STAGE := spares
@@ -67,6 +71,8 @@ else
 $(error RELEASE is 1.1 or 1.2)
 endif
 PLACED_DEF ?= $(BUILD)/place.def
+CTS_INPUT ?= place
+GUARDED_STAGES ?=
 
 include $(FLOW_CONFIG)
 include tools/tools.mk
@@ -107,11 +113,17 @@ stage = mkdir -p $(LOGS); \
 		$(4) && echo "$$sum" > $(BUILD)/$(1).sum; \
 	fi
 
-# $(call layout_stage,NAME,SCRIPT,PREVIOUS)
-layout_stage = $(call stage,$(1),$(2) $(LAYOUT_FILES) $(BUILD)/$(3).odb,$(BUILD)/$(1).odb $(BUILD)/$(1).def,\
-	STAGE_INPUT=$(3) $(call run_layout,$(2),$(LOGS)/$(1).log))
+# A stage of GUARDED_STAGES runs its script under flow/spare_guard.tcl,
+# which then counts the spare clusters. $(call stage_script,NAME,SCRIPT)
+guard_files = $(if $(filter $(1),$(GUARDED_STAGES)),flow/spare_guard.tcl)
+stage_script = $(if $(filter $(1),$(GUARDED_STAGES)),GUARDED_STAGE=$(1) GUARDED_SCRIPT=$(2) \
+	$(call run_layout,flow/spare_guard.tcl,$(LOGS)/$(1).log),$(call run_layout,$(2),$(LOGS)/$(1).log))
 
-.PHONY: all cases synth floorplan pdn scan global_place stitch place cts global_route detail_route eco final gds spares spares-gds metal-trial \
+# $(call layout_stage,NAME,SCRIPT,PREVIOUS)
+layout_stage = $(call stage,$(1),$(2) $(call guard_files,$(1)) $(LAYOUT_FILES) $(BUILD)/$(3).odb,$(BUILD)/$(1).odb $(BUILD)/$(1).def,\
+	STAGE_INPUT=$(3) $(call stage_script,$(1),$(2)))
+
+.PHONY: all cases synth floorplan pdn scan global_place stitch place place_spares cts global_route detail_route eco final gds spares spares-gds metal-trial \
 	picture routed-picture views signoff ci-flow equivalence early check-floorplan
 
 all: gds
@@ -147,8 +159,13 @@ place: stitch
 	@$(call layout_stage,place,flow/detail_place.tcl,stitch)
 	@head -4 $(REPORTS_DIR)/place_timing.txt
 
-cts: place
-	@$(call layout_stage,cts,flow/clock_tree.tcl,place)
+# Grade: spare clusters in the placed rows
+place_spares: place
+	@$(call layout_stage,place_spares,flow/place_spares.tcl,place)
+	@sed -n '/^Clusters/,/^Reach/p' $(REPORTS_DIR)/place_spares.txt
+
+cts: $(CTS_INPUT)
+	@$(call layout_stage,cts,flow/clock_tree.tcl,$(CTS_INPUT))
 	@cat $(REPORTS_DIR)/cts_timing.txt
 
 global_route: cts
@@ -164,8 +181,8 @@ eco: detail_route
 	@cat $(REPORTS_DIR)/eco.txt
 
 final: eco
-	@$(call stage,final,flow/final.tcl $(LAYOUT_FILES) $(BUILD)/eco.odb,$(BUILD)/final.odb $(FINAL)/$(DESIGN_TOP).def $(FINAL)/$(DESIGN_TOP).v,\
-		STAGE_INPUT=eco $(call run_layout,flow/final.tcl,$(LOGS)/final.log))
+	@$(call stage,final,flow/final.tcl $(call guard_files,final) $(LAYOUT_FILES) $(BUILD)/eco.odb,$(BUILD)/final.odb $(FINAL)/$(DESIGN_TOP).def $(FINAL)/$(DESIGN_TOP).v,\
+		STAGE_INPUT=eco $(call stage_script,final,flow/final.tcl))
 	@cat $(REPORTS_DIR)/final.txt
 
 # $(call stream_gds,NAME,FOLDER)
@@ -316,6 +333,21 @@ spare-list:
 	@mkdir -p $(LOGS) $(REPORTS_DIR) && rm -f $(SPARE_LIST)
 	@SPARE_LIST=$(SPARE_LIST) $(call run_layout,scripts/spare_list.tcl,$(LOGS)/spare_list.log); \
 		status=$$?; sed -n '/^Nearest/,$$p' $(SPARE_LIST) 2>/dev/null; exit $$status
+
+# Spare clocks
+# On the routed layout, each cluster's clock under the gate that
+# SPARE_CLOCK_GATE names (the spare flops' own leaf, or the nearest leaf of
+# that gate with a free load) and the logic's reach to the clusters. It fails
+# on a cluster without such a clock within 150 um.
+SPARE_CLOCKS = $(REPORTS_DIR)/spare_clocks.txt
+
+.PHONY: spare-clocks
+spare-clocks:
+	$(call require_layout,$(CHECK_DEF))
+	@[ -n "$(SPARE_CLOCK_GATE)" ] || { echo "spare-clocks: SPARE_CLOCK_GATE names no clock gate"; exit 1; }
+	@mkdir -p $(LOGS) $(REPORTS_DIR) && rm -f $(SPARE_CLOCKS)
+	@SPARE_LIST=$(SPARE_CLOCKS) SPARE_CLOCK_GATE=$(SPARE_CLOCK_GATE) $(call run_layout,scripts/spare_list.tcl,$(LOGS)/spare_clocks.log); \
+		status=$$?; sed -n '/^Clock of/,$$p' $(SPARE_CLOCKS) 2>/dev/null; exit $$status
 
 # Sign-off of the release at the release bars, and the project's own checks.
 # Release 1.0's database is judged by signoff/naivasha_ici.toml once `make

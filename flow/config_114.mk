@@ -11,3 +11,7 @@ include flow/config.mk
 # address and write data paths only their 8.75 ns less the lead. So the lead
 # stays at least 0.9 ns, asked as 1.1 ns as before.
 SRAM_CLOCK_LEAD = 1.1
+
+# Spares
+# The spare flops' clock pins join the compute gate's clock.
+SPARE_CLOCK_GATE = u_gate_compute.u_cell

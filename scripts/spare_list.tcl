@@ -68,6 +68,7 @@ set rows {}
 set clusters [dict create]
 set flops 0
 set ties 0
+set cluster_flops [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match $spare_pattern $name]} continue
@@ -91,7 +92,10 @@ foreach inst [$block getInsts] {
     }
     lappend rows [list $cluster $name $cell $x $y $role]
     dict lappend clusters $cluster [list $x $y]
-    if {[is_flop $inst]} { incr flops }
+    if {[is_flop $inst]} {
+        incr flops
+        dict lappend cluster_flops $cluster $inst
+    }
 
     # A tie's loads
     set output [$inst findITerm L_LO]
@@ -184,6 +188,96 @@ foreach cluster [lsort [dict keys $clusters]] {
     }
 }
 
+# Clock of one gate at each cluster
+# With SPARE_CLOCK_GATE set, every cluster needs a clock under that gate
+# within the reach: its spare flops on a leaf of that gate, or a leaf of that
+# gate with a free load. The units' logic must lie within the reach of a
+# cluster as well.
+set gate_rows {}
+set reach_line ""
+if {[info exists env(SPARE_CLOCK_GATE)] && $env(SPARE_CLOCK_GATE) ne ""} {
+    set wanted $env(SPARE_CLOCK_GATE)
+    set reach 150.0
+    set centres [dict create]
+    foreach cluster [lsort [dict keys $clusters]] {
+        set points [dict get $clusters $cluster]
+        dict set centres $cluster [list \
+            [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+            [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+    }
+    foreach cluster [lsort [dict keys $clusters]] {
+        lassign [dict get $centres $cluster] cx cy
+
+        # The spare flops' own leaf
+        set flop_leaf "- - - - -"
+        set flop_ok 0
+        if {[dict exists $cluster_flops $cluster]} {
+            set flop_ok 1
+            set farthest 0
+            foreach flop [dict get $cluster_flops $cluster] {
+                set net [[$flop findITerm CLK] getNet]
+                set driver [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
+                if {$driver eq "NULL"} {
+                    set flop_ok 0
+                    continue
+                }
+                lassign [clock_root $net] port gate
+                lassign [centre [$driver getInst]] x y
+                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                set farthest [expr {max($farthest, $distance)}]
+                if {[string map {\\ {}} $gate] ne $wanted || $port eq ""} { set flop_ok 0 }
+                set flop_leaf [list [$net getName] [[$driver getInst] getName] [string map {\\ {}} $gate] \
+                    [llength [inputs_of $net]] [format %.1f $farthest]]
+            }
+        }
+
+        # The nearest leaf of the gate with a free load
+        set free_leaf "- - - -"
+        set free_ok 0
+        set best 1e9
+        foreach leaf $leaves {
+            lassign $leaf net driver loads position port gate
+            if {[string map {\\ {}} $gate] ne $wanted} continue
+            lassign $position x y
+            set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+            if {$distance < $best} {
+                set best $distance
+                set free_leaf [list $net $driver $loads [format %.1f $distance]]
+                set free_ok [expr {$distance <= $reach}]
+            }
+        }
+        set usable [expr {$flop_ok ? "flops" : ($free_ok ? "free leaf" : "NONE")}]
+        if {$usable eq "NONE"} { lappend findings "$cluster has no clock of $wanted within $reach um" }
+        lappend gate_rows [list $cluster {*}$flop_leaf {*}$free_leaf $usable]
+    }
+
+    # Reach of the units' logic
+    set worst 0
+    set far 0
+    set far_names {}
+    set logic 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller]} continue
+        set name [$inst getName]
+        if {![regexp {^_[0-9]+_$} $name] && ![string match u_* $name]} continue
+        incr logic
+        lassign [centre $inst] x y
+        set closest 1e9
+        dict for {cluster position} $centres {
+            lassign $position cx cy
+            set closest [expr {min($closest, hypot($x - $cx, $y - $cy))}]
+        }
+        set worst [expr {max($worst, $closest)}]
+        if {$closest > $reach} {
+            incr far
+            lappend far_names [format "%s (%.1f um)" [string map {\\ {}} $name] $closest]
+        }
+    }
+    set reach_line [format "Reach: %d logic cells, the farthest %.1f um from a cluster's centre, %d beyond %.0f um" $logic $worst $far $reach]
+    if {$far} { lappend findings "$far logic cells lie beyond $reach um of a cluster: [join [lrange $far_names 0 4] {, }]" }
+}
+
 # Report
 set report [open $env(SPARE_LIST) w]
 puts $report "Spare cells of $env(CHECK_DEF)"
@@ -203,6 +297,18 @@ foreach row $nearest {
     lassign $row cluster port net driver gate loads distance
     puts $report [format "%-10s %-6s %-30s %-30s %-40s %6s %12s" $cluster $port $net $driver [string map {\\ {}} $gate] $loads \
         [expr {$distance eq "-" ? "-" : [format %.1f $distance]}]]
+}
+if {[llength $gate_rows]} {
+    puts $report ""
+    puts $report "Clock of $env(SPARE_CLOCK_GATE) at each cluster: the spare flops' leaf, and the nearest leaf of that"
+    puts $report "gate with a free load, by Manhattan distance from the cluster's centre to the leaf driver"
+    puts $report [format "%-10s %-30s %-24s %-24s %5s %8s  %-30s %-24s %5s %8s  %s" Cluster "Flops' leaf net" Driver "Clock gate" \
+        Loads "Dist um" "Free leaf net" Driver Loads "Dist um" Usable]
+    foreach row $gate_rows {
+        puts $report [format "%-10s %-30s %-24s %-24s %5s %8s  %-30s %-24s %5s %8s  %s" {*}$row]
+    }
+    puts $report ""
+    puts $report $reach_line
 }
 set summary [format "%d spare cells in %d clusters, %d flops and %d ties, %d in use, %d clock leaves with a free load" \
     [llength $rows] [dict size $clusters] $flops $ties $used [llength $leaves]]
