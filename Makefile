@@ -43,7 +43,7 @@ RELEASE_LAYOUT := gds
 RELEASE_SOURCES :=
 RELEASE_COPY :=
 RELEASE_DESIGN := $(DESIGN_FILE)
-RELEASE_ARGS :=
+RELEASE_MANIFEST := runs/release_2_0_manifest.txt
 BENCH_PERIOD_ARGS := +period_ns=8.75
 PICTURE := doc/naivasha_ici_114_placement.png
 ROUTED_PICTURE := doc/naivasha_ici_114_routed.png
@@ -66,11 +66,13 @@ RELEASE_LAYOUT := release-1-2
 RELEASE_SOURCES := eco-sources-1-2 synth-1-2
 RELEASE_COPY := eco-sources-1-2
 RELEASE_DESIGN := eco/release_1_2/design.json
+RELEASE_MANIFEST := runs/release_1_2_manifest.txt
 ROUTED_PICTURE := doc/naivasha_ici_routed.png
 else
 $(error RELEASE is 1.1 or 1.2)
 endif
 PLACED_DEF ?= $(BUILD)/place.def
+RELEASE_MANIFEST ?=
 CTS_INPUT ?= place
 GUARDED_STAGES ?=
 
@@ -86,7 +88,8 @@ SYNTH_REPORTS = $(BUILD)/synth
 FINAL = $(BUILD)/final
 
 # Project checks that sign-off runs with, as make targets
-OWN_CHECKS ?= power scan-sim xcheck clock-report gate-rules proofs random-start
+OWN_CHECKS ?= power scan-sim xcheck clock-report gate-rules proofs random-start \
+	$(if $(GRADE),spare-clocks) $(if $(RELEASE_MANIFEST),release-manifest)
 
 # The layout reads the SDC in its flow mode, with scan_en and test_mode free.
 SIGNOFF_MODE = flow
@@ -271,10 +274,12 @@ routed-picture: $(RELEASE_LAYOUT)
 # written in a session of its own, and the corners run from slow to fast, which the
 # read-back check of the Liberty files relies on.
 VIEWS_DIR = $(BUILD)/views
+# The views' file names carry the grade, and the cell inside stays naivasha_ici.
+VIEW_NAME = $(if $(GRADE),$(DESIGN_TOP)_$(GRADE),$(DESIGN_TOP))
 VIEW_STAGE = $(RELEASE_STAGE)
 VIEW_SOURCE = $(BUILD)/$(RELEASE_STAGE)
 # The spare list marks the spares that a metal-only change uses.
-VIEW_SPARE_USE = $(if $(filter spares,$(RELEASE_STAGE)),,$(VIEW_SOURCE)/spare_use.txt)
+VIEW_SPARE_USE = $(if $(filter spares final,$(RELEASE_STAGE)),,$(VIEW_SOURCE)/spare_use.txt)
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_LIBS_slow_1p08V_125C = $(CELL_SLOW_LIB) $(SRAM_SLOW_LIB)
 VIEW_LIBS_typ_1p20V_25C = $(CELL_TYP_LIB) $(SRAM_TYP_LIB)
@@ -282,15 +287,15 @@ VIEW_LIBS_fast_1p32V_m40C = $(CELL_FAST_LIB) $(SRAM_FAST_LIB)
 # Wire capacitance of the max, nominal and min RC against the platform's
 # nominal extraction, the spread that sign-off takes for this kit
 VIEW_CAP_SCALES = slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88
-export VIEWS_DIR VIEW_CAP_SCALES VIEW_STAGE
+export VIEWS_DIR VIEW_CAP_SCALES VIEW_STAGE VIEW_NAME
 
 # The chip times scan shift as well, so both modes get constraints.
 VIEW_MODES = func shift
-VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.lef .v .gds $(foreach mode,$(VIEW_MODES),_$(mode).sdc) _chains.txt _spares.txt \
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(VIEW_NAME),.lef .v .gds $(foreach mode,$(VIEW_MODES),_$(mode).sdc) _chains.txt _spares.txt \
 	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
 # The manifest lets a rebuild be compared with a release, file by file.
-VIEW_MANIFEST = $(VIEWS_DIR)/$(DESIGN_TOP)_manifest.txt
-VIEW_INPUTS = Makefile flow/view_*.tcl flow/setup.tcl flow/config.mk scripts/lef_antenna.py scripts/view_manifest.py scripts/spare_list.tcl \
+VIEW_MANIFEST = $(VIEWS_DIR)/$(VIEW_NAME)_manifest.txt
+VIEW_INPUTS = Makefile flow/view_*.tcl flow/setup.tcl $(FLOW_CONFIG_FILES) scripts/lef_antenna.py scripts/view_manifest.py scripts/spare_list.tcl \
 	$(SDC_FILE) $(BUILD)/$(VIEW_STAGE).odb \
 	$(addprefix $(VIEW_SOURCE)/$(DESIGN_TOP),.def .v .gds) $(VIEW_SPARE_USE) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
 	$(RCX_RULES) $(foreach corner,$(VIEW_CORNERS),$(VIEW_LIBS_$(corner)))
@@ -301,26 +306,35 @@ view_session = { SIGNOFF_MODE=func VIEW_CORNER_LIBS='$(foreach corner,$(3),$(cor
 	$(call run_layout,flow/view_$(1).tcl,$(LOGS)/views_$(2).log); }
 
 views_command = rm -f $(REPORTS_DIR)/views.txt && rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR) \
-	&& cp $(VIEW_SOURCE)/$(DESIGN_TOP).v $(VIEW_SOURCE)/$(DESIGN_TOP).gds $(VIEWS_DIR) \
+	&& cp $(VIEW_SOURCE)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(VIEW_NAME).v && cp $(VIEW_SOURCE)/$(DESIGN_TOP).gds $(VIEWS_DIR)/$(VIEW_NAME).gds \
 	&& $(call view_session,spef,spef) \
 	&& $(call view_session,lef,lef) \
 	&& python3 scripts/lef_antenna.py $(BUILD)/views_abstract.lef $(VIEW_SOURCE)/$(DESIGN_TOP).def --tech $(TECH_LEF) \
-		--lef $(CELL_LEF) $(SRAM_LEF) --out $(VIEWS_DIR)/$(DESIGN_TOP).lef --report $(REPORTS_DIR)/views.txt >/dev/null \
+		--lef $(CELL_LEF) $(SRAM_LEF) --out $(VIEWS_DIR)/$(VIEW_NAME).lef --report $(REPORTS_DIR)/views.txt >/dev/null \
 	$(foreach corner,$(VIEW_CORNERS),&& $(call view_session,liberty,liberty_$(corner),$(corner))) \
 	$(foreach mode,$(VIEW_MODES),&& $(call view_session,sdc,sdc_$(mode),$(VIEW_CORNERS),SIGNOFF_MODE=$(mode))) \
 	&& $(call view_session,scan,scan) \
-	&& CHECK_DEF=$(VIEW_SOURCE)/$(DESIGN_TOP).def SPARE_LIST=$(VIEWS_DIR)/$(DESIGN_TOP)_spares.txt SPARE_USE=$(VIEW_SPARE_USE) \
+	&& CHECK_DEF=$(VIEW_SOURCE)/$(DESIGN_TOP).def SPARE_LIST=$(VIEWS_DIR)/$(VIEW_NAME)_spares.txt SPARE_USE=$(VIEW_SPARE_USE) \
+		SPARE_CLOCK_GATE=$(SPARE_CLOCK_GATE) \
 		$(call run_layout,scripts/spare_list.tcl,$(LOGS)/views_spares.log) \
-	&& $(call view_session,check,check_lef,,VIEW_FILE=$(VIEWS_DIR)/$(DESIGN_TOP).lef) \
-	$(foreach corner,$(VIEW_CORNERS),&& $(call view_session,check,check_$(corner),,VIEW_FILE=$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib)) \
-	$(foreach mode,$(VIEW_MODES),&& $(call view_session,check,check_sdc_$(mode),$(firstword $(VIEW_CORNERS)),VIEW_FILE=$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc)) \
-	&& $(call view_session,check,check_chains,,VIEW_FILE=$(VIEWS_DIR)/$(DESIGN_TOP)_chains.txt) \
+	&& $(call view_session,check,check_lef,,VIEW_FILE=$(VIEWS_DIR)/$(VIEW_NAME).lef) \
+	$(foreach corner,$(VIEW_CORNERS),&& $(call view_session,check,check_$(corner),,VIEW_FILE=$(VIEWS_DIR)/$(VIEW_NAME)_$(corner).lib)) \
+	$(foreach mode,$(VIEW_MODES),&& $(call view_session,check,check_sdc_$(mode),$(firstword $(VIEW_CORNERS)),VIEW_FILE=$(VIEWS_DIR)/$(VIEW_NAME)_$(mode).sdc)) \
+	&& $(call view_session,check,check_chains,,VIEW_FILE=$(VIEWS_DIR)/$(VIEW_NAME)_chains.txt) \
 	&& python3 scripts/view_manifest.py write $(VIEW_MANIFEST) \
 	&& python3 scripts/view_manifest.py check $(VIEW_MANIFEST) $(VIEW_FILES) --report $(REPORTS_DIR)/views.txt >/dev/null
 
 views: $(RELEASE_LAYOUT)
 	@$(call stage,views,$(VIEW_INPUTS),$(VIEW_FILES) $(VIEW_MANIFEST) $(REPORTS_DIR)/views.txt,$(views_command))
 	@cat $(REPORTS_DIR)/views.txt
+
+# Views against the release
+# Every view of this build against the manifest committed with the release,
+# by size and SHA-256.
+.PHONY: release-manifest
+release-manifest:
+	@[ -n "$(RELEASE_MANIFEST)" ] || { echo "release-manifest: this release has no committed manifest"; exit 1; }
+	@python3 scripts/view_manifest.py compare $(VIEW_MANIFEST) $(RELEASE_MANIFEST)
 
 # Spare cells
 # Every spare cell by cluster, and the clock leaves near each cluster that
@@ -356,10 +370,9 @@ spare-clocks:
 # that moves the main figures.
 SIGNOFF_ARGS ?=
 
-# The grade's views come with its release, so its sign-off takes the routed
-# layout alone, and release 1.2's final DEF, which its frozen check holds the
-# grade to.
-SIGNOFF_INPUTS = $(RELEASE_SOURCES) $(RELEASE_LAYOUT) routed-picture $(if $(GRADE),slot-reference,views)
+# The grade's sign-off also reads release 1.2's final DEF, which its frozen
+# check holds the grade to.
+SIGNOFF_INPUTS = $(RELEASE_SOURCES) $(RELEASE_LAYOUT) routed-picture views $(if $(GRADE),slot-reference)
 
 # Release 1.2's layout, built by a make of its own with the release's defaults
 .PHONY: slot-reference
@@ -719,7 +732,7 @@ slot-pins: release-1-2
 # make grade-TARGET runs TARGET with GRADE=114, into the grade's build folder.
 # The variables that this make exports and a default may not override are
 # taken out of the environment first, so that the grade's own apply.
-GRADE_UNEXPORT = RTL_FILES CHECK_DEF CHECK_NETLIST POWER_ACTIVITY_WORKLOAD POWER_ACTIVITY_PARTIAL POWER_ACTIVITY_IDLE
+GRADE_UNEXPORT = RTL_FILES CHECK_DEF CHECK_NETLIST POWER_ACTIVITY_WORKLOAD POWER_ACTIVITY_PARTIAL POWER_ACTIVITY_IDLE SPARE_CLOCK_GATE
 
 grade-%:
 	@env $(addprefix -u ,$(GRADE_UNEXPORT)) $(MAKE) --no-print-directory GRADE=114 $*

@@ -51,10 +51,10 @@ if {[file exists $report_file]} {
 set report [open $report_file a]
 
 proc check_liberty {} {
-    global view top text earlier report signal_ports
+    global view top text earlier report signal_ports env
     read_liberty $view
     set library [file rootname [file tail $view]]
-    set corner [string range $library [string length $top]+1 end]
+    set corner [string range $library [string length $env(VIEW_NAME)]+1 end]
     set cell [get_lib_cells -quiet $library/$top]
     if {$cell eq ""} {
         fail "no cell $top in library $library"
@@ -307,14 +307,14 @@ proc check_lef {} {
 
 proc check_sdc {} {
     global view text report env top
-    if {![regexp "^[string map {. \\.} $top]_(func|shift)\\.sdc\$" [file tail $view] -> mode]} {
+    if {![regexp "^[string map {. \\.} $env(VIEW_NAME)]_(func|shift)\\.sdc\$" [file tail $view] -> mode]} {
         fail "the name gives no mode, func or shift"
     }
     if {[dict size $env(VIEW_CORNER_LIBS)] != 1} {
         fail "the constraints are read back at one corner"
     }
     set corner [lindex $env(VIEW_CORNER_LIBS) 0]
-    read_spef $env(VIEWS_DIR)/${top}_$corner.spef
+    read_spef $env(VIEWS_DIR)/$env(VIEW_NAME)_$corner.spef
     read_sdc $view
     set periods {}
     foreach clock {clk hclk} {
@@ -358,7 +358,7 @@ proc check_chains {} {
     global view top text report env
 
     # Scan flops of the final netlist, with the escape of their names removed
-    set file [open $env(VIEWS_DIR)/$top.v]
+    set file [open $env(VIEWS_DIR)/$env(VIEW_NAME).v]
     set netlist [read $file]
     close $file
     set netlist_flops {}
@@ -369,7 +369,7 @@ proc check_chains {} {
         }
     }
 
-    read_lef -library $env(VIEWS_DIR)/$top.lef
+    read_lef -library $env(VIEWS_DIR)/$env(VIEW_NAME).lef
     set master [[ord::get_db] findMaster $top]
     if {$master eq "NULL"} {
         fail "the LEF view has no macro $top"

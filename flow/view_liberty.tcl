@@ -10,7 +10,7 @@ foreach lib $libs {
     read_liberty $lib
 }
 read_db $env(RESULTS_DIR)/$env(VIEW_STAGE).odb
-read_spef $env(VIEWS_DIR)/$env(DESIGN_TOP)_$corner.spef
+read_spef $env(VIEWS_DIR)/$env(VIEW_NAME)_$corner.spef
 
 # write_timing_model counts the input ports' driving cell into every arc, so
 # the model is written from a copy of the constraints without set_driving_cell.
@@ -34,7 +34,7 @@ close $file
 set clock_tree_built 1
 read_sdc $constraints
 
-set name $env(DESIGN_TOP)_$corner
+set name $env(VIEW_NAME)_$corner
 write_timing_model -library_name $name $env(VIEWS_DIR)/$name.lib
 
 # The model's area is the sum of the instances, about 7% below the outline

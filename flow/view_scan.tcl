@@ -137,6 +137,6 @@ if {[dict size $seen] != $scan_flops} {
     error "[dict size $seen] of $scan_flops scan flops are on a chain"
 }
 
-set file [open $env(VIEWS_DIR)/${top}_chains.txt w]
+set file [open $env(VIEWS_DIR)/$env(VIEW_NAME)_chains.txt w]
 puts -nonewline $file $text
 close $file

@@ -13,7 +13,7 @@ dict for {corner libs} $env(VIEW_CORNER_LIBS) {
 }
 read_db $env(RESULTS_DIR)/$env(VIEW_STAGE).odb
 foreach corner $corners {
-    read_spef -corner $corner $env(VIEWS_DIR)/$env(DESIGN_TOP)_$corner.spef
+    read_spef -corner $corner $env(VIEWS_DIR)/$env(VIEW_NAME)_$corner.spef
 }
 
 # Behind the tree the port budgets count from the register nearest the mean
@@ -21,4 +21,4 @@ foreach corner $corners {
 # reference pin.
 set clock_tree_built 1
 read_sdc $env(SDC_FILE)
-write_sdc -no_timestamp $env(VIEWS_DIR)/$env(DESIGN_TOP)_$env(SIGNOFF_MODE).sdc
+write_sdc -no_timestamp $env(VIEWS_DIR)/$env(VIEW_NAME)_$env(SIGNOFF_MODE).sdc

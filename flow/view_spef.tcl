@@ -21,7 +21,7 @@ set nets [regexp -all -line {^\*D_NET } $text]
 
 set report [open $env(REPORTS_DIR)/views.txt a]
 dict for {corner scale} $env(VIEW_CAP_SCALES) {
-    set spef [open $env(VIEWS_DIR)/$env(DESIGN_TOP)_$corner.spef w]
+    set spef [open $env(VIEWS_DIR)/$env(VIEW_NAME)_$corner.spef w]
     puts -nonewline $spef [string replace $text $at [expr {$at + [string length $unit] - 1}] "*C_UNIT $scale PF"]
     close $spef
     puts $report "spef $corner: $nets nets, wire capacitance $scale times the nominal extraction"

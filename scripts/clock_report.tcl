@@ -8,7 +8,9 @@ source [file join [file dirname [info script]] read_layout.tcl]
 set corner $env(CLOCK_CORNER)
 set lead_limit 0.9
 
-# Unused spare flops have their clock pin tied low and are left out.
+# Unused spare flops are left out. Release 1.x ties their clock pin low, and
+# the grade hangs them on clk_active held in reset, where they start and end
+# no path whose skew matters.
 
 # Arrivals are taken without the SDC's derates, so that they give the tree
 # as built. Without a tree the clocks still propagate, through the gates and

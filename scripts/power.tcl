@@ -21,8 +21,9 @@ proc failure {text} {
 
 # Flops without a clock
 # A flop that no clock reaches has no clock power in the figures, so it would
-# go unnoticed. Unused spare flops have their clock pin tied low and are left
-# out.
+# go unnoticed. Unused spare flops are left out of this count, since release
+# 1.x ties their clock pin low. The grade's are clocked, and their power is
+# in the figures like any other flop's.
 set spare_flops 0
 set flops 0
 set unclocked {}

@@ -10,7 +10,9 @@ from collections import defaultdict
 CHAINS = 9
 COMPUTE_CHAINS = range(0, 8)
 FABRIC_CHAIN = 8
-# Spare flops stay off the chains, and only their names set them apart.
+# Spare flops stay off the chains, and only their names set them apart. They
+# are plain flops held in reset, clocked or not, so a chain through them
+# would test nothing.
 SPARE_PATTERN = "spare_*"
 
 

@@ -200,9 +200,10 @@ module xcheck_tb;
   // Clock sweep
   // scan_en opens every clock gate through its SCE pin, so the clock pin of
   // every flop must then rise from 0 to 1. The outputs are no longer judged, as
-  // the flops shift. Unused spare flops have their clock tied low and are
-  // left out by name. Spare flops in use come as +used_spares=NAME,NAME and
-  // are judged as any other flop.
+  // the flops shift. Unused spare flops are left out by name. They hang on
+  // clk_active held in reset by their own tie and drive nothing, so no
+  // output can see them. Spare flops in use come as +used_spares=NAME,NAME
+  // and are judged as any other flop.
   event judge_flops;
   int flops_clocked;
   int flops_unclocked;
