@@ -651,10 +651,14 @@ status-mutants: eco-sources-1-2
 # The simulator starts RTL registers at X rather than at random values, and the
 # reset clears X at time 0, so these runs are built with Verilator as the
 # sign-off bench is.
-# The grade's added registers move every seed's start, so it takes seed 53,
-# which starts as seed 49 does for release 1.2.
+# The grade runs seeds 7, 49 and 53 with tests/reset_level_start.sv, which
+# makes every asynchronous reset act on its level from time zero, as the flops
+# do in silicon. The simulator applies such a reset only on an edge, so without
+# the model seeds 37 and 49 start with the compute reset low and no edge to
+# come, and leave reset with the slicer's buffer still full.
 RANDOM_START_DIR = $(BUILD)/random_start
-RANDOM_START_SEEDS ?= $(if $(GRADE),7 53,7 49)
+RANDOM_START_SEEDS ?= $(if $(GRADE),7 49 53,7 49)
+RANDOM_START_MODEL ?= $(if $(GRADE),tests/reset_level_start.sv)
 ECO_DESIGN = eco/design.json
 ifneq ($(GRADE),)
 RANDOM_DESIGN = $(DESIGN_FILE)
@@ -674,8 +678,8 @@ random_bench = verilator --binary --timing --x-initial unique -Wno-fatal -Wno-li
 
 .PHONY: random-start random-sweep
 random-start: $(RELEASE_COPY)
-	@rm -rf $(RANDOM_START_DIR) && mkdir -p $(RANDOM_START_DIR)
-	@$(call random_bench,$(RANDOM_START_DIR))
+	@rm -rf $(RANDOM_START_DIR) && mkdir -p $(RANDOM_START_DIR)$(if $(RANDOM_START_MODEL), && echo "random start: asynchronous resets modelled as level-sensitive from time zero by $(RANDOM_START_MODEL) because the simulator applies them only on an edge")
+	@$(call random_bench,$(RANDOM_START_DIR),$(RANDOM_START_MODEL))
 	@failed=0; for seed in $(RANDOM_START_SEEDS); do \
 		log=$(RANDOM_START_DIR)/smoke_seed$$seed.log; \
 		$(RANDOM_START_DIR)/obj/bench +verilator+rand+reset+2 +verilator+seed+$$seed +test=smoke $(BENCH_PERIOD_ARGS) > $$log 2>&1; \
