@@ -16,17 +16,17 @@ naivasha_ici,timed_endpoints,23539
 naivasha_ici,wire_length_um,2.97967e+06
 naivasha_ici_114,bench_cycles,71928
 naivasha_ici_114,bench_latency_cycles,27696
-naivasha_ici_114,cell_area_um2,676831
+naivasha_ici_114,cell_area_um2,693500
 naivasha_ici_114,core_area_um2,6.62886e+06
 naivasha_ici_114,die_area_um2,6.77194e+06
 naivasha_ici_114,excepted_endpoints,3756
 naivasha_ici_114,exceptions,14
-naivasha_ici_114,hold_slack_ns,0.064954
+naivasha_ici_114,hold_slack_ns,0.084293
 naivasha_ici_114,max_delays_ns,69.5833
 naivasha_ici_114,multicycles,3
 naivasha_ici_114,period_ns,8.75
-naivasha_ici_114,power_mw,14.7125
-naivasha_ici_114,setup_slack_ns,0.397518
+naivasha_ici_114,power_mw,15.5074
+naivasha_ici_114,setup_slack_ns,0.563174
 naivasha_ici_114,synth_cells,35844
 naivasha_ici_114,timed_endpoints,23679
-naivasha_ici_114,wire_length_um,3.06465e+06
+naivasha_ici_114,wire_length_um,3.07412e+06
