@@ -866,6 +866,39 @@ has 12 pJ a cycle, or 1.37 mW at 114.29 MHz. On the routed layout of
 idle (4.9%), or 4.50 pJ a cycle, against 19.8%, 4.8% and 4.25 pJ for
 release 1.2 at 91.43 MHz.
 
+Spare cells of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade carries release 1.1's clusters, with the same 14-cell mix, grid
+rule and names, but they are placed by the flow rather than added to a
+finished layout. The spare stage runs between the place stage and the clock
+tree. It must come after the place stage, whose constant-net pass would join
+each cluster's tied pins to one constant net and delete its ties. It legalizes
+the clusters into free sites of the placed rows with every other cell locked.
+The grid counts each clock gate at the middle of its loads, where the tree
+stage then moves it, so the ring's SRAM gates at the east end are covered as
+well. On the grade this gives 21 x 4 tiles of 220.1 x 168.2 um and 58
+clusters, 812 cells, with every logic cell within 142 um of a cluster.
+
+Each spare flop's clock pin joins ``clk_active``, the root gate's clock,
+before the tree is built. The flops stop with the engine in idle, the tree
+balances them with the registers under that gate, and a fix that needs a
+register under the root gate finds one already clocked in its cluster. Every
+other input is tied low as in release 1.1, so an unused spare flop is held in
+reset and its output stays open. Spares and tie nets are dont_touch, flops
+included, and every stage after the spare stage counts each cluster's cells,
+tie loads and flop clocks and stops on any change. We chose the clocked
+flops over keeping a free ``clk_active`` leaf near each cluster. They cost
+about 5% of full-load power and nothing in idle, against an estimated 1 to 2%
+for free leaves, which would leave every flop fix to be timed in its clock
+(``runs/grade_spares.rst``).
+
+A fix that needs a register under another gate, such as a unit's pipeline
+gate, must still join a leaf of that gate with a free load, as in release
+1.1. The grade's spare list gives, for each cluster, the leaf of its spare
+flops and the nearest ``clk_active`` leaf with a free load, besides the
+nearest free leaf of each clock port.
+
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
