@@ -422,3 +422,76 @@ numbered G1 to G6 within this release.
          ``tests/xcheck_114_tb.sv`` and
          ``signoff/naivasha_ici_114.common.toml``.
        * The integration notes (114.29 MHz grade).
+
+Release 2.0 spares, views and release
+-------------------------------------
+
+The plan for the grade's spares, hand-off views and release run was reviewed
+against the requirements, the earlier findings, the grade's run records, its
+flow scripts and release 1.2's integration notes. The spares' area (about
+0.2% of the core), their idle power behind the root gate, their place off the
+scan chains and the frozen pin-out held. The findings are G7 to G9a.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G7
+     - Spares legalized with the logic in the place stage meet its
+       constant-net pass first. The pass follows every tie through its
+       buffers and inverters, deletes them and joins all tied pins to one
+       constant net, so each cluster would lose its inverters, its
+       ``buf_8`` and its own ties.
+     - serious
+     - The spare stage runs after the place stage and before the clock
+       tree, and legalizes the clusters into the placed rows. Spares and
+       tie nets are dont_touch, and every later stage counts each
+       cluster's cells, tie loads and flop clocks and stops on a change.
+     - The count after the tree, global route, detailed route, ECO and
+       final stages (0 findings on the grade). On a scratch copy with the
+       stage ahead of the place stage, the count stopped the flow with 508
+       findings, the ties among them (``runs/grade_spares.rst``).
+   * - G8
+     - A free load under any gate is no usable clock for a spare flop. A
+       used flop must hang under the same innermost gate as the register
+       it implements, and near the east clusters the only leaves are under
+       the per-macro gates of rings 3 and 4.
+     - serious
+     - The spare flops' clock pins join ``clk_active`` before the tree,
+       which balances them. The cost against keeping a free
+       ``clk_active`` leaf near each cluster is in the run record.
+     - ``make grade-spare-clocks`` on the routed layout: 58 of 58 clusters
+       with their flops on a leaf of ``u_gate_compute``. Against release
+       1.1's layout it fails, 41 of 63 clusters having no ``clk_active``
+       clock within 150 um.
+   * - G9
+     - ``signoff run --release`` measures neither the power ratios and idle
+       energy, nor the access-rule proof behind the multicycle, nor scan
+       shift or the x-check, and the spares change the clock tree, so the
+       figures of the layout without spares no longer stand.
+     - serious
+     - The release is a clean-checkout ``make grade-signoff`` that builds
+       the views, runs every own check on the layout with spares and ends
+       in ``--release``, with the views equal to the committed manifest.
+     - The release run in ``runs/grade_release.rst``.
+   * - G9a
+     - Lesser items:
+
+       * The recorded figures come from the layout without spares, which
+         move cell area by about 2%.
+       * The views must include the spare list with each cluster's nearest
+         free leaf and its gate.
+     - minor
+     - * One sign-off run with ``--record`` after the first whole run with
+         spares, before the release run.
+       * The grade's spare list gives each cluster's flop leaf and nearest
+         free ``clk_active`` leaf with its gate.
+     - * The first run with spares failed record alone (cell area
+         693,500 against 676,831 um2, power 15.507 against 14.713 mW),
+         and the recorded run is in ``runs/grade_release.rst``.
+       * ``naivasha_ici_114_spares.txt`` in the views.

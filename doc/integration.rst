@@ -44,28 +44,136 @@ the test program does not reach this one.
 ----------------
 
 Release 2.0 is a faster grade of the block for demodulators that serve
-10 MHz DVB-T2 channels. It is the level ``naivasha_ici_114``, and its top
-module is still ``naivasha_ici``. The grade drops into release 1.2's slot.
-Its outline, ports, pin positions and pin order are release 1.2's, and the
-grade's sign-off holds them to release 1.2's final layout. Function and
-registers are release 1.2's too.
+10 MHz DVB-T2 channels. It is the level ``naivasha_ici_114``, and its cell
+and top module are still ``naivasha_ici``. The grade drops into release
+1.2's slot. Its outline, ports, pin positions and pin order are release
+1.2's, and the grade's sign-off holds them to release 1.2's final layout.
+Function and registers are release 1.2's too. The figures in this section
+come from the grade's release run (``runs/grade_release.rst``).
 
-The chip must drive ``clk`` at 8.75 ns (114.29 MHz) and meet stream input and
-output delays of 3.5 ns, 40% of that period, at the block's pins. ``hclk``,
-the 10.4 ns AHB budgets and scan shift at 40 ns stay as Clocks and Port
-timing give them.
+Both grades carry the cell name ``naivasha_ici``, so a chip holds one grade
+at a time. A chip swaps grades by swapping the whole set of views. The
+grade's views are named ``naivasha_ici_114*`` (for example
+``naivasha_ici_114_slow_1p08V_125C.lib``) and are written by ``make
+grade-views`` into ``build/naivasha_ici_114/views/``, so the two sets cannot
+be mixed up in a file list. ``runs/release_2_0_manifest.txt`` gives each
+grade view's size and SHA-256. Everything under Views below holds for the
+grade's set, with the grade's figures.
 
-``ID`` reads 0x49434922 in both parts, since the testbench checks it
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.2
+     - Grade
+   * - ``clk`` period
+     - 10.9375 ns (91.43 MHz)
+     - 8.75 ns (114.29 MHz)
+   * - ``clk`` setup uncertainty
+     - 0.33 ns
+     - 0.2625 ns
+   * - Stream input and output delays (``si_*``, ``so_*``)
+     - 4.4 ns
+     - 3.5 ns
+   * - ``hclk``, AHB delays, scan shift
+     - 20.8333 ns, 10.4 ns, 40 ns
+     - unchanged
+
+The chip must meet the 3.5 ns stream budgets at the block's pins. Port
+budgets follow the clock tree, as under Port timing.
+
+The only path through the block runs from ``si_start`` to ``si_ready``,
+since only a start carrier waits for a free symbol record (interface
+document, Carrier stream). It passes five cells, the two port buffers among
+them. Its budget is what the two
+3.5 ns port delays leave of the period, 1.49 ns after uncertainty, against
+1.81 ns in release 1.2. On the routed layout at the slow corner it takes
+0.93 ns from the pin to the pin, 0.33 ns of which is a hold delay cell on
+``si_start``, with 0.31 ns of slack (``make grade-paths``). The neighbours
+must not add logic between this pair of pins in the same cycle.
+
+Input throttle
+~~~~~~~~~~~~~~
+
+Each SRAM is accessed at most on every other edge in the grade, so a ring
+write waits a cycle after any access to its SRAM, and a read waits a cycle
+when the writer takes its SRAM. With ``so_ready`` high and clean framing
+this does not show at the ports. ``si_ready`` stays high throughout the
+testbench's ``workload`` and ``latency8k`` runs. Under output backpressure
+or framing errors the write queue fills more often, and ``si_ready`` falls
+for a few more cycles than in release 1.2: 192 against 107 cycles in the
+``framing`` run, 4 against 0 in the ``backpressure`` run. Channel estimation
+must hold its carrier while ``si_ready`` is low, as it must in release 1.2.
+
+Identification
+~~~~~~~~~~~~~~
+
+``ID`` reads 0x49434922 in both grades, since the testbench checks it
 whole. Software therefore cannot tell the grades apart by ``ID``. The chip
 needs its own identification for that, for example a chip-level register
 that firmware reads.
 
 ``STATUS.LENGTH`` is an ordinary register in the grade, so it is on the scan
 chains and the test program reaches it. In release 1.2 it is the spare flop
-``spare_c16_dff0`` off the chains (see Scan), so the grade's chains differ.
+``spare_c16_dff0`` off the chains (see Scan), so the grade's chain
+description differs.
 
-The grade's views come with its release, which is not made yet. Until then
-the views, pin coordinates and figures in this document are release 1.2's.
+Spares of the grade
+~~~~~~~~~~~~~~~~~~~
+
+The grade carries 812 spare cells in 58 clusters of release 1.1's 14-cell
+mix, and every logic cell lies within 150 um of a cluster (142 um at most).
+They are placed by the flow before the clock tree. Each spare flop's clock
+pin is on ``clk_active``, the root gate's clock, on a leaf that the tree
+balanced. Its other inputs are tied low, so it is held in reset and its
+output is open. A fix that needs a register under the root gate therefore
+rewires only the flop's data, reset and output in metal, and its clock is
+already timed. A register under another gate, such as a unit's pipeline
+gate, still needs a leaf of that gate with a free load.
+``naivasha_ici_114_spares.txt`` gives each spare's cell, cluster, place and
+use, then for each cluster the leaf of its spare flops and the nearest
+``clk_active`` leaf with a free load, with driver, gate, loads and
+distance, and the nearest free leaf of each clock port. The chip team makes
+a fix with ``flow/metal_eco.tcl`` as under Spare cells.
+
+Power of the grade
+~~~~~~~~~~~~~~~~~~
+
+``make grade-power`` measures the grade at 114.29 MHz as under Power, on
+the routed layout with spares, at the typical corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Load
+     - Power (mW)
+     - Against full
+     - Limit
+   * - Full
+     - 11.007
+     - 100%
+     -
+   * - Partial
+     - 2.159
+     - 19.6%
+     - 40%
+   * - Idle
+     - 0.479
+     - 4.4%
+     - 15%, and 12 pJ a cycle (4.20 pJ)
+
+The spares' clocked flops and their tree add about 0.5 mW at full load and
+nothing in idle. Sign-off's ``power_mw`` for the grade is 15.507 mW over the
+whole ``workload`` test with the SRAMs. As for release 1.1, most of the gap
+lies in the flops, where sign-off counts 2.56 mW more than the power check
+and the cause is not known. With every window's flop power raised by
+sign-off's factor, idle stays at most 4.95% of full load, partial 24.0% and
+the idle energy 4.77 pJ a cycle (``runs/power_figures_grade.rst``).
 
 Views
 -----

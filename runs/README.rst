@@ -297,3 +297,64 @@ design or the flow.
      - 0 (router and kit deck)
      - 0.68
      - ``grade_signoff.rst``
+   * - Grade with spares, first build and sign-off
+     - 58bebd5
+     - GDS, whole sign-off (record failed: cell area and power moved)
+     - +0.563
+     - 0
+     - +0.084
+     - 0
+     - 0 (router and kit deck)
+     - 0.69
+     - ``grade_spares.rst``, ``grade_closure.rst``
+   * - Grade, spare stage ahead of placement (scratch copy)
+     - 58bebd5 with the stage moved
+     - place stage, stopped by the spare count
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``grade_spares.rst``
+   * - Grade, spare flops' clocks tied low (scratch copy)
+     - 58bebd5 with the clocks tied
+     - GDS, for the clock costs
+     - +0.259 routed
+     - 0
+     - +0.063
+     - 1
+     - 0 (router)
+     -
+     - ``grade_spares.rst``
+   * - Grade with spares, figures recorded
+     - 58bebd5 (recorded in 91f52b1)
+     - whole sign-off with ``--record``: SIGNOFF PASS
+     - +0.563
+     - 0
+     - +0.084
+     - 0
+     - 0 (router and kit deck)
+     - 0.69
+     - ``grade_closure.rst``
+   * - Grade, power gap split
+     - 58bebd5
+     - ``make grade-power`` and a whole-test activity run
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``power_figures_grade.rst``
+   * - Release 2.0 run, and release 1.2 in the same checkout
+     - 94d0cda, clean checkout
+     - ``make grade-signoff``: GDS, views, ``--release`` SIGNOFF PASS, every
+       own check; then ``make signoff``: SIGNOFF PASS
+     - +0.563
+     - 0
+     - +0.084
+     - 0
+     - 0 (router and kit deck)
+     - 0.69
+     - ``grade_release.rst``

@@ -52,6 +52,10 @@ flops at their random values. This is the failure class that release 1.2's
 sweep shows too. The grade's registers move every seed's start, so the
 grade keeps seed 7 and takes seed 53, which starts as seed 49 does for
 release 1.2 (reset low from ``01``, slicer buffer full), in place of 49.
+That swap was later undone: the check now runs seeds 7, 49 and 53 with every
+asynchronous reset acting on its level from time zero, and a later probe
+found that seed 53 starts with the compute reset high, not as seed 49 does
+(``runs/random_start_grade.rst``).
 
 First full pass
 ---------------
