@@ -860,11 +860,12 @@ Power
 The power targets stay as ratios and as energy a cycle, which holds the grade
 to the same design quality at the higher rate. Idle power must stay within
 15% of full load and partial load within 40%, and what stays clocked in idle
-has 12 pJ a cycle, or 1.37 mW at 114.29 MHz. On the routed layout of
-0ac1006, at the typical corner and 114.29 MHz, ``make grade-power`` gave
-10.504 mW at full load, 2.091 mW at partial load (19.9%) and 0.515 mW in
-idle (4.9%), or 4.50 pJ a cycle, against 19.8%, 4.8% and 4.25 pJ for
-release 1.2 at 91.43 MHz.
+has 12 pJ a cycle, or 1.37 mW at 114.29 MHz. On release 2.0's routed
+layout with spares, at the typical corner and 114.29 MHz, ``make
+grade-power`` gave 11.007 mW at full load, 2.159 mW at partial load (19.6%)
+and 0.479 mW in idle (4.4%), or 4.20 pJ a cycle, against 19.8%, 4.8% and
+4.25 pJ for release 1.2 at 91.43 MHz. The layout of 0ac1006, without spares,
+gave 10.504 mW, 19.9% and 4.9%.
 
 Spare cells of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~
