@@ -60,6 +60,43 @@ be mixed up in a file list. ``runs/release_2_0_manifest.txt`` gives each
 grade view's size and SHA-256. Everything under Views below holds for the
 grade's set, with the grade's figures.
 
+The grade's views passed the same read-back checks as release 1.2's. One
+run (the release run, identical in every byte to the manifest) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slow
+     - typical
+     - fast
+   * - Minimum period of ``clk`` (ns)
+     - 8.078
+     - 5.097
+     - 3.372
+   * - Minimum period of ``hclk`` (ns)
+     - 4.411
+     - 2.934
+     - 2.106
+   * - Largest clock to ``so_valid`` in the tables (ns)
+     - 5.995
+     - 3.771
+     - 2.472
+   * - Block setup slack when the model was written (ns)
+     - 0.327
+     - 0.756
+     - 1.005
+   * - Block hold slack when the model was written (ns)
+     - 0.287
+     - 0.174
+     - 0.083
+
+Each model has 222 pins and 472 arcs, as release 1.2's, and the outline's
+area. The SPEF files hold 42,287 nets. The func SDC read back at the slow
+corner gives 0.290 ns of setup slack and 0.287 ns of hold slack. The chain
+description holds all 5,048 scan flops in nine chains, ``STATUS.LENGTH``
+among them.
+
 Clocks and port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~
 
