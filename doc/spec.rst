@@ -890,8 +890,9 @@ reset and its output stays open. Spares and tie nets are dont_touch, flops
 included, and every stage after the spare stage counts each cluster's cells,
 tie loads and flop clocks and stops on any change. We chose the clocked
 flops over keeping a free ``clk_active`` leaf near each cluster. They cost
-about 5% of full-load power and nothing in idle, against an estimated 1 to 2%
-for free leaves, which would leave every flop fix to be timed in its clock
+about 5% of full-load power and nothing in idle. Leaf drivers added after the
+tree cost 0.5% in a trial build, but tripled the skew under the root gate,
+and they would leave every flop fix to be timed in its clock
 (``runs/grade_spares.rst``).
 
 A fix that needs a register under another gate, such as a unit's pipeline

@@ -83,62 +83,75 @@ B. The spare flops' clock pins stay tied low, as in release 1.x, and the tree
    keeps a ``clk_active`` leaf with a free load within 150 um of each cluster.
    A fix then joins the flop to that leaf in metal, unbalanced.
 
-We chose A. Both layouts below were built and routed from the same placement.
-The one without spare clocks is a scratch build of 58bebd5 with the flops'
-clock pins tied low (its global route had one gcell over the adjusted
-capacity, which the scratch copy let through to routing). Power is
-``make grade-power`` (typical corner, standard cells, symbol window), and
-skew is ``make grade-clock-report`` over the 225 flops directly under the
-root gate, spares left out.
+We chose A. The three layouts below were built and routed from the same
+placement, two of them as scratch builds of 58bebd5 with the spare flops'
+clock pins tied low. One of those is B as we could build it: after the tree,
+a scratch step put a copy of the nearest ``clk_active`` leaf driver, with no
+load, at the centre of each cluster that had no free ``clk_active`` leaf
+within 150 um, driven from the same net as that leaf. It added 34 such
+drivers (``sg13g2_buf_1``), and every cluster then had a ``clk_active``
+driver with free loads within 150 um. The tree builder did not balance them,
+since they came after it. Both scratch builds had one gcell over the
+adjusted capacity at global route, which the scratch copies let through to
+routing, where the router left no marker. Power is ``make grade-power``
+(typical corner, standard cells, symbol window), and skew is ``make
+grade-clock-report`` over the 225 flops directly under the root gate, spares
+left out.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 22 22 22
 
    * - Figure
-     - A, built
-     - Tied low, built
-     - B, estimate
+     - A (58bebd5)
+     - Clocks tied low, no added leaves
+     - B, 34 leaves added
    * - Clock tree buffers (area)
      - 1,250 (20,915 um2)
      - 1,127 (18,081 um2)
-     - about 1,161
+     - 1,161 (18,327 um2)
    * - Routed clock wire
      - 195.5 mm
      - 174.8 mm
-     - up to 180 mm
+     - 182.0 mm
    * - Power at full load
      - 11.007 mW
      - 10.479 mW
-     - 10.6 to 10.7 mW
+     - 10.533 mW
    * - Power at partial load
      - 2.159 mW
      - 2.104 mW
-     - about 2.1 mW
+     - 2.125 mW
    * - Power in idle
      - 0.479 mW
      - 0.543 mW
-     - about 0.55 mW
+     - 0.546 mW
    * - Skew under the root gate, slow / fast
      - 0.084 / 0.029 ns
      - 0.037 / 0.034 ns
-     - 0.037 / 0.034 ns
-   * - Clusters with a usable ``clk_active`` clock within 150 um
-     - 58 (their own flops)
-     - 24 (a free leaf)
-     - 58 after 34 added leaves
+     - 0.183 / 0.070 ns
+   * - Routed slack, setup slow / hold fast
+     - +0.306 / +0.088 ns
+     - +0.259 / +0.063 ns
+     - +0.292 / +0.063 ns
+   * - Clusters with a ``clk_active`` clock within 150 um
+     - 58, their own flops
+     - 24, a free leaf
+     - 58, a free leaf or an added driver
 
 A costs 0.53 mW at full load (5%), 0.06 mW at partial load and nothing in
-idle, 123 clock buffers and 20.7 mm of clock wire. Idle came out 0.06 mW
-lower with A, which is the two trees' difference, not the spares. B's column
-is an estimate, not a build: the layout without spare clocks had a free
-``clk_active`` leaf within 150 um at only 24 clusters, so B needs about 34
-more leaves, each a buffer and up to 150 um of clock wire, which we put at
-0.1 to 0.2 mW at full load from the buffer's energy and the wire. We took A
-because it leaves a fix nothing to time in the clock, it costs nothing in
-idle, and all three power ratios stay far inside their limits. The sign-off
-run gave the same picture: power_mw 15.507 against 14.713 mW recorded
-without spares.
+idle, with 123 clock buffers and 20.7 mm of clock wire. Idle came out
+0.06 mW lower with A, which is the trees' difference, not the spares. B
+costs 0.05 mW at full load, 34 buffers and 7.2 mm of clock wire, but its
+drivers, added after the tree, loaded the nets they hang on and raised the
+skew under the root gate to 0.183 ns at the slow corner. A tree built with
+those drivers in it would balance them, which our flow has no way to ask
+for. With B, a fix would also still have to join the spare flop to a driver
+up to 150 um away and time its clock. We took A because a fix under the root
+gate then needs nothing in the clock, because it costs nothing in idle and
+keeps the skew low, and because all three power ratios stay far inside
+their limits. The sign-off run gave the same picture: power_mw 15.507
+against 14.713 mW recorded without spares.
 
 The spare clock check
 ~~~~~~~~~~~~~~~~~~~~~
