@@ -327,6 +327,16 @@ design or the flow.
      - 0 (router)
      -
      - ``grade_spares.rst``
+   * - Grade, free clk_active leaf drivers added after the tree (scratch copy)
+     - 58bebd5 with the clocks tied and 34 drivers added
+     - GDS, for the clock costs
+     - +0.292 routed
+     - 0
+     - +0.063
+     - 1
+     - 0 (router)
+     -
+     - ``grade_spares.rst``
    * - Grade with spares, figures recorded
      - 58bebd5 (recorded in 91f52b1)
      - whole sign-off with ``--record``: SIGNOFF PASS
