@@ -213,23 +213,27 @@ spares-gds: spares
 	@$(call stream_gds,spares_gds,$(SPARES))
 	@tail -1 $(LOGS)/spares_gds.log
 
-# Metal-only change on release 1.1, tried on a scratch copy that no release
-# takes. METAL_TRIAL_NAME names the trial; its change file is
-# eco/NAME.tcl and its results go to build/naivasha_ici/NAME.
+# Metal-only change on release 1.1, or with GRADE=114 on the grade's final
+# database, tried on a scratch copy that no release takes. METAL_TRIAL_NAME
+# names the trial; its change file is eco/NAME.tcl and its results go to
+# $(BUILD)/NAME.
 METAL_TRIAL_NAME ?= metal_trial
 METAL_TRIAL = $(BUILD)/$(METAL_TRIAL_NAME)
 METAL_ECO_CHANGES ?= eco/$(METAL_TRIAL_NAME).tcl
+METAL_TRIAL_START = $(if $(GRADE),final,spares)
+METAL_TRIAL_START_LAYOUT = $(if $(GRADE),gds,spares-gds)
+METAL_TRIAL_START_DIR = $(BUILD)/$(METAL_TRIAL_START)
 
-metal-trial: spares-gds
-	@$(call stage,$(METAL_TRIAL_NAME),flow/metal_eco.tcl $(METAL_ECO_CHANGES) $(LAYOUT_FILES) $(BUILD)/spares.odb,\
+metal-trial: $(METAL_TRIAL_START_LAYOUT)
+	@$(call stage,$(METAL_TRIAL_NAME),flow/metal_eco.tcl $(METAL_ECO_CHANGES) $(LAYOUT_FILES) $(BUILD)/$(METAL_TRIAL_START).odb,\
 		$(BUILD)/$(METAL_TRIAL_NAME).odb $(METAL_TRIAL)/$(DESIGN_TOP).def $(METAL_TRIAL)/$(DESIGN_TOP).v,\
-		STAGE_INPUT=spares METAL_ECO_NAME=$(METAL_TRIAL_NAME) METAL_ECO_CHANGES=$(METAL_ECO_CHANGES) \
+		STAGE_INPUT=$(METAL_TRIAL_START) METAL_ECO_NAME=$(METAL_TRIAL_NAME) METAL_ECO_CHANGES=$(METAL_ECO_CHANGES) \
 		$(call run_layout,flow/metal_eco.tcl,$(LOGS)/$(METAL_TRIAL_NAME).log))
 	@cat $(REPORTS_DIR)/$(METAL_TRIAL_NAME).txt
 	@$(call stream_gds,$(METAL_TRIAL_NAME)_gds,$(METAL_TRIAL))
 	@tail -1 $(LOGS)/$(METAL_TRIAL_NAME)_gds.log
-	@$(call stage,$(METAL_TRIAL_NAME)_masks,scripts/base_layers.py $(GDS_LAYER_MAP) $(SPARES)/$(DESIGN_TOP).gds $(METAL_TRIAL)/$(DESIGN_TOP).gds,\
-		$(REPORTS_DIR)/$(METAL_TRIAL_NAME)_masks.txt,$(call base_layers,$(SPARES),$(METAL_TRIAL),$(METAL_TRIAL_NAME)_masks))
+	@$(call stage,$(METAL_TRIAL_NAME)_masks,scripts/base_layers.py $(GDS_LAYER_MAP) $(METAL_TRIAL_START_DIR)/$(DESIGN_TOP).gds $(METAL_TRIAL)/$(DESIGN_TOP).gds,\
+		$(REPORTS_DIR)/$(METAL_TRIAL_NAME)_masks.txt,$(call base_layers,$(METAL_TRIAL_START_DIR),$(METAL_TRIAL),$(METAL_TRIAL_NAME)_masks))
 	@tail -1 $(REPORTS_DIR)/$(METAL_TRIAL_NAME)_masks.txt
 
 # Release 1.2
