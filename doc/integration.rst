@@ -175,7 +175,11 @@ gate, still needs a leaf of that gate with a free load.
 use, then for each cluster the leaf of its spare flops and the nearest
 ``clk_active`` leaf with a free load, with driver, gate, loads and
 distance, and the nearest free leaf of each clock port. The chip team makes
-a fix with ``flow/metal_eco.tcl`` as under Spare cells.
+a fix with ``flow/metal_eco.tcl`` as under Spare cells, from the grade's final
+database (``make grade-metal-trial`` shows how). A trial of such a fix made
+``spare_c00_dff0`` a copy of a register file register in four nets of metal,
+kept the clock tree unchanged and passed the sign-off checks that a fix
+needs (``runs/grade_metal_trial.rst``).
 
 Power of the grade
 ~~~~~~~~~~~~~~~~~~

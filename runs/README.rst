@@ -368,3 +368,13 @@ design or the flow.
      - 0 (router and kit deck)
      - 0.69
      - ``grade_release.rst``
+   * - Grade, metal-only trial of a register copy (scratch copy)
+     - 12ef0e8
+     - metal-only stage, GDS, sign-off checks with ``--only``
+     - +0.563
+     - 0
+     - +0.084
+     -
+     - 0 (router and kit deck)
+     - 0.69
+     - ``grade_metal_trial.rst``
