@@ -378,3 +378,13 @@ design or the flow.
      - 0 (router and kit deck)
      - 0.69
      - ``grade_metal_trial.rst``
+   * - Grade, the kit's extra DRC rules
+     - release 2.0's GDS (94d0cda)
+     - sign-off drc with the extra rules, ``--only drc``
+     -
+     -
+     -
+     -
+     - 0 (862 rules)
+     -
+     - ``extra_drc.rst``

@@ -197,6 +197,42 @@ and passed in 11,326 s (3 h 9 min), with no marker in any session:
 So the rewired spares, the event wire and its jumpers break none of the
 kit's extra rules either.
 
+Release 2.0
+-----------
+
+The grade's GDS of the release run (SHA-256 0854114..., as in
+``runs/release_2_0_manifest.txt``) went through the same extra rules: the
+command's drc from a scratch copy of ``signoff/naivasha_ici_114.toml`` and
+its common settings without ``extra_rules = false``, with ``patience = 2``,
+``--only drc`` and an output folder of its own. It passed 3 of 3 in 4,319 s
+(72 minutes on this machine, with the other runs of the day beside it), with
+862 rules run and no marker in any of the nine sessions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Time (s)
+     - Markers
+   * - Main rules: back end, front end, wells
+     - 229, 241, 267
+     - 0
+   * - Extra, parts 1 to 3 (LU)
+     - 354, 413, 422
+     - 0
+   * - Extra, part 4 (LU.c, LU.c1)
+     - 3,856
+     - 0
+   * - Extra, part 5 (metal, via, fill and slot rules)
+     - 298
+     - 0
+   * - Extra, part 0 (front-end rules)
+     - 3,395
+     - 0
+
+So the spares, their ties and the longer clock tree break none of the kit's
+extra rules.
+
 Metal fill and density
 ----------------------
 

@@ -115,8 +115,9 @@ holds the lines.
 Not run or not checked
 ----------------------
 
-- The kit's extra DRC rules were not run on the grade's GDS, as for the
-  release runs of 1.x, whose extra-rule runs were separate.
+- The kit's extra DRC rules are not part of the release run, as for 1.x.
+  They ran apart on the same GDS and found no marker
+  (``runs/extra_drc.rst``).
 - Gate-level power comes from simulation without cell delays, so glitch
   power is left out.
 - The spare flops' clocking of a real fix was not tried on the grade. Release
