@@ -7,16 +7,32 @@ DESIGN_TOP := naivasha_ici
 # The part: the 91.43 MHz releases by default, or with GRADE=114 the
 # 114.29 MHz grade, which has its own sources, design description,
 # constraints, layout settings and build folder.
+# With GRADE=114 and PART=compact, the compact part: the grade's sources,
+# design description, synthesis and constraints in an outline of its own, with
+# its own layout settings, floorplan and grid scripts and build folder.
 GRADE ?=
+PART ?=
 ifeq ($(GRADE),114)
 DESIGN_FILE := design_114.json
-BUILD ?= build/naivasha_ici_114
 SDC_FILE := constraints/naivasha_ici_114.sdc
+ifeq ($(PART),compact)
+BUILD ?= build/naivasha_ici_compact
+FLOW_CONFIG := flow/config_compact.mk
+FLOW_CONFIG_FILES := flow/config.mk flow/config_114.mk flow/config_compact.mk
+SIGNOFF_CONFIG := signoff/naivasha_ici_compact.toml
+FLOORPLAN_SCRIPTS := flow/floorplan_compact.tcl
+PDN_SCRIPT := flow/pdn_compact.tcl
+CHECK_FLOORPLAN_SCRIPT := scripts/check_floorplan_compact.tcl
+else ifeq ($(PART),)
+BUILD ?= build/naivasha_ici_114
 FLOW_CONFIG := flow/config_114.mk
 FLOW_CONFIG_FILES := flow/config.mk flow/config_114.mk
 SIGNOFF_CONFIG := signoff/naivasha_ici_114.toml
 # The grade keeps release 1.2's pin-out, which make slot-pins writes.
 FLOORPLAN_SCRIPTS := flow/floorplan_114.tcl flow/floorplan.tcl flow/slot_pins.tcl
+else
+$(error PART is empty or compact)
+endif
 else ifeq ($(GRADE),)
 DESIGN_FILE := design.json
 BUILD ?= build/naivasha_ici
@@ -25,9 +41,14 @@ FLOW_CONFIG := flow/config.mk
 FLOW_CONFIG_FILES := flow/config.mk
 SIGNOFF_CONFIG := signoff/naivasha_ici.toml
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl
+ifneq ($(PART),)
+$(error PART=$(PART) needs GRADE=114)
+endif
 else
 $(error GRADE is empty or 114)
 endif
+PDN_SCRIPT ?= flow/pdn.tcl
+CHECK_FLOORPLAN_SCRIPT ?= scripts/check_floorplan.tcl
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 
 # The release that views, make signoff and the checks on the layout take:
@@ -43,10 +64,16 @@ RELEASE_LAYOUT := gds
 RELEASE_SOURCES :=
 RELEASE_COPY :=
 RELEASE_DESIGN := $(DESIGN_FILE)
-RELEASE_MANIFEST := runs/release_2_0_manifest.txt
 BENCH_PERIOD_ARGS := +period_ns=8.75
+ifeq ($(PART),compact)
+RELEASE_MANIFEST := runs/release_3_0_manifest.txt
+PICTURE := doc/naivasha_ici_compact_placement.png
+ROUTED_PICTURE := doc/naivasha_ici_compact_routed.png
+else
+RELEASE_MANIFEST := runs/release_2_0_manifest.txt
 PICTURE := doc/naivasha_ici_114_placement.png
 ROUTED_PICTURE := doc/naivasha_ici_114_routed.png
+endif
 # Spare clusters go into the placed rows ahead of the tree, and every later
 # stage counts them.
 CTS_INPUT := place_spares
@@ -89,7 +116,8 @@ FINAL = $(BUILD)/final
 
 # Project checks that sign-off runs with, as make targets
 OWN_CHECKS ?= power scan-sim xcheck clock-report gate-rules proofs random-start \
-	$(if $(GRADE),spare-clocks) $(if $(RELEASE_MANIFEST),release-manifest)
+	$(if $(GRADE),spare-clocks) $(if $(PART),check-floorplan same-netlist power-sources-check read-bus) \
+	$(if $(RELEASE_MANIFEST),release-manifest)
 
 # The layout reads the SDC in its flow mode, with scan_en and test_mode free.
 SIGNOFF_MODE = flow
@@ -145,7 +173,7 @@ floorplan: synth
 	@cat $(REPORTS_DIR)/floorplan.txt
 
 pdn: floorplan
-	@$(call layout_stage,pdn,flow/pdn.tcl,floorplan)
+	@$(call layout_stage,pdn,$(PDN_SCRIPT),floorplan)
 
 scan: pdn
 	@$(call layout_stage,scan,flow/scan_swap.tcl,pdn)
@@ -279,7 +307,7 @@ routed-picture: $(RELEASE_LAYOUT)
 # read-back check of the Liberty files relies on.
 VIEWS_DIR = $(BUILD)/views
 # The views' file names carry the grade, and the cell inside stays naivasha_ici.
-VIEW_NAME = $(if $(GRADE),$(DESIGN_TOP)_$(GRADE),$(DESIGN_TOP))
+VIEW_NAME = $(if $(PART),$(DESIGN_TOP)_$(PART),$(if $(GRADE),$(DESIGN_TOP)_$(GRADE),$(DESIGN_TOP)))
 VIEW_STAGE = $(RELEASE_STAGE)
 VIEW_SOURCE = $(BUILD)/$(RELEASE_STAGE)
 # The spare list marks the spares that a metal-only change uses.
@@ -376,7 +404,7 @@ SIGNOFF_ARGS ?=
 
 # The grade's sign-off also reads release 1.2's final DEF, which its frozen
 # check holds the grade to.
-SIGNOFF_INPUTS = $(RELEASE_SOURCES) $(RELEASE_LAYOUT) routed-picture views $(if $(GRADE),slot-reference)
+SIGNOFF_INPUTS = $(RELEASE_SOURCES) $(RELEASE_LAYOUT) routed-picture views $(if $(GRADE),$(if $(PART),,slot-reference))
 
 # Release 1.2's layout, built by a make of its own with the release's defaults
 .PHONY: slot-reference
@@ -410,7 +438,7 @@ early: place
 	env -u SIGNOFF_MODE signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out $(BUILD)/signoff_early
 
 check-floorplan: place
-	PLACED_DEF=$(PLACED_DEF) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	PLACED_DEF=$(PLACED_DEF) openroad -no_init -no_splash -exit $(CHECK_FLOORPLAN_SCRIPT)
 
 # Checks on the layout
 # They read the routed database and fail while it is missing. CHECK_DEF and
@@ -518,6 +546,52 @@ paths:
 	@CHECK_LIBS="$(CELL_SLOW_LIB) $(SRAM_SLOW_LIB)" CHECK_WORK=$(PATHS_DIR) PATHS_REPORT=$(PATHS_DIR)/paths.txt \
 		$(call run_layout,scripts/port_paths.tcl,$(PATHS_DIR)/paths.log); \
 		status=$$?; grep -E '^(==|Layout| *[-0-9.]+ +slack|no path)' $(PATHS_DIR)/paths.txt 2>/dev/null; exit $$status
+
+# Same netlist as the grade
+# The compact part takes the grade's synthesis unchanged: its synthesized
+# netlist must equal, byte for byte, the one that the grade's own build
+# folder gets from the same sources.
+REFERENCE_NETLIST ?= build/naivasha_ici_114/synth/$(DESIGN_TOP).v
+
+.PHONY: same-netlist
+same-netlist: synth
+	@[ -n "$(PART)" ] || { echo "same-netlist: only a part other than the grade's own compares its netlist"; exit 1; }
+	@env $(addprefix -u ,$(GRADE_UNEXPORT) $(FLOW_SETTINGS)) $(MAKE) --no-print-directory GRADE=114 PART= synth >/dev/null
+	@sha256sum $(SYNTH_NETLIST) $(REFERENCE_NETLIST)
+	@cmp -s $(SYNTH_NETLIST) $(REFERENCE_NETLIST) && echo "same-netlist: $(SYNTH_NETLIST) equals $(REFERENCE_NETLIST)" \
+		|| { echo "same-netlist: $(SYNTH_NETLIST) differs from $(REFERENCE_NETLIST)"; exit 1; }
+
+# IR feed points
+# The compact part's feed points come from its own routed DEF by
+# scripts/power_sources.py, into the committed file that its sign-off
+# configuration includes; power-sources writes it, and power-sources-check
+# fails while the committed file differs from what the layout gives.
+POWER_SOURCES_FILE = $(if $(PART),signoff/$(DESIGN_TOP)_$(PART).sources.toml)
+
+.PHONY: power-sources power-sources-check
+power-sources: gds
+	@[ -n "$(POWER_SOURCES_FILE)" ] || { echo "power-sources: the strip's feed points stay as released"; exit 1; }
+	python3 scripts/power_sources.py $(FINAL)/$(DESIGN_TOP).def $(POWER_SOURCES_FILE)
+
+power-sources-check:
+	$(call require_layout,$(FINAL)/$(DESIGN_TOP).def)
+	@[ -n "$(POWER_SOURCES_FILE)" ] || { echo "power-sources-check: no generated feed points for this part"; exit 1; }
+	@mkdir -p $(REPORTS_DIR) && python3 scripts/power_sources.py $(FINAL)/$(DESIGN_TOP).def $(REPORTS_DIR)/sources.toml
+	@cmp -s $(REPORTS_DIR)/sources.toml $(POWER_SOURCES_FILE) \
+		&& echo "power-sources-check: $(POWER_SOURCES_FILE) equals the feed points of $(FINAL)/$(DESIGN_TOP).def ($$(grep -c TopMetal1 $(POWER_SOURCES_FILE)) points)" \
+		|| { diff $(POWER_SOURCES_FILE) $(REPORTS_DIR)/sources.toml | head; echo "power-sources-check: $(POWER_SOURCES_FILE) differs from the layout's feed points"; exit 1; }
+
+# Read buses
+# Each ring's read path from its SRAM's read data pins to the merged read
+# register, pin to pin, on the routed layout or the one CHECK_DEF names.
+READ_BUS_REPORT = $(REPORTS_DIR)/read_bus.txt
+
+.PHONY: read-bus
+read-bus:
+	$(call require_layout,$(CHECK_DEF))
+	@mkdir -p $(LOGS) $(REPORTS_DIR) && rm -f $(READ_BUS_REPORT)
+	@READ_BUS_REPORT=$(READ_BUS_REPORT) $(call run_layout,scripts/read_bus.tcl,$(LOGS)/read_bus.log); \
+		status=$$?; cat $(READ_BUS_REPORT) 2>/dev/null; exit $$status
 
 # Scan shift
 # The chains are traced in the netlist first, which gives the bench their
@@ -722,7 +796,8 @@ random-sweep: $(RELEASE_COPY)
 # of the release 1.2 sources, the random-start runs,
 # the flow through placement with its checks, equivalence, the early
 # sign-off, the floorplan check, the clock gate rules, the mutants of the
-# release 1.2 logic and the mutant proofs.
+# release 1.2 logic and the mutant proofs; then the grade's, and the compact
+# part's netlist, flow checks, early sign-off and floorplan check.
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
@@ -744,3 +819,15 @@ GRADE_UNEXPORT = RTL_FILES CHECK_DEF CHECK_NETLIST POWER_ACTIVITY_WORKLOAD POWER
 
 grade-%:
 	@env $(addprefix -u ,$(GRADE_UNEXPORT)) $(MAKE) --no-print-directory GRADE=114 $*
+
+# Compact part
+# make compact-TARGET runs TARGET with GRADE=114 PART=compact, into the
+# compact part's build folder.
+compact-%:
+	@env $(addprefix -u ,$(GRADE_UNEXPORT)) $(MAKE) --no-print-directory GRADE=114 PART=compact $*
+
+# A script of one's own in the layout tool, with this part's settings and
+# folders: make tcl SCRIPT=FILE
+.PHONY: tcl
+tcl:
+	@mkdir -p $(LOGS); $(call run_layout,$(SCRIPT),$(LOGS)/tcl.log); status=$$?; cat $(LOGS)/tcl.log; exit $$status

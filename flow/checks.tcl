@@ -79,8 +79,16 @@ foreach inst $placed_macros {
     if {$x % $grid || $y % $grid} {
         finding "macro $name is off the manufacturing grid at $x $y"
     }
-    if {[$inst getOrient] ne $env(MACRO_ORIENT)} {
-        finding "macro $name is [$inst getOrient], not $env(MACRO_ORIENT)"
+    # A part with a north row (MACRO_ROW_NORTH) stands those macros in
+    # MACRO_ORIENT_NORTH.
+    set orient $env(MACRO_ORIENT)
+    if {[info exists env(MACRO_ROW_NORTH)]} {
+        foreach north $env(MACRO_ROW_NORTH) {
+            if {[string match *$north* $name]} { set orient $env(MACRO_ORIENT_NORTH) }
+        }
+    }
+    if {[$inst getOrient] ne $orient} {
+        finding "macro $name is [$inst getOrient], not $orient"
     }
 }
 foreach first $placed_macros {

@@ -67,7 +67,8 @@ proc is_register {inst} {
 }
 
 # The first registers behind a group of ports, through up to four levels of
-# buffers or logic
+# buffers or logic, or SPARE_PORT_DEPTH levels where the layout sets it
+set port_depth [expr {[info exists env(SPARE_PORT_DEPTH)] ? $env(SPARE_PORT_DEPTH) : 4}]
 proc port_registers {pattern} {
     set block [ord::get_db_block]
     set found {}
@@ -77,7 +78,7 @@ proc port_registers {pattern} {
         set pending [list [$bterm getNet] 0]
         while {[llength $pending]} {
             set pending [lassign $pending net depth]
-            if {$net eq "NULL" || $depth > 4 || [dict exists $seen $net]} continue
+            if {$net eq "NULL" || $depth > $::port_depth || [dict exists $seen $net]} continue
             dict set seen $net 1
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
@@ -119,6 +120,18 @@ foreach inst [unit_logic] {
     if {[string match u_regfile.* [$inst getName]] && [is_register $inst]} { lappend regfile $inst }
 }
 lappend anchors regfile [centre_of $regfile]
+# Where the place stage put a feed-through at its pins, a cluster stands by it.
+if {[info exists env(FEED_THROUGH_FROM)] && $env(FEED_THROUGH_FROM) ne ""} {
+    set listing [open $results/feed_through.txt]
+    set feed_through {}
+    foreach name [lrange [split [string trim [read $listing]] \n] 1 end] {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} { lappend feed_through $inst }
+    }
+    close $listing
+    if {![llength $feed_through]} { error "no feed-through cell of $results/feed_through.txt is in the design" }
+    lappend anchors feed_through [centre_of $feed_through]
+}
 
 # Grid
 # Tiles whose half diagonal is at most the grid reach, as few as the logic's

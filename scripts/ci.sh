@@ -58,6 +58,12 @@ check grade-early make grade-early THREADS=4
 check grade-floorplan make grade-check-floorplan THREADS=4
 check grade-proofs make grade-proofs THREADS=4
 
+# The compact part: the grade's netlist in its own outline
+check compact-same-netlist make compact-same-netlist THREADS=4
+check compact-flow make compact-ci-flow THREADS=4
+check compact-early make compact-early THREADS=4
+check compact-floorplan make compact-check-floorplan THREADS=4
+
 echo "ci: ${failures[*]:-no} failures"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
