@@ -578,8 +578,20 @@ power-sources-check:
 	@[ -n "$(POWER_SOURCES_FILE)" ] || { echo "power-sources-check: no generated feed points for this part"; exit 1; }
 	@mkdir -p $(REPORTS_DIR) && python3 scripts/power_sources.py $(FINAL)/$(DESIGN_TOP).def $(REPORTS_DIR)/sources.toml
 	@cmp -s $(REPORTS_DIR)/sources.toml $(POWER_SOURCES_FILE) \
-		&& echo "power-sources-check: $(POWER_SOURCES_FILE) equals the feed points of $(FINAL)/$(DESIGN_TOP).def ($$(grep -c TopMetal1 $(POWER_SOURCES_FILE)) points)" \
+		&& echo "power-sources-check: $(POWER_SOURCES_FILE) equals the feed points of $(FINAL)/$(DESIGN_TOP).def ($$(grep -c '^ *\["TopMetal1"' $(POWER_SOURCES_FILE)) points)" \
 		|| { diff $(POWER_SOURCES_FILE) $(REPORTS_DIR)/sources.toml | head; echo "power-sources-check: $(POWER_SOURCES_FILE) differs from the layout's feed points"; exit 1; }
+
+# Layout figures
+# Outline, utilization, the band's cell density, routed wire and the clock
+# tree's buffers and wire, on the routed layout or the one CHECK_DEF names.
+LAYOUT_FIGURES_REPORT = $(REPORTS_DIR)/layout_figures.txt
+
+.PHONY: layout-figures
+layout-figures:
+	$(call require_layout,$(CHECK_DEF))
+	@mkdir -p $(LOGS) $(REPORTS_DIR) && rm -f $(LAYOUT_FIGURES_REPORT)
+	@LAYOUT_FIGURES_REPORT=$(LAYOUT_FIGURES_REPORT) $(call run_layout,scripts/layout_figures.tcl,$(LOGS)/layout_figures.log); \
+		status=$$?; cat $(LAYOUT_FIGURES_REPORT) 2>/dev/null; exit $$status
 
 # Read buses
 # Each ring's read path from its SRAM's read data pins to the merged read
