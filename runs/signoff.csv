@@ -30,3 +30,19 @@ naivasha_ici_114,setup_slack_ns,0.563174
 naivasha_ici_114,synth_cells,35844
 naivasha_ici_114,timed_endpoints,23679
 naivasha_ici_114,wire_length_um,3.07412e+06
+naivasha_ici_compact,bench_cycles,71928
+naivasha_ici_compact,bench_latency_cycles,27696
+naivasha_ici_compact,cell_area_um2,682243
+naivasha_ici_compact,core_area_um2,4.66664e+06
+naivasha_ici_compact,die_area_um2,4.7612e+06
+naivasha_ici_compact,excepted_endpoints,3756
+naivasha_ici_compact,exceptions,14
+naivasha_ici_compact,hold_slack_ns,0.086348
+naivasha_ici_compact,max_delays_ns,69.5833
+naivasha_ici_compact,multicycles,3
+naivasha_ici_compact,period_ns,8.75
+naivasha_ici_compact,power_mw,14.8505
+naivasha_ici_compact,setup_slack_ns,0.513809
+naivasha_ici_compact,synth_cells,35844
+naivasha_ici_compact,timed_endpoints,23679
+naivasha_ici_compact,wire_length_um,2.7589e+06
