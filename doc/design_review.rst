@@ -495,3 +495,92 @@ scan chains and the frozen pin-out held. The findings are G7 to G9a.
          693,500 against 676,831 um2, power 15.507 against 14.713 mW),
          and the recorded run is in ``runs/grade_release.rst``.
        * ``naivasha_ici_114_spares.txt`` in the views.
+
+Release 3.0: the compact part
+-----------------------------
+
+The plan for the compact part (the grade's netlist in two facing SRAM rows
+at 75% utilization) was reviewed against the requirements, the grade's run
+records, the strip's floorplan, grid and check scripts and the locked
+limits. The outline's arithmetic, the macro orientations and the neighbours'
+sides held. The findings are C1 to C4a.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The ``si_start`` to ``si_ready`` feed-through has 1.49 ns between its
+       port budgets and took 0.93 ns in release 2.0 with its pins on the
+       band. With the pins over the north channel, ``si_start`` would run
+       about 650 um down to the writer and ``si_ready`` back up, about
+       0.7 ns short, and the path cannot be registered (G5).
+     - serious
+     - The place stage puts the path's cells, port buffers included, in the
+       north channel's mouth next to the two pins; a gate whose output also
+       feeds logic off the path leaves a copy at that logic. A spare
+       cluster is anchored at the feed-through. The registered signals that
+       feed it have a whole cycle up the channel.
+     - The place stage's report gives the path (+0.97 ns at placement)
+       and the root gate's ``si_valid`` term; ``make compact-paths`` on the
+       routed layout gives +0.30 ns; ``make compact-check-floorplan``
+       holds the path's cells to the mouth within 150 um of both pins, and
+       the spare stage's cluster ``spare_c04`` stands there
+       (``runs/compact_placement.rst``).
+   * - C2
+     - The flow places stream pins on Metal2 at 0.96 um, so 68 pins need
+       64.3 um, and a 75 um channel holds only 55 um between its halos.
+     - serious
+     - Both signal channels are 85 um wide (65 um between the halos).
+     - ``make compact-check-floorplan``: all 68 ``si_*`` pins on the
+       north edge and all 44 ``so_*`` pins on the south edge, over their
+       channel between the halos.
+   * - C3
+     - With the locked die limit of 4,770,000 um2, a 650 um band or a
+       40 um narrow channel gives 4.79 to 4.83 mm2.
+     - serious
+     - The core's height is the whole number of rows that keeps the
+       floorplan netlist at 75% or more, so the die follows from the
+       utilization whatever the channel widths.
+     - The floorplan stage computes the outline and stops on a die over
+       the limit; ``make compact-check-floorplan`` checks 75.05%, that one
+       more row gives 74.90%, and the die of 4,761,196 um2; sign-off's
+       ``die_area_um2`` goal.
+   * - C4
+     - The strip's grid script centres one strap pair on the gap between
+       the second and third macros by x; with two rows on the same columns
+       that pair falls inside a macro and the channel rows lose a net.
+     - serious
+     - ``flow/pdn_compact.tcl`` centres the pair on the signal gap of the
+       north row, which the south row shares, so one VDD and one VSS strap
+       feed the rows of both channels. The strip keeps ``flow/pdn.tcl``.
+     - ``make compact-check-floorplan`` (one VDD and one VSS strap in the
+       signal channels); sign-off grid and ir on the compact part; releases
+       1.2 and 2.0 rebuilt with views equal to their manifests.
+   * - C4a
+     - Lesser items:
+
+       * The strip's floorplan script and CI check assume one mirrored row
+         on the south edge.
+       * The IR feed points come from the strip's layout and mostly lie
+         outside a 2,489 um die.
+       * The requirements describe the 91.43 MHz part's strip at 53%.
+     - minor
+     - * ``flow/floorplan_compact.tcl`` and
+         ``scripts/check_floorplan_compact.tcl``; the strip's scripts keep
+         their behaviour.
+       * ``signoff/naivasha_ici_compact.sources.toml`` is generated from
+         the compact part's routed DEF (``make compact-power-sources``), and
+         ``make compact-power-sources-check`` fails while it differs from
+         the layout's.
+       * The specification and integration notes say where the compact
+         part differs from the strip.
+     - * The compact check fails on a copy of the placed DEF with
+         ``u_ring1`` turned to MX (three findings); CI runs it.
+       * The check fails against the grade's routed DEF.
+       * Specification, Compact part; integration notes, Compact part.

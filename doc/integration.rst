@@ -216,6 +216,164 @@ and the cause is not known. With every window's flop power raised by
 sign-off's factor, idle stays at most 4.95% of full load, partial 24.0% and
 the idle energy 4.77 pJ a cycle (``runs/power_figures_grade.rst``).
 
+Compact part
+------------
+
+Release 3.0 is the 114.29 MHz grade in a compact outline, for a chip whose
+floorplan has no room for the strip. It is the level
+``naivasha_ici_compact``; its cell and top module are ``naivasha_ici``, and
+its synthesized netlist, function, registers, ``ID``, clocks and port
+budgets are the grade's. What differs is the outline, the macro
+arrangement, the pin positions, the grid, the clock tree and the spare
+grid. The figures in this section come from the compact part's release run
+(``runs/compact_release.rst``), whose views equal
+``runs/release_3_0_manifest.txt``.
+
+All three parts carry the cell name ``naivasha_ici``, so a chip holds one
+part at a time and swaps parts by swapping the whole set of views. The
+compact part's views are named ``naivasha_ici_compact*`` and written by
+``make compact-views`` into ``build/naivasha_ici_compact/views/``.
+``ID`` reads 0x49434922 in all of them, so software cannot tell the parts
+apart by it.
+
+Outline and pins of the compact part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 2,489.28 x 1,912.68 um (4,761,196 um2), the core 2,469.12 x
+1,890.00 um from (10.08, 11.34). The six SRAMs stand in two rows of three
+on the same columns (x 10.08, 824.64 and 1,694.40 um): ring 0, ring 1 and
+ring 2 in R0 along the north edge from y 1,274.64 um, ring 3, the decision
+SRAM and ring 4 in MX along the south edge from y 11.34 um. The logic band
+runs between them, 616.60 um between the halo lines (648.04 to 1,264.64
+um). The signal channels lie in the east gap of both rows, 1,609.12 to
+1,694.40 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 14 48
+
+   * - Edge
+     - Ports
+     - Layer
+     - Span of the pins' centres (from the LEF view)
+   * - North, over the signal channel
+     - 68 ``si_*``
+     - Metal2
+     - x 1,619.90 to 1,684.22 um
+   * - South, over the signal channel
+     - 44 ``so_*``
+     - Metal2
+     - x 1,642.94 to 1,684.22 um
+   * - West, along the band
+     - 110: AHB, clocks, resets, scan
+     - Metal3
+     - y 647.96 to 1,264.52 um
+
+The neighbours keep their sides: channel estimation north, the demapper
+south, the fabric west. Each stream's pins are gathered within 65 um, so
+the chip's channels to them are narrow, and the chip must leave the north
+and south edges over the signal channel free for them. The LEF gives each
+pin's place; its antenna figures are written as in Antennas below.
+
+Grid and feed points of the compact part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the strip's: Metal1 rails, Metal5 stripes over the logic and
+across the SRAMs' Metal4 supply pins, and TopMetal1 straps 2.2 um wide at a
+pitch of 75.6 um as the block's supply pins, 33 for VDD from x 44.16 to
+2,463.36 um and 32 for VSS from x 81.96 to 2,425.56 um (centres). One VDD
+strap (x 1,631.76 um) and one VSS strap (x 1,669.56 um) run through the
+signal channels and feed their rows. TopMetal2 is the chip's. Sign-off's IR
+figure assumes a chip TopMetal2 grid of 400 um pitch feeding the straps
+where it crosses them: VDD at y 250, 650, 1,050, 1,450 and 1,850 um, VSS at
+450, 850, 1,250 and 1,650 um, 293 points in all, generated from the routed
+DEF into ``signoff/naivasha_ici_compact.sources.toml``.
+
+Clocks, port budgets and the feed-through
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clocks and budgets are the grade's: ``clk`` 8.75 ns with 0.2625 ns setup
+uncertainty, stream delays of 3.5 ns, ``hclk`` 20.8333 ns with AHB delays of
+10.4 ns, scan shift at 40 ns. The clock enters at the west edge in the band.
+The compact part's timing was closed and signed off at 8.75 ns only. It was
+not timed with the 91.43 MHz part's constraints, and these notes make no
+claim for that clock.
+
+The ``si_start`` to ``si_ready`` feed-through has 1.49 ns between its port
+budgets. Its cells stand in the north channel's mouth next to the two pins,
+and on the routed layout at the slow corner it has 0.30 ns of slack (``make
+compact-paths``), against 0.31 ns in release 2.0. The neighbours must not add
+logic between this pair of pins in the same cycle.
+
+The compact part's views passed the same read-back checks as the grade's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slow
+     - typical
+     - fast
+   * - Minimum period of ``clk`` (ns)
+     - 8.319
+     - 5.243
+     - 3.446
+   * - Minimum period of ``hclk`` (ns)
+     - 3.720
+     - 2.500
+     - 1.822
+   * - Largest clock to ``so_valid`` in the tables (ns)
+     - 5.711
+     - 3.597
+     - 2.348
+   * - Block setup slack when the model was written (ns)
+     - 0.369
+     - 0.792
+     - 1.021
+   * - Block hold slack when the model was written (ns)
+     - 0.235
+     - 0.146
+     - 0.078
+
+Each model has 222 pins and 472 arcs, and the outline's area. The SPEF
+files hold 41,589 nets. The func SDC read back at the slow corner gives
+0.282 ns of setup slack and 0.235 ns of hold slack. The chain description
+holds all 5,048 scan flops in nine chains.
+
+Spares and power of the compact part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact part carries 644 spare cells in 46 clusters of the grade's
+14-cell mix, placed by the grade's stage and rule: every logic cell within
+150 um of a cluster (137.5 um at most on the routed layout), each cluster's
+flops on ``clk_active``, and one cluster (``spare_c04``) in the north
+channel's mouth beside the feed-through. ``naivasha_ici_compact_spares.txt``
+lists them as the grade's list does.
+
+``make compact-power`` at the typical corner, 114.29 MHz, on the routed
+layout with spares:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Load
+     - Power (mW)
+     - Against full
+     - Limit
+   * - Full
+     - 10.464
+     - 100%
+     -
+   * - Partial
+     - 1.939
+     - 18.5%
+     - 40%
+   * - Idle
+     - 0.375
+     - 3.6%
+     - 15%, and 12 pJ a cycle (3.28 pJ)
+
 Views
 -----
 

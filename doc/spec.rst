@@ -925,3 +925,88 @@ The workload's limit is the cycle of the last symbol's last carrier,
 ``si_ready`` stays high throughout ``workload`` and ``latency8k``. The other
 two runs have framing errors or output backpressure, where the bench allows
 ``si_ready`` to fall. The 8K latency of 27,696 cycles is 242.3 us.
+
+Compact part
+------------
+
+The compact part is the 114.29 MHz grade in an outline at 75% utilization,
+for a chip whose floorplan has no room for the strip. It is its own level,
+``naivasha_ici_compact``, with the top module and cell ``naivasha_ici``,
+the grade's RTL at its freeze, its synthesis and SDC, and locked limits of
+its own. Its synthesized netlist is the grade's, byte for byte. Where it
+differs from the requirements' strip, it is here: its outline, macro
+arrangement, pin positions, grid, clock tree and spare grid. The
+requirements' floorplan (a 4:1 strip at 53%, fixed at RTL freeze) goes on
+holding for releases 1.x and 2.0.
+
+Compact floorplan
+~~~~~~~~~~~~~~~~~
+
+The six macros stand in two facing rows of three on the same columns, with
+the logic band between them. The north row, ring 0, ring 1 and ring 2 from
+west to east, stands in R0 along the core's north edge; the south row,
+ring 3, the decision SRAM and ring 4, stands in MX along its south edge. So
+every macro's pin edge faces the band, the north row's read data merge on
+one bus and the south row holds the other merge and the decision SRAM under
+the engine. The neighbours keep their sides: channel estimation north, the
+demapper south, the fabric west.
+
+Each row has its signal channel of 85 um in the east gap and a narrow
+channel of 30 um in the west gap, and the rows share both. The 68 ``si_*``
+pins need 67 x 0.96 = 64.3 um on Metal2, and the 65 um between the halos
+of an 85 um channel hold them. The narrow channels carry no signals and
+have hard keep-outs from the core's edge to the halo line. In each signal
+channel a hard keep-out holds the rows from the halo line to the mouth, the
+20 rows at the core's edge, where a soft keep-out keeps global placement
+out and the port buffers, the feed-through and a spare cluster go.
+
+Sizes, derived from the floorplan netlist of 3,502,210 um2 (cells and
+macros):
+
+- width: the three columns, each on the 0.48 um site grid, 3 x 784.48 +
+  30.08 + 85.28 = 2,468.80 um, and the core ends on the site grid at
+  2,469.12 um;
+- height: 3,502,210 / 0.75 / 2,469.12 = 1,891.2 um, rounded down to whole
+  rows of 3.78 um, 500 rows or 1,890.00 um, for 75.05% (501 rows would give
+  74.90%);
+- band: 1,890.00 - 2 x 626.70 - 2 x 10 = 616.60 um between the halo lines;
+- die: the strip's margins of 10.08 and 11.34 um, 2,489.28 x 1,912.68 um,
+  or 4,761,196 um2 against the strip's 6,771,943 um2 (-29.7%) and the
+  limit of 4,770,000 um2.
+
+Any channel widths give nearly the same die, since the width only trades
+against the band's height. The band holds the placed cells at 44.7%, against
+20.6% in the strip's band.
+
+Placement leaves the units where their connections pull them, as in the
+strip. By the median of their named registers on the routed layout, the AHB
+bridge, the reset synchronizers and the register file stand at the band's
+west end (x 21 to 165 um), the regenerator west of the middle (664 um), the
+sequencer, slicer and cancel-and-equalize stage around the middle and the
+signal gap (1,451 to 1,606 um), the input writer under the north channel
+(1,669 um) and the output stage east of it (2,259 um). In release 2.0 the
+regenerator also stood west of the rest of the engine. The read buses
+shorten: the longest path from a ring's read data
+pin through its read register and merge to the merged read register is
+1,664 um (ring 4), against 3,212 um in release 2.0 (``make
+compact-read-bus``, pin-to-pin Manhattan length).
+
+The ``si_start`` to ``si_ready`` feed-through cannot be registered (G5) and
+has 1.49 ns between its port budgets. Its cells are placed by script in the
+north channel's mouth next to the two pins, a gate of the path that also
+feeds logic off the path leaves a copy at that logic, and a spare cluster
+stands in the mouth. The registered signals that feed the path, and
+``si_start`` on its way to the writer, have a whole cycle for the channel.
+
+The grid is the strip's: Metal1 rails, Metal5 stripes over the logic and
+across the SRAMs' Metal4 supply pins, TopMetal1 straps at 75.6 um as the
+supply pins, no TopMetal2. Its strap pair is centred on the signal gap, so
+one VDD and one VSS strap run through both signal channels. The clock enters
+at the west edge in the band, each SRAM clock keeps its own gate and its
+lead over its interface registers, and the spare clusters go in by release
+2.0's stage and rule over the band.
+
+The place stage repairs setup before it is judged, since every stream
+signal crosses a channel, and global route reserves less of Metal3 (0.40 of
+its tracks, against 0.5) where the two rows' buses meet at the narrow
+channel's mouth (``runs/compact_placement.rst``).
