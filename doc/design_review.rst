@@ -526,11 +526,12 @@ sides held. The findings are C1 to C4a.
        feeds logic off the path leaves a copy at that logic. A spare
        cluster is anchored at the feed-through. The registered signals that
        feed it have a whole cycle up the channel.
-     - The place stage's report gives the path (+0.97 ns at placement)
-       and the root gate's ``si_valid`` term; ``make compact-paths`` on the
-       routed layout gives +0.30 ns; ``make compact-check-floorplan``
-       holds the path's cells to the mouth within 150 um of both pins, and
-       the spare stage's cluster ``spare_c04`` stands there
+     - The place stage's report gives the path (+1.05 ns at placement)
+       and the root gate's ``si_valid`` term (+3.31 ns); ``make
+       compact-paths`` on the routed layout gives +0.30 ns and +1.38 ns;
+       ``make compact-check-floorplan`` holds the path's cells to the
+       mouth within 150 um of both pins, and on the routed layout each of
+       its three cells lies within 30 um of every cell of ``spare_c04``
        (``runs/compact_placement.rst``).
    * - C2
      - The flow places stream pins on Metal2 at 0.96 um, so 68 pins need

@@ -300,9 +300,12 @@ not timed with the 91.43 MHz part's constraints, and these notes make no
 claim for that clock.
 
 The ``si_start`` to ``si_ready`` feed-through has 1.49 ns between its port
-budgets. Its cells stand in the north channel's mouth next to the two pins,
-and on the routed layout at the slow corner it has 0.30 ns of slack (``make
-compact-paths``), against 0.31 ns in release 2.0. The neighbours must not add
+budgets. It passes three cells, all in the north channel's mouth within
+30 um of the spare cluster ``spare_c04``: the input buffer, one ``a21oi``
+and the output cell, which hold repair made a delay cell. On the routed
+layout at the slow corner it takes 0.95 ns from pin to pin, 0.72 ns of it in
+that delay cell, with 0.30 ns of slack (``make compact-paths``), against
+0.31 ns in release 2.0. The neighbours must not add
 logic between this pair of pins in the same cycle.
 
 The compact part's views passed the same read-back checks as the grade's:

@@ -988,7 +988,7 @@ signal gap (1,451 to 1,606 um), the input writer under the north channel
 regenerator also stood west of the rest of the engine. The read buses
 shorten: the longest path from a ring's read data
 pin through its read register and merge to the merged read register is
-1,664 um (ring 4), against 3,212 um in release 2.0 (``make
+1,662 um (ring 4), against 3,212 um in release 2.0 (``make
 compact-read-bus``, pin-to-pin Manhattan length).
 
 The ``si_start`` to ``si_ready`` feed-through cannot be registered (G5) and

@@ -388,3 +388,76 @@ design or the flow.
      - 0 (862 rules)
      -
      - ``extra_drc.rst``
+   * - Compact part, channels open (working tree)
+     - before 7902ff7
+     - global route (failed: channel logic)
+     - -0.74 placed
+     - -2.05
+     - -0.62 placed
+     - 24
+     -
+     -
+     - ``compact_placement.rst``
+   * - Compact part, soft, then hard channel keep-outs, gate copy
+     - before 7902ff7
+     - detailed placement, global route
+     - -1.03, -0.90, -0.83 placed
+     -
+     -
+     - 0
+     -
+     -
+     - ``compact_placement.rst``
+   * - Compact part, setup repair at placement, density 0.50
+     - before 7902ff7
+     - global route (failed)
+     - +0.86, +1.06 placed
+     - 0
+     -
+     - 1, 1 (Metal3)
+     -
+     -
+     - ``compact_placement.rst``
+   * - Compact part, Metal3 0.45, first whole sign-off
+     - before 7902ff7
+     - GDS, whole sign-off (record failed: no figures yet); spare clocks
+       failed
+     - +0.536
+     - 0
+     - +0.080
+     - 0
+     - 0 (router and kit deck)
+     - 0.69
+     - ``compact_placement.rst``, ``compact_closure.rst``
+   * - Compact part, 20-row mouth, density cap trial (scratch copy)
+     - before 7902ff7
+     - global route
+     - +0.97, -0.66 placed
+     - 0
+     -
+     - 1, 0
+     -
+     -
+     - ``compact_placement.rst``
+   * - Compact part, fixed outline, figures recorded
+     - 7902ff7 (recorded in 2d05833)
+     - GDS, whole sign-off with ``--record``: SIGNOFF PASS; every own check
+     - +0.514
+     - 0
+     - +0.086
+     - 0
+     - 0 (router and kit deck)
+     - 0.68
+     - ``compact_closure.rst``
+   * - Release 3.0 run, and releases 2.0 and 1.2 in the same checkout
+     - b210c85, clean checkout
+     - ``make compact-signoff``: GDS, views, ``--release`` SIGNOFF PASS,
+       every own check; ``make grade-signoff`` and ``make signoff``:
+       SIGNOFF PASS
+     - +0.514
+     - 0
+     - +0.086
+     - 0
+     - 0 (router and kit deck)
+     - 0.68
+     - ``compact_release.rst``

@@ -163,7 +163,7 @@ prefix.
      - 0.049% (VSS, 0.588 mV)
      - 0.044%
    * - Longest read bus, SRAM read data pin to the merged read register
-     - 1,663.8 um (ring 4)
+     - 1,662.4 um (ring 4)
      - 3,212.3 um (ring 4)
    * - ``si_start`` to ``si_ready``, routed, slow corner (``make paths``)
      - +0.30 ns
@@ -174,4 +174,6 @@ the density, and the signal wire is 11% shorter; the read buses are half as
 long. The clock tree has about as many buffers, with 9 mm more wire,
 since its trunk now reaches up and down the band to both macro rows, and a
 shorter insertion delay. Slack moved by 0.05 ns. The three power figures
-fell by 5%, 10% and 22%.
+fell by 5%, 10% and 22%, most of it in switching power (full load 5.241 to
+4.868 mW, idle 0.216 to 0.134 mW), with internal power 3 to 9% lower
+(release 2.0's split from ``make grade-power`` on the same tree).

@@ -151,7 +151,13 @@ output without passing a register, to the north channel's mouth midway
 between the two pins (C1). A gate of the path that also feeds logic off the
 path leaves a copy (``feed_copy_*``) at that logic; one ``and2`` did. The
 spare stage anchors a cluster at the feed-through (``spare_c04`` at 1,645.7,
-1,857.9 um).
+1,857.9 um). The place stage's setup repair rebuilt the path into the input
+buffer, one ``a21oi_2`` (``remap11805``) and the output buffer; on the
+routed layout each of the three lies within 30 um of every cell of
+``spare_c04``, and hold repair has made the output cell a
+``dlygate4sd3_1``. ``make compact-paths`` on the routed layout: 0.95 ns pin
+to pin (0.72 ns in that delay cell), +0.30 ns of slack; the root gate's
+``si_valid`` term +1.38 ns.
 
 Placement
 ---------
@@ -227,8 +233,8 @@ in release 2.0 (1,615 against 2,662 um for cancel-and-equalize there).
 
 The interface registers do not all sit at their SRAM's pin edge in either
 part. ``make compact-read-bus`` gives each SRAM's address and write data
-registers' wire to its pins as a mean of 75 to 769 um (ring 1 75 um, ring 3
-769 um), against 70 to 1,469 um in release 2.0; the SRAM paths have their
+registers' wire to its pins as a mean of 75 to 770 um (ring 1 75 um, ring 3
+770 um), against 70 to 1,469 um in release 2.0; the SRAM paths have their
 whole cycle, and the read is a two-cycle path, so placement puts them
 between the pins and the logic they serve.
 
