@@ -238,6 +238,24 @@ registers' wire to its pins as a mean of 75 to 770 um (ring 1 75 um, ring 3
 whole cycle, and the read is a two-cycle path, so placement puts them
 between the pins and the logic they serve.
 
+Trial: interface registers at the pin edges
+-------------------------------------------
+
+In release 1.2 the read data registers stand within 125 um of their SRAM's
+pins, since its read is a one-cycle path, while its address and write data
+registers average up to 1,431 um away (``make read-bus`` on release 1.2's
+layout). The grade's two-cycle read let placement move the read registers
+too. A scratch copy of the fixed outline's flow (f08f61e with its global
+placement changed, not committed) moved every SRAM's 840 interface
+registers, found as the release's clock report finds them, to their pins'
+x at the middle of the pin-edge density cap, held them there and placed the
+rest again. Every register then stood within 145 um of its pins (read
+registers within 117 um), and placed WNS stayed +0.97 ns, but global route
+ended with one gcell edge one track over at x 907, y 1,202 um under ring 1's
+west end, and its tightest area at 87% of what detailed routing can fill
+against 83%. The release keeps the placer's choice, and the README lists
+this as an open item.
+
 Floorplan check
 ---------------
 
