@@ -553,11 +553,25 @@ The pass engine sits in the middle of the band above the decision SRAM and the
 centre channel, with the regenerator's tree at its core. The input writer sits
 above the engine under the north pins, the output stage just above the centre
 channel, the AHB bridge and reset synchronizers at the west end, and the
-register file beside the engine. Each macro has its address, write data and
-read data registers along its pin edge. Those rows also carry the buses along
+register file beside the engine. The plan put each macro's address, write
+data and read data registers along its pin edge. On release 1.2's layout
+the read data registers stand within 125 um of their pins, but placement
+left the address and write data registers nearer the logic that feeds them,
+on average 76 to 1,431 um from the pins by SRAM (``make read-bus``); in the
+114.29 MHz grade, whose read is a two-cycle path, the read data registers
+moved away too. The rows along the pin edges also carry the buses along
 the strip, so the first 30 um above each halo is held to 30% cell density,
 and the SRAMs' constant pins share one tie for each run of up to eight. The read data of the macros on each
 side merges into one 64-bit bus per side, registered at the engine.
+
+That is the plan; placement follows the connections. By the median x of
+their named registers on the placement that releases 1.0 to 1.2 share
+(``make tcl SCRIPT=scripts/unit_positions.tcl``), the reset synchronizers
+stand at the west end (32 to 38 um), the AHB bridge and register file near
+x = 960 to 1,180 um, the regenerator at 1,786 um, west of the rest of the
+engine (input writer 2,449, cancel-and-equalize 2,667, sequencer 2,849 um),
+and the slicer and output stage east of the centre channel (3,153 and
+3,198 um).
 
 The grid uses Metal1 rails, Metal5 stripes over the logic and across the
 SRAMs' Metal4 supply pins, and TopMetal1 straps that are the block's supply
