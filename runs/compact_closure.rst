@@ -74,6 +74,11 @@ finding. ``make compact-spare-clocks`` on the routed layout: 46 of 46
 clusters with their flops on ``clk_active`` leaves, every logic cell within
 137.5 um of a cluster's centre.
 
+The routed layout (``make compact-routed-picture``):
+
+.. image:: ../doc/naivasha_ici_compact_routed.png
+   :width: 100%
+
 Sign-off
 --------
 
