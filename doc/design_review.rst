@@ -585,3 +585,88 @@ sides held. The findings are C1 to C4a.
          ``u_ring1`` turned to MX (three findings); CI runs it.
        * The check fails against the grade's routed DEF.
        * Specification, Compact part; integration notes, Compact part.
+
+Release 4.0: memory BIST in the compact part
+--------------------------------------------
+
+The plan for the memory BIST (March C- through the macros' functional
+ports, started from a register) was reviewed against the requirements, the
+sign-off command's rules for the bench, the grade's access rule and the
+kit's SRAM Liberty. The findings are M1 to M3a. The part is under way, and
+the last column says which test or run covers each finding and whether it
+has been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - With fault-free macros and single stuck-at faults alone, a
+       controller whose down elements step up, whose checkerboard drops its
+       row term, which compares in the first background only, or which
+       leaves out the final r0 still reports every fault on the right
+       macro. The cycle figure was only held to its limit.
+     - serious
+     - The bench may not reach inside the design and has twelve runs, so
+       the access check and the faults live in the SRAM's simulation model,
+       a shell around the kit's model. Under plusargs it checks every
+       access of a test against a reference March C- in both backgrounds,
+       and adds stuck-at faults, a coupling fault whose aggressor row lies
+       above its victim (found only by the down elements) and a bridge
+       between neighbouring bits of a word (found only by the
+       checkerboard). The clean test checks the cycle count exactly.
+     - Open: the shell, its unit testbench and the bench's new cases, and
+       one run of each broken controller kept as a patch.
+   * - M2
+     - A start taken whenever ``STATUS.BUSY`` reads 0 can meet the decision
+       packer's end-of-pass word pair, which waits up to four cycles for
+       its slot, and put two accesses on consecutive edges or overwrite a
+       row just filled with the background. Forcing ``so_valid`` low would
+       withdraw a result already offered.
+     - serious
+     - The start's idle condition in the specification (Memory BIST,
+       Start), which includes the packer, the output buffer, an accepted
+       carrier and any macro access in that cycle or the one before.
+       ``so_valid`` is never forced.
+     - Open: a bench run that starts a test while results wait behind a
+       low ``so_ready``, and the access rule's assertion and proof over the
+       test's accesses.
+   * - M3
+     - The power analysis counts the SRAMs at a small fraction of what
+       their accesses draw (0.178 mW at full load in release 2.0's window
+       against about 8.6 mW from the access counts and the kit's Liberty
+       energies), so the static drop at the macros' supply pins is computed
+       with a small current, in function and in test.
+     - serious
+     - The SRAMs' power is taken from each macro's access counts times the
+       Liberty's energies for full load, partial load, idle and the test.
+       The part's sign-off configuration adds it to every macro, and the
+       power and drop checks run a second time with the clean test as the
+       workload. The corrected figures go to the integration notes of every
+       release.
+     - Open: the access counts and the sign-off runs.
+   * - M3a
+     - Lesser items:
+
+       * The logical checkerboard is a physical one only if the address
+         scramble is known.
+       * 114,285 cycles is 1 ms only at 114.29 MHz.
+       * Six full-length fault runs would add about 490,000 cycles to every
+         bench pass and to each mutant.
+     - minor
+     - * The kit's datasheet for the macro gives a scrambling scheme whose
+         address bits do not fit the macro, so no physical-neighbour
+         coverage is claimed (specification, Memory BIST, Coverage).
+       * The test's count, 81,923 cycles, is held to 91,428, 1 ms at
+         91.43 MHz.
+       * A fault run ends soon after its detection and then checks all six
+         fail bits.
+     - * Specification, Memory BIST, Coverage.
+       * The locked goal ``bench_mbist_cycles``; open until the bench prints
+         it.
+       * Open: the bench's fault runs.

@@ -359,7 +359,8 @@ Unlisted addresses are unmapped, and bits outside the listed fields read 0.
      - RO
      - 0x49434920 + Q
      - [31:8] 0x494349, [7:4] version 2, [3:0] the build's Q. Releases 1.0
-       and 1.1 read version 1 (0x49434910 + Q)
+       and 1.1 read version 1 (0x49434910 + Q), and release 4.0 reads
+       version 3 (0x49434930 + Q)
    * - 0x004
      - ``CTRL``
      - RW
@@ -397,6 +398,15 @@ Unlisted addresses are unmapped, and bits outside the listed fields read 0.
      - 0
      - [15:0] carriers discarded by framing, both before any start and
        after the 8,192-carrier cut; stops at 0xFFFF
+   * - 0x01C
+     - ``MBIST``
+     - RW
+     - 0
+     - Release 4.0 only, unmapped in the other releases. Write: [0] START,
+       1 requests a memory test. Read: [0] 0, [1] RUNNING, [2] DONE, [3]
+       REFUSED, [9:4] FAIL, one bit for each of ring SRAMs 0 to 4 and then
+       the decision SRAM. DONE, REFUSED and FAIL are sticky and are cleared
+       when a start is taken
    * - 0x020 + 4s
      - ``SHADOW[s]``
      - RW
@@ -444,6 +454,23 @@ Where requests meet
    * - Decision reads and writes on the decision SRAM
      - A fixed schedule; a later pass never reads a decision word before the
        previous pass has written it
+   * - A memory test start in the cycle a carrier is accepted (release
+       4.0)
+     - The start is refused and ``MBIST.REFUSED`` is set. The carrier is
+       taken as usual
+   * - A start while results wait behind a low ``so_ready``
+     - Refused. The offered result stays on the port
+   * - A start while a test is running
+     - Refused. The running test goes on unchanged
+   * - A compute reset during a test
+     - The test ends at once and ``MBIST`` reads 0
+   * - A fabric reset during a test
+     - The test goes on and ends at the same edge
+   * - A ``COMMIT`` during a test
+     - The bank is copied as outside a test, since the coefficients are not
+       kept in the SRAMs
+   * - A ``CTRL`` write during a test
+     - The new settings hold for the next symbol
 
 Resets
 ------

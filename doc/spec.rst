@@ -1024,3 +1024,137 @@ The place stage repairs setup before it is judged, since every stream
 signal crosses a channel, and global route reserves less of Metal3 (0.40 of
 its tracks, against 0.5) where the two rows' buses meet at the narrow
 channel's mouth (``runs/compact_placement.rst``).
+
+Memory BIST
+-----------
+
+Release 4.0 is the compact part with a memory BIST, as its own level
+``naivasha_ici_mbist``. Its top module and cell stay ``naivasha_ici``, and
+it keeps the compact part's outline, rows, macro positions and every pin,
+so a chip swaps one for the other in the same space. Its sources are the
+grade's frozen RTL with the change in ``eco/release_4_0`` applied to a copy,
+as release 1.2's change is kept.
+
+Test path
+~~~~~~~~~
+
+The test goes through each macro's functional port. A controller,
+``ici_mbist``, drives each macro's address, write and write data registers
+and their clock gates through one more mux input and one more enable term,
+and each macro's read data register feeds a comparator of its own with a
+sticky fail flop beside it. The test therefore covers what the function
+uses: the interface registers and gates, the functional pins, the macro's
+input mux and the array.
+
+The macros' BIST ports stay tied off. Using them would leave the functional
+pins and interface registers untested and add six clock pins to the tree.
+Their only gain, no mux ahead of the interface registers, is measured at
+placement instead. The bit mask ``A_BM`` stays tied high, as in the
+function.
+
+The controller sits in the band between the two macro rows and sends each
+macro one request, the operation, the row, two data bits (the value of the
+even and of the odd bits of the word) and, for the comparator, a strobe
+with two expected bits, about 20 nets a macro. It has a clock gate of its
+own, which is closed outside a test.
+
+Algorithm
+~~~~~~~~~
+
+All six macros run March C- in parallel over rows 0 to 2,047, ten
+operations a row:
+
+.. code-block:: text
+
+   up(w0)  up(r0, w1)  up(r1, w0)  down(r0, w1)  down(r1, w0)  up(r0)
+
+The elements that March C- leaves in either order run upward. The test
+runs twice, first in a solid background, where the data value v writes v to
+every bit, then in a logical checkerboard, where value v at row r writes
+(b + r + v) mod 2 to bit b. So in the checkerboard neighbouring bits of a
+word and the same bit of consecutive rows hold opposite values.
+
+Each macro keeps the access rule: it is clocked at most on every other edge.
+With E0 the ``clk`` edge that takes the start and cycle k the cycle that ends
+at edge Ek, all six macros get a request in cycles 1, 3, 5 and so on, with
+no gap between elements or backgrounds, and are clocked at E2, E4 and so
+on. A read requested in cycle c reaches the read data register at E(c+3),
+is compared in cycle c+4, and the sticky fail flop takes the result at
+E(c+4). There are 2 x 10 x 2,048 = 40,960 requests, the last in cycle
+81,919, so the test ends at E81,923:
+
+.. code-block:: text
+
+   N = 2 backgrounds x 10 operations x 2,048 rows x 2 cycles + 3 = 81,923 cycles
+
+At 114.29 MHz that is 0.717 ms and at 91.43 MHz 0.896 ms, within the test
+program's 1 ms. ``RUNNING`` falls and ``DONE`` rises at E81,923, and
+``si_ready`` is low from E0 to E81,923, so a test started in an idle block
+holds ``si_ready`` low for exactly N cycles.
+
+Start
+~~~~~
+
+Firmware or the tester starts the test by writing 1 to ``MBIST.START``
+(see the interface description). The register write reaches the compute
+domain as a one-cycle access, and the start is taken at the edge that ends
+that cycle only if in that cycle:
+
+- ``test_mode`` is 0 and no test is running;
+- no symbol is open and the write queue is empty;
+- no stage of the engine, slicer or output stage holds a valid bit and no
+  symbol record is held;
+- the slicer's decision packer holds no word, so no decision write waits
+  for its slot;
+- the output buffer is empty, so ``so_valid`` is already low;
+- no carrier is accepted;
+- no macro has a request or an access in that cycle or the one before.
+
+Otherwise the start is refused. ``MBIST.REFUSED`` is set and nothing else
+changes. In particular a result offered against a low ``so_ready`` stays
+offered, since the BIST never forces ``so_valid``. The decision packer's
+end-of-pass word pair can wait up to four cycles for its slot, and a start
+in that window would meet the pair's write, which is why the packer's state
+is in the condition and ``STATUS.BUSY`` alone is not enough.
+
+While the test runs, ``si_ready`` is low, ``STATUS.BUSY`` reads 1 and
+register access goes on.
+
+After a test
+~~~~~~~~~~~~
+
+The test overwrites both memories. At its end the ring's pointers, the
+write queue, the decision copy select and the sequencer are cleared to
+their reset values, so the next symbol is processed as the first after a
+reset. Coefficients, ``CTRL``, the counters, the sticky ``STATUS`` bits and
+``MBIST`` keep their values.
+
+A compute reset ends a test at once and clears ``MBIST`` with every other
+register. A fabric reset alone does not touch the test, which ends at the
+same edge as without it. A start is refused while ``test_mode`` is 1, so
+the controller never starts in shift, and every new flop is in the scan
+chains.
+
+Coverage
+~~~~~~~~
+
+March C- detects, in every macro, stuck-at faults, transition faults,
+address decoder faults, and unlinked inversion, idempotent and state
+coupling faults between cells of different rows in the same bit position.
+The checkerboard adds faults between neighbouring bits of one word, such as
+a bridge, which the solid background cannot show because both bits always
+hold the same value. Each macro has its own fail bit, so a failing macro is
+named.
+
+The test does not cover:
+
+- data retention, since there is no pause between elements;
+- the bit mask inputs, which are tied high in the function;
+- the BIST ports, which are tied off;
+- faults between physical neighbours. The macro's two-way column mux puts
+  two rows on each word line, so the logical checkerboard is a physical one
+  only if the address scramble is known. The kit's datasheet for the macro
+  gives a scrambling scheme (section on address calculation) whose row and
+  column address bits do not fit a 2,048-word macro with a two-way column
+  mux, so no claim is made for physical neighbours;
+- linked faults, dynamic faults and neighbourhood pattern-sensitive faults.
