@@ -513,6 +513,27 @@ power: $(RELEASE_COPY)
 		$(call run_layout,scripts/power.tcl,$(POWER_DIR)/power.log); \
 		status=$$?; cat $(POWER_DIR)/power.txt 2>/dev/null; exit $$status
 
+# SRAM power from access counts
+# Each power run goes once through the simulator on the RTL, with a counter
+# beside the bench that sorts every SRAM clock edge in the power check's
+# window into reads and writes. The script prices them with the typical
+# Liberty's clock-pin energies and adds the macros' leakage.
+SRAM_POWER_DIR = $(BUILD)/sram_power
+SRAM_POWER_TESTS := workload partial idle
+
+.PHONY: sram-power
+sram-power: $(RELEASE_COPY)
+	@mkdir -p $(SRAM_POWER_DIR) && rm -f $(SRAM_POWER_DIR)/sram_power.txt
+	@for test in $(SRAM_POWER_TESTS); do \
+		echo "sram-power: $$test run, log in $(SRAM_POWER_DIR)"; \
+		$(call run_netlist_sim,naivasha_ici_tb sram_access_count,$(KIT_MODELS) $(CHECK_RTL_FILES) $(CHECK_BENCH_FILES) tests/sram_access_count.sv +test=$$test $(BENCH_PERIOD_ARGS),$(SRAM_POWER_DIR)/$$test.log); \
+		status=$$?; \
+		[ $$status -eq 0 ] && grep -q '^BENCH PASS' $(SRAM_POWER_DIR)/$$test.log \
+			|| { tail -5 $(SRAM_POWER_DIR)/$$test.log; echo "sram-power: the $$test run failed"; exit 1; }; \
+	done
+	@python3 scripts/sram_access_power.py --liberty $(SRAM_TYP_LIB) --out $(SRAM_POWER_DIR)/sram_power.txt \
+		$(addprefix $(SRAM_POWER_DIR)/,$(addsuffix .log,$(SRAM_POWER_TESTS)))
+
 # Clock tree at the slow and fast corners
 CLOCK_DIR = $(BUILD)/clock
 CELL_FAST_LIB ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
