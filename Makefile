@@ -10,6 +10,9 @@ DESIGN_TOP := naivasha_ici
 # With GRADE=114 and PART=compact, the compact part: the grade's sources,
 # design description, synthesis and constraints in an outline of its own, with
 # its own layout settings, floorplan and grid scripts and build folder.
+# With GRADE=114 and PART=mbist, the compact part with memory BIST: the
+# grade's sources with release 4.0's change, in release 3.0's outline and
+# pin-out.
 GRADE ?=
 PART ?=
 ifeq ($(GRADE),114)
@@ -23,6 +26,17 @@ SIGNOFF_CONFIG := signoff/naivasha_ici_compact.toml
 FLOORPLAN_SCRIPTS := flow/floorplan_compact.tcl
 PDN_SCRIPT := flow/pdn_compact.tcl
 CHECK_FLOORPLAN_SCRIPT := scripts/check_floorplan_compact.tcl
+else ifeq ($(PART),mbist)
+DESIGN_FILE := eco/release_4_0/design.json
+BUILD ?= build/naivasha_ici_mbist
+FLOW_CONFIG := flow/config_mbist.mk
+FLOW_CONFIG_FILES := flow/config.mk flow/config_114.mk flow/config_compact.mk flow/config_mbist.mk
+SIGNOFF_CONFIG := signoff/naivasha_ici_mbist.toml
+# The pin-out is release 3.0's, which make compact-pins writes.
+FLOORPLAN_SCRIPTS := flow/floorplan_mbist.tcl flow/compact_pins.tcl
+PDN_SCRIPT := flow/pdn_compact.tcl
+CHECK_FLOORPLAN_SCRIPT := scripts/check_floorplan_compact.tcl
+PART_SOURCES := mbist-sources
 else ifeq ($(PART),)
 BUILD ?= build/naivasha_ici_114
 FLOW_CONFIG := flow/config_114.mk
@@ -31,7 +45,7 @@ SIGNOFF_CONFIG := signoff/naivasha_ici_114.toml
 # The grade keeps release 1.2's pin-out, which make slot-pins writes.
 FLOORPLAN_SCRIPTS := flow/floorplan_114.tcl flow/floorplan.tcl flow/slot_pins.tcl
 else
-$(error PART is empty or compact)
+$(error PART is empty, compact or mbist)
 endif
 else ifeq ($(GRADE),)
 DESIGN_FILE := design.json
@@ -69,6 +83,12 @@ ifeq ($(PART),compact)
 RELEASE_MANIFEST := runs/release_3_0_manifest.txt
 PICTURE := doc/naivasha_ici_compact_placement.png
 ROUTED_PICTURE := doc/naivasha_ici_compact_routed.png
+else ifeq ($(PART),mbist)
+RELEASE_MANIFEST := runs/release_4_0_manifest.txt
+RELEASE_SOURCES := mbist-sources
+RELEASE_COPY := mbist-sources
+PICTURE := doc/naivasha_ici_mbist_placement.png
+ROUTED_PICTURE := doc/naivasha_ici_mbist_routed.png
 else
 RELEASE_MANIFEST := runs/release_2_0_manifest.txt
 PICTURE := doc/naivasha_ici_114_placement.png
@@ -100,6 +120,7 @@ $(error RELEASE is 1.1 or 1.2)
 endif
 PLACED_DEF ?= $(BUILD)/place.def
 RELEASE_MANIFEST ?=
+PART_SOURCES ?=
 CTS_INPUT ?= place
 GUARDED_STAGES ?=
 
@@ -116,7 +137,7 @@ FINAL = $(BUILD)/final
 
 # Project checks that sign-off runs with, as make targets
 OWN_CHECKS ?= power scan-sim xcheck clock-report gate-rules proofs random-start \
-	$(if $(GRADE),spare-clocks) $(if $(PART),check-floorplan same-netlist power-sources-check read-bus) \
+	$(if $(GRADE),spare-clocks) $(if $(PART),check-floorplan $(if $(filter compact,$(PART)),same-netlist) power-sources-check read-bus) \
 	$(if $(RELEASE_MANIFEST),release-manifest)
 
 # The layout reads the SDC in its flow mode, with scan_en and test_mode free.
@@ -162,7 +183,7 @@ all: gds
 cases:
 	python3 model/gen_cases.py --q $(Q) --out tests/cases
 
-synth:
+synth: $(PART_SOURCES)
 	@$(call stage,synth,$(RTL_FILES) $(DESIGN_FILE) $(SDC_FILE) $(SYNTH_SCRIPTS) $(FLOW_CONFIG_FILES) $(KIT_FILES),$(SYNTH_NETLIST),\
 		$(SYNTH_COMMAND) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; false; })
 	@grep -E '^ +[0-9]+ +[0-9.]+ +cells$$' $(SYNTH_REPORTS)/cells.txt
@@ -451,7 +472,12 @@ SRAM_TYP_LIB ?= $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_typ_1p20V_2
 RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 KIT_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/,sg13g2_stdcell/verilog/sg13g2_udp.v \
 	sg13g2_stdcell/verilog/sg13g2_stdcell.v sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	sg13g2_sram/verilog/$(SRAM_CELL).v)
+	$(if $(filter mbist,$(PART)),,sg13g2_sram/verilog/$(SRAM_CELL).v))
+# The memory BIST part's SRAMs are simulated in the project's shell around
+# the kit's core model, which checks a test's accesses and takes faults.
+ifeq ($(PART),mbist)
+KIT_MODELS += tb/models/sram_march_shell.sv
+endif
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))')
 # Release 1.1 kept release 1.0's RTL and bench for these checks, and release
 # 1.2 takes its own patched copy.
@@ -747,6 +773,25 @@ eco-sources-1-2: eco-sources
 synth-1-2: eco-sources-1-2
 	@$(MAKE) --no-print-directory synth BUILD=$(BUILD_1_2) RTL_FILES="$(ECO_1_2_RTL_FILES)"
 
+# Release 4.0 sources
+# The memory BIST is a change on the grade's frozen RTL and bench: the
+# patches in eco/release_4_0 are applied, in name order, to a copy of
+# rtl_114 and of the grade's bench under build/eco_4_0, with the controller
+# added beside them.
+ECO_4_0 = eco/release_4_0
+ECO_4_0_SOURCES = build/eco_4_0
+ECO_4_0_PATCHES = $(sort $(wildcard $(ECO_4_0)/*.patch))
+
+.PHONY: mbist-sources
+mbist-sources:
+	@rm -rf $(ECO_4_0_SOURCES) && mkdir -p $(ECO_4_0_SOURCES)/tb
+	@cp -r rtl_114 $(ECO_4_0_SOURCES)/rtl && cp $(ECO_4_0)/ici_mbist.v $(ECO_4_0_SOURCES)/rtl/
+	@cp tb/naivasha_ici_114_tb.sv $(ECO_4_0_SOURCES)/tb/naivasha_ici_mbist_tb.sv
+	@for patch in $(ECO_4_0_PATCHES); do \
+		patch -p1 -s --no-backup-if-mismatch -d $(ECO_4_0_SOURCES) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+		echo "applied $$patch"; \
+	done
+
 # Mutants of the release 1.2 logic
 # Each of the script's mutants of the writer's length event, the LENGTH
 # register, its read-back and the ID version goes through every bench run,
@@ -844,6 +889,16 @@ slot-pins: release-1-2
 	python3 scripts/slot_pins.py $(RELEASE_1_2)/$(DESIGN_TOP).def --out flow/slot_pins.tcl \
 		--source "release 1.2's final DEF ($(RELEASE_1_2)/$(DESIGN_TOP).def)"
 
+# Release 3.0's pin-out
+# Release 3.0's signal pins as place_pin commands, for the memory BIST
+# part's floorplan. The file is committed, so that the part builds without
+# release 3.0's layout, and is written again only by this target.
+.PHONY: compact-pins
+compact-pins:
+	@env $(addprefix -u ,$(GRADE_UNEXPORT)) $(MAKE) --no-print-directory GRADE=114 PART=compact gds
+	python3 scripts/slot_pins.py build/naivasha_ici_compact/final/$(DESIGN_TOP).def --out flow/compact_pins.tcl \
+		--source "release 3.0's final DEF (build/naivasha_ici_compact/final/$(DESIGN_TOP).def)"
+
 # 114.29 MHz grade
 # make grade-TARGET runs TARGET with GRADE=114, into the grade's build folder.
 # The variables that this make exports and a default may not override are
@@ -858,6 +913,12 @@ grade-%:
 # compact part's build folder.
 compact-%:
 	@env $(addprefix -u ,$(GRADE_UNEXPORT)) $(MAKE) --no-print-directory GRADE=114 PART=compact $*
+
+# Compact part with memory BIST
+# make mbist-TARGET runs TARGET with GRADE=114 PART=mbist, into the part's
+# build folder.
+mbist-%:
+	@env $(addprefix -u ,$(GRADE_UNEXPORT)) $(MAKE) --no-print-directory GRADE=114 PART=mbist $*
 
 # A script of one's own in the layout tool, with this part's settings and
 # folders: make tcl SCRIPT=FILE
