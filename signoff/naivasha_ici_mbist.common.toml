@@ -1,6 +1,5 @@
 # Modes, ports, crossings and settings of the compact part with memory BIST:
-# the 114.29 MHz grade's, with the SRAM's simulation shell and its power from
-# access counts
+# the 114.29 MHz grade's, with the SRAM's simulation shell
 
 # The shell wraps the kit's core model, checks a memory test's accesses and
 # takes the faults that the bench's fault runs name.
@@ -101,17 +100,6 @@ reason = "in test mode the reset synchronizers pass the reset pins straight thro
 module = "ici_ahb_bridge"
 text = ["default: begin"]
 reason = "the fabric state holds only its six coded values 0 to 5 after hrst_n, so no input reaches codes 6 and 7"
-
-# The analysis weighs each SRAM's clock-pin energy by the product of its
-# enables' duties, about a fiftieth of what the accesses draw. Each macro
-# instance gets the access-count power of the workload's busiest macro, the
-# decision SRAM's 1.4665 mW at full load (1,070 writes and 856 reads in the
-# 21,120-cycle window at the typical Liberty's 155.368 and 122.394 pJ, plus
-# 1.584 uW leakage), as runs/sram_power.rst derives it. The ring macros draw
-# 1.4159 mW each, so the six come to 8.80 mW against the counted 8.556.
-[power]
-workload = "test=workload,period_ns=8.75"
-macro_mw.RM_IHPSG13_1P_2048x64_c2_bm_bist = 1.4665
 
 # The block is about 38,000 cells on a 4.8 mm2 die; its decks run the main rules,
 # as a release does above 10,000 cells.
