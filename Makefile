@@ -594,6 +594,20 @@ paths:
 		$(call run_layout,scripts/port_paths.tcl,$(PATHS_DIR)/paths.log); \
 		status=$$?; grep -E '^(==|Layout| *[-0-9.]+ +slack|no path)' $(PATHS_DIR)/paths.txt 2>/dev/null; exit $$status
 
+# Interface registers
+# The worst setup path into each SRAM's address, write data and write enable
+# registers and into its clock gates' enables, at the slow corner, on the
+# routed layout or the one CHECK_DEF names.
+INTERFACE_PATHS_REPORT = $(PATHS_DIR)/interface_paths.txt
+
+.PHONY: interface-paths
+interface-paths:
+	$(call require_layout,$(CHECK_DEF))
+	@mkdir -p $(PATHS_DIR) && rm -f $(INTERFACE_PATHS_REPORT)
+	@CHECK_LIBS="$(CELL_SLOW_LIB) $(SRAM_SLOW_LIB)" CHECK_WORK=$(PATHS_DIR) INTERFACE_PATHS_REPORT=$(INTERFACE_PATHS_REPORT) \
+		$(call run_layout,scripts/interface_paths.tcl,$(PATHS_DIR)/interface_paths.log); \
+		status=$$?; cat $(INTERFACE_PATHS_REPORT) 2>/dev/null; exit $$status
+
 # Same netlist as the grade
 # The compact part takes the grade's synthesis unchanged: its synthesized
 # netlist must equal, byte for byte, the one that the grade's own build

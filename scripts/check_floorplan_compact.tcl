@@ -17,6 +17,10 @@ set halo_target 10.0
 set chain_target 9
 set tolerance 0.5
 set reach 150.0
+# Release 3.0's outline, which the memory BIST part keeps
+set outline_core_width 2469.12
+set outline_die_width 2489.28
+set outline_die_height 1912.68
 
 set failures 0
 proc verdict {ok text} {
@@ -71,12 +75,23 @@ while {[gets $netlist line] >= 0} {
 close $netlist
 set utilization [expr {100.0 * $area / ($core_width * $core_height)}]
 set one_row_more [expr {100.0 * $area / ($core_width * ($core_height + $row_height))}]
-verdict [expr {$count > 0 && $utilization >= $utilization_min}] \
-    [format "utilization %.2f%% of %d cells (%.0f um2) in a core of %.2f x %.2f um, at least %.0f%%" \
-    $utilization $count $area $core_width $core_height $utilization_min]
-verdict [expr {$one_row_more < $utilization_min}] [format "height in whole rows, rounded down: one row more gives %.2f%%" $one_row_more]
 set rows [expr {$core_height / $row_height}]
 verdict [expr {abs($rows - round($rows)) < 1e-6}] [format "core height %.0f rows of %.2f um" $rows $row_height]
+if {[info exists env(CORE_ROWS)]} {
+    # The memory BIST part takes release 3.0's outline as given, so its
+    # utilization is measured and its core held to that outline instead.
+    verdict [expr {$count > 0}] [format "utilization %.2f%% of %d cells (%.0f um2) in a core of %.2f x %.2f um, measured" \
+        $utilization $count $area $core_width $core_height]
+    verdict [expr {round($rows) == $env(CORE_ROWS) && abs($core_width - $outline_core_width) < 0.005 \
+        && abs([um [$die dx]] - $outline_die_width) < 0.005 && abs([um [$die dy]] - $outline_die_height) < 0.005}] \
+        [format "release 3.0's outline: core %.2f um wide in %.0f rows, die %.2f x %.2f um" \
+        $core_width $rows [um [$die dx]] [um [$die dy]]]
+} else {
+    verdict [expr {$count > 0 && $utilization >= $utilization_min}] \
+        [format "utilization %.2f%% of %d cells (%.0f um2) in a core of %.2f x %.2f um, at least %.0f%%" \
+        $utilization $count $area $core_width $core_height $utilization_min]
+    verdict [expr {$one_row_more < $utilization_min}] [format "height in whole rows, rounded down: one row more gives %.2f%%" $one_row_more]
+}
 
 # Outline
 set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
