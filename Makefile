@@ -594,6 +594,18 @@ paths:
 		$(call run_layout,scripts/port_paths.tcl,$(PATHS_DIR)/paths.log); \
 		status=$$?; grep -E '^(==|Layout| *[-0-9.]+ +slack|no path)' $(PATHS_DIR)/paths.txt 2>/dev/null; exit $$status
 
+# Extra DRC rules
+# The kit's extra rules on the compact part's or the memory BIST part's GDS,
+# in a sign-off run of their own; a release run above 10,000 cells leaves
+# them out.
+EXTRA_DRC_CONFIG = $(if $(PART),signoff/$(DESIGN_TOP)_$(PART)_extra_drc.toml)
+
+.PHONY: extra-drc
+extra-drc:
+	$(call require_layout,$(FINAL)/$(DESIGN_TOP).gds)
+	@[ -n "$(EXTRA_DRC_CONFIG)" ] || { echo "extra-drc: only the compact parts have a configuration for it"; exit 1; }
+	env -u SIGNOFF_MODE signoff run $(EXTRA_DRC_CONFIG) --only drc --out $(BUILD)/signoff_extra_drc
+
 # Interface registers
 # The worst setup path into each SRAM's address, write data and write enable
 # registers and into its clock gates' enables, at the slow corner, on the

@@ -100,8 +100,3 @@ reason = "in test mode the reset synchronizers pass the reset pins straight thro
 module = "ici_ahb_bridge"
 text = ["default: begin"]
 reason = "the fabric state holds only its six coded values 0 to 5 after hrst_n, so no input reaches codes 6 and 7"
-
-# The block is about 38,000 cells on a 4.8 mm2 die; its decks run the main rules,
-# as a release does above 10,000 cells.
-[decks]
-extra_rules = false

@@ -13,6 +13,13 @@ design = "eco/release_4_0/design.json"
 workload = "test=workload,period_ns=8.75"
 macro_mw.RM_IHPSG13_1P_2048x64_c2_bm_bist = 1.4665
 
+# Decks
+# The block is about 43,000 cells on a 4.8 mm2 die. Its decks run the main
+# rules, as a release does above 10,000 cells, and make extra-drc runs the
+# extra ones.
+[decks]
+extra_rules = false
+
 # The memory BIST part's layout, from its own build folder
 [files]
 synth = "build/naivasha_ici_mbist/synth/naivasha_ici.v"

@@ -1,0 +1,12 @@
+# Release 4.0's GDS under the kit's extra DRC rules, which its release run
+# leaves out above 10,000 cells. Only drc is run with this configuration.
+include = ["signoff/naivasha_ici_mbist.limits.toml", "signoff/naivasha_ici_mbist.sources.toml", "signoff/naivasha_ici_mbist.common.toml"]
+design = "eco/release_4_0/design.json"
+
+[decks]
+extra_rules = true
+
+[files]
+synth = "build/naivasha_ici_mbist/synth/naivasha_ici.v"
+def = "build/naivasha_ici_mbist/final/naivasha_ici.def"
+gds = "build/naivasha_ici_mbist/final/naivasha_ici.gds"
