@@ -97,11 +97,14 @@ module xcheck_tb;
   int unknowns;
   realtime last_unknown;
   bit sweeping;
+  // The outputs stay unjudged once the sweep has begun, since the shift
+  // moves flops without reset into the state registers.
+  bit swept;
 
   always @(negedge clk) begin
     if (rst_n === 1'b0)
       compute_judged = 1;
-    if (compute_judged && !sweeping) begin
+    if (compute_judged && !swept) begin
       compute_checks++;
       if ((^{si_ready, so_valid, so_start, so_last}) === 1'bx) begin
         unknowns++;
@@ -128,7 +131,7 @@ module xcheck_tb;
     end
 
   always @(negedge hclk) begin
-    if (fabric_judged && !sweeping) begin
+    if (fabric_judged && !swept) begin
       fabric_checks++;
       if ((^{ahb_hreadyout, ahb_hresp}) === 1'bx) begin
         unknowns++;
@@ -244,6 +247,7 @@ module xcheck_tb;
   task automatic clock_sweep();
     @(negedge hclk);
     sweeping = 1;
+    swept = 1;
     scan_en = 1'b1;
     repeat (SWEEP_CYCLES) @(posedge hclk);
     @(negedge hclk);
@@ -269,6 +273,7 @@ module xcheck_tb;
     ahb_htrans = 2'b00;
     scan_en = 1'b0;
     sweeping = 0;
+    swept = 0;
     flops_clocked = 0;
     flops_unclocked = 0;
     spare_flops = 0;

@@ -1,4 +1,7 @@
 // Simulation shell of the 2048x64 SRAM: the kit's functional model with a March C- checkerboard and injected faults
+// A cell to the simulator, as the kit's wrapper is, so that a netlist's
+// activity stops at its pins.
+`celldefine
 module RM_IHPSG13_1P_2048x64_c2_bm_bist (
     input         A_CLK,
     input         A_MEN,
@@ -409,3 +412,4 @@ module RM_IHPSG13_1P_2048x64_c2_bm_bist (
     end
 
 endmodule
+`endcelldefine
