@@ -901,7 +901,9 @@ random-sweep: $(RELEASE_COPY)
 # the flow through placement with its checks, equivalence, the early
 # sign-off, the floorplan check, the clock gate rules, the mutants of the
 # release 1.2 logic and the mutant proofs; then the grade's, and the compact
-# part's netlist, flow checks, early sign-off and floorplan check.
+# part's netlist, flow checks, early sign-off and floorplan check, and the
+# memory BIST part's lock, design, bench, flow checks, equivalence, early
+# sign-off and floorplan check.
 .PHONY: ci
 ci:
 	bash scripts/ci.sh

@@ -64,6 +64,16 @@ check compact-flow make compact-ci-flow THREADS=4
 check compact-early make compact-early THREADS=4
 check compact-floorplan make compact-check-floorplan THREADS=4
 
+# The memory BIST part: the grade's sources with release 4.0's change, in
+# release 3.0's outline
+check mbist-sources make mbist-sources
+check mbist-function signoff_check build/ci/mbist_function.out \
+    run signoff/naivasha_ici_mbist.toml --only lock,design,bench --out build/signoff_ci_mbist
+check mbist-flow make mbist-ci-flow THREADS=4
+check mbist-equivalence make mbist-equivalence THREADS=4
+check mbist-early make mbist-early THREADS=4
+check mbist-floorplan make mbist-check-floorplan THREADS=4
+
 echo "ci: ${failures[*]:-no} failures"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
