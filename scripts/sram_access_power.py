@@ -87,6 +87,17 @@ def read_counts(path):
     mode = window.group(1)
     length_ns = (int(closing.group(2)) - int(window.group(2))) / 1000.0
 
+    # A test outside the power check's own rules, such as the memory test,
+    # is counted in the window that it prints, so the two must agree.
+    if mode not in MODES:
+        for end, printed_ps in (("from", window.group(2)), ("to", closing.group(2))):
+            figure = re.search(rf"^FIGURE {mode}_{end}_ns ([0-9.]+)$", text, re.M)
+            if not figure:
+                fail(f"{path} prints no FIGURE {mode}_{end}_ns for its window")
+            if abs(float(figure.group(1)) * 1000.0 - int(printed_ps)) > 0.5:
+                fail(f"{path}: the window's {end} end, {printed_ps} ps, is not the run's "
+                     f"FIGURE {mode}_{end}_ns {figure.group(1)}")
+
     macros = {}
     pattern = r"^SRAM ACCESS (\w+) (\S+) reads (\d+) writes (\d+) edges ((?:[01]{3}:\d+ ?){8}) unknown:(\d+)$"
     for access in re.finditer(pattern, text, re.M):

@@ -6,6 +6,9 @@
 // runs, and the idle cycles after the idle run's settling time. We cannot
 // bind that module here, because it fills the SRAMs through the netlist's
 // flat names, so its constants are repeated and must be kept in step.
+// Any other test, such as the memory test, takes the window that its run
+// prints as figures, given here as +sram_from_ns and +sram_to_ns from an
+// earlier run of the same test. Both ends must fall on clk edges.
 // Every rising A_CLK edge is counted by the enables that the kit's model sees
 // at it (A_MEN A_WEN A_REN), so that the energy of each case can be taken
 // from the Liberty's own conditions.
@@ -18,6 +21,11 @@ module sram_access_count;
   localparam int MACROS = 6;
 
   string  test_name;
+  bit     figure_window;
+  real    from_ns;
+  real    to_ns;
+  longint figure_from_ps;
+  longint figure_to_ps;
   longint from_ps;
   longint cycles;
   int     starts;
@@ -36,8 +44,15 @@ module sram_access_count;
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       $fatal(1, "SRAM ACCESS: no +test=NAME given");
-    if (test_name != "workload" && test_name != "partial" && test_name != "idle")
-      $fatal(1, "SRAM ACCESS: no window for test %s", test_name);
+    figure_window = test_name != "workload" && test_name != "partial" && test_name != "idle";
+    if (figure_window) begin
+      if (!$value$plusargs("sram_from_ns=%f", from_ns) || !$value$plusargs("sram_to_ns=%f", to_ns))
+        $fatal(1, "SRAM ACCESS: test %s needs +sram_from_ns and +sram_to_ns", test_name);
+      figure_from_ps = longint'(from_ns * 1000.0);
+      figure_to_ps = longint'(to_ns * 1000.0);
+      if (figure_to_ps <= figure_from_ps)
+        $fatal(1, "SRAM ACCESS: window %0d to %0d ps is empty", figure_from_ps, figure_to_ps);
+    end
     starts = 0;
     after_reset = 0;
     open = 0;
@@ -51,7 +66,12 @@ module sram_access_count;
   // Window
   always @(posedge naivasha_ici_tb.clk) begin
     if (!open && !done) begin
-      if (test_name == "idle") begin
+      if (figure_window) begin
+        if ($time > figure_from_ps)
+          $fatal(1, "SRAM ACCESS: no clk edge at %0d ps, the window's start", figure_from_ps);
+        if ($time == figure_from_ps)
+          begin_window();
+      end else if (test_name == "idle") begin
         if (naivasha_ici_tb.rst_n === 1'b1)
           after_reset++;
         if (after_reset == IDLE_SETTLE)
@@ -64,7 +84,12 @@ module sram_access_count;
       end
     end else if (open) begin
       cycles++;
-      if (cycles == (test_name == "idle" ? IDLE_CYCLES : SYMBOL_PERIOD))
+      if (figure_window) begin
+        if ($time > figure_to_ps)
+          $fatal(1, "SRAM ACCESS: no clk edge at %0d ps, the window's end", figure_to_ps);
+        if ($time == figure_to_ps)
+          end_window();
+      end else if (cycles == (test_name == "idle" ? IDLE_CYCLES : SYMBOL_PERIOD))
         end_window();
     end
   end
