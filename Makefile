@@ -544,19 +544,43 @@ power: $(RELEASE_COPY)
 # beside the bench that sorts every SRAM clock edge in the power check's
 # window into reads and writes. The script prices them with the typical
 # Liberty's clock-pin energies and adds the macros' leakage.
+# The memory BIST part adds its clean memory test. Its window is the one that
+# the run prints (FIGURE mbist_from_ns and mbist_to_ns), as the part's test
+# power check takes it, so that test runs once alone for the figures and
+# again with the counter set to them.
 SRAM_POWER_DIR = $(BUILD)/sram_power
-SRAM_POWER_TESTS := workload partial idle
+SRAM_POWER_TESTS := workload partial idle $(if $(filter mbist,$(PART)),mbist)
+SRAM_POWER_ARGS_mbist := +mbist_check +mbist_complete=1
+SRAM_FIGURE_TESTS := mbist
+
+# $(call sram_run,TEST,TOPS,EXTRA FILES AND ARGUMENTS,LOG)
+sram_run = \
+	$(call run_netlist_sim,$(2),$(KIT_MODELS) $(CHECK_RTL_FILES) $(CHECK_BENCH_FILES) $(3) \
+		+test=$(1) $(SRAM_POWER_ARGS_$(1)) $(BENCH_PERIOD_ARGS),$(4)); \
+	status=$$?; \
+	[ $$status -eq 0 ] && grep -q '^BENCH PASS' $(4) \
+		|| { tail -5 $(4); echo "sram-power: the $(1) run failed"; exit 1; }
+
+# $(call sram_window,TEST): the window figures of a first run, as plusargs
+sram_window = \
+	$(call sram_run,$(1),naivasha_ici_tb,,$(SRAM_POWER_DIR)/$(1)_bench.log); \
+	from=$$(sed -n 's/^FIGURE $(1)_from_ns \([0-9.]*\)$$/\1/p' $(SRAM_POWER_DIR)/$(1)_bench.log); \
+	to=$$(sed -n 's/^FIGURE $(1)_to_ns \([0-9.]*\)$$/\1/p' $(SRAM_POWER_DIR)/$(1)_bench.log); \
+	[ -n "$$from" ] && [ -n "$$to" ] \
+		|| { echo "sram-power: the $(1) run prints no FIGURE $(1)_from_ns and $(1)_to_ns"; exit 1; }; \
+	window="+sram_from_ns=$$from +sram_to_ns=$$to"
+
+# $(call sram_count,TEST)
+sram_count = \
+	echo "sram-power: $(1) run, log in $(SRAM_POWER_DIR)"; \
+	window=; \
+	$(if $(filter $(1),$(SRAM_FIGURE_TESTS)),$(call sram_window,$(1));) \
+	$(call sram_run,$(1),naivasha_ici_tb sram_access_count,tests/sram_access_count.sv $$window,$(SRAM_POWER_DIR)/$(1).log);
 
 .PHONY: sram-power
 sram-power: $(RELEASE_COPY)
 	@mkdir -p $(SRAM_POWER_DIR) && rm -f $(SRAM_POWER_DIR)/sram_power.txt
-	@for test in $(SRAM_POWER_TESTS); do \
-		echo "sram-power: $$test run, log in $(SRAM_POWER_DIR)"; \
-		$(call run_netlist_sim,naivasha_ici_tb sram_access_count,$(KIT_MODELS) $(CHECK_RTL_FILES) $(CHECK_BENCH_FILES) tests/sram_access_count.sv +test=$$test $(BENCH_PERIOD_ARGS),$(SRAM_POWER_DIR)/$$test.log); \
-		status=$$?; \
-		[ $$status -eq 0 ] && grep -q '^BENCH PASS' $(SRAM_POWER_DIR)/$$test.log \
-			|| { tail -5 $(SRAM_POWER_DIR)/$$test.log; echo "sram-power: the $$test run failed"; exit 1; }; \
-	done
+	@$(foreach test,$(SRAM_POWER_TESTS),$(call sram_count,$(test)))
 	@python3 scripts/sram_access_power.py --liberty $(SRAM_TYP_LIB) --out $(SRAM_POWER_DIR)/sram_power.txt \
 		$(addprefix $(SRAM_POWER_DIR)/,$(addsuffix .log,$(SRAM_POWER_TESTS)))
 
