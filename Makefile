@@ -441,6 +441,17 @@ signoff: $(SIGNOFF_INPUTS)
 	done; \
 	exit $$status
 
+# Power and drop in the memory test
+# make mbist-test-power runs sign-off's power and drop checks with the clean
+# memory test as the workload, on the part's routed layout.
+TEST_POWER_CONFIG = signoff/$(DESIGN_TOP)_mbist_test.toml
+
+.PHONY: test-power
+test-power: $(PART_SOURCES)
+	@[ "$(PART)" = mbist ] || { echo "test-power: only the memory BIST part has a memory test"; exit 1; }
+	$(call require_layout,$(SYNTH_NETLIST) $(FINAL)/$(DESIGN_TOP).def $(FINAL)/$(DESIGN_TOP).v $(FINAL)/$(DESIGN_TOP).gds)
+	env -u SIGNOFF_MODE signoff run $(TEST_POWER_CONFIG) --only power,ir -j $(THREADS) --out $(BUILD)/signoff_test
+
 # CI: synthesis through global placement, then the checks that stop on any finding
 ci-flow: global_place
 	@for mode in func shift; do \
