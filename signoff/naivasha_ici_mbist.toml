@@ -6,9 +6,10 @@ design = "eco/release_4_0/design.json"
 # enables' duties, about a fiftieth of what the accesses draw. Each macro
 # instance gets the access-count power of the workload's busiest macro, the
 # decision SRAM's 1.4665 mW at full load (1,070 writes and 856 reads in the
-# 21,120-cycle window at the typical Liberty's 155.368 and 122.394 pJ, plus
-# 1.584 uW leakage), as runs/sram_power.rst derives it. The ring macros draw
-# 1.4159 mW each, so the six come to 8.80 mW against the counted 8.556.
+# 21,120-cycle window at the typical Liberty's 155.368 and 122.394 pJ), as
+# runs/sram_power.rst derives it. The figure leaves out leakage, which the
+# analysis keeps for each macro. The ring macros draw 1.4159 mW each, so the
+# six come to 8.80 mW against the counted 8.546 mW of accesses.
 [power]
 workload = "test=workload,period_ns=8.75"
 macro_mw.RM_IHPSG13_1P_2048x64_c2_bm_bist = 1.4665
