@@ -49,6 +49,20 @@ the window. The script was seen to fail on a log missing a macro, on unknown
 enables, on reads that disagree with the edges, on an unclosed window, and on
 a Liberty with overlapping conditions or without pin A_CLK. Run at 25fd924.
 
+``make mbist-sram-power`` (the memory BIST part, eco/release_4_0/design.json,
+8.75 ns, with the SRAM simulation shell) runs the same three tests and adds
+the clean memory test (``+test=mbist +mbist_check +mbist_complete=1``). Its
+window is the one that the run prints and the test's power check takes,
+from ``FIGURE mbist_from_ns`` (the take edge E0) to ``FIGURE mbist_to_ns``
+(E81,923). The test therefore runs once alone for those figures and again
+with the counter set to them by ``+sram_from_ns`` and ``+sram_to_ns``. The
+counter stops when either end misses a clk edge, and the script refuses a
+log whose window differs from the figures that the same run prints. Each of
+these was seen to fail: the counter without the plusargs and with a start
+off a clk edge, the script on a log without ``mbist_to_ns`` and on one whose
+``mbist_from_ns`` was moved by a cycle, and the target on a bench without
+the test and on one that prints no ``mbist_to_ns``. Run at af43dfe.
+
 Results
 -------
 
@@ -90,6 +104,38 @@ Clock edges without an access were 0 in every window.
      - 0
      - 0.0095
      - 0.010
+   * - 4.0, workload
+     - 21,120 cycles, 184.800 us
+     - 1,705 / 341
+     - 1.4159
+     - 856 / 1,070
+     - 1.4665
+     - 8.556
+     -
+   * - 4.0, partial
+     - 21,120 cycles, 184.800 us
+     - 341 / 341
+     - 0.5125
+     - 0 / 215
+     - 0.1808
+     - 2.753
+     -
+   * - 4.0, idle
+     - 16,000 cycles, 140.000 us
+     - 0 / 0
+     - 0
+     - 0 / 0
+     - 0
+     - 0.0095
+     -
+   * - 4.0, memory test
+     - 81,923 cycles, 716.826 us
+     - 20,480 / 20,480
+     - 7.9373
+     - 20,480 / 20,480
+     - 7.9373
+     - 47.624
+     -
    * - 1.2, workload
      - 21,120 cycles, 231.011 us
      - 1,705 / 341
@@ -123,6 +169,67 @@ as in the power check's netlist run. Release 1.2's window is 10.938 ns a
 cycle because the simulator rounds the period to 1 ps. The power check's
 figures for the grade are from ``make grade-power`` on the routed layout.
 
+Release 4.0's workload, partial and idle counts and windows equal the
+grade's, since the BIST controller and its clock gate stay idle outside a
+test. In the memory test each macro takes 5 reads and 5 writes a row in
+each background, 20,480 of each, as the specification's March C- gives,
+and every clock edge in the window is an access. The window opens at
+336,875 ps, the first access follows two cycles later, and the shells
+recognized one complete test in every macro and no abort.
+
+The bench's memory test was not there yet, so the memory test row comes
+from a scratch testbench, kept out of the project, that resets the block,
+writes 1 to ``MBIST`` (0x01C) over AHB, takes E0 and E81,923 from
+``si_ready`` (low for exactly 81,923 cycles), reads ``MBIST`` as 0x004
+(``DONE``, no fail bit) and prints the two figures. The row must be made
+again with the bench's own test once it is in.
+
+Sign-off configurations
+-----------------------
+
+The memory BIST part adds the counted power to each SRAM instance through
+``macro_mw``, so that ``power_mw`` and the static drop carry it. The analysis
+keeps each macro's leakage and its own duty-weighted clock-pin figure, so
+``macro_mw`` is the access power alone, without leakage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Workload
+     - ``macro_mw``
+     - Derivation
+   * - ``signoff/naivasha_ici_mbist.toml``
+     - ``workload``
+     - 1.4665
+     - The decision SRAM at full load, the busiest of the six: (856 x
+       122.394 + 1,070 x 155.368) pJ in 184.800 us
+   * - ``signoff/naivasha_ici_mbist_test.toml``
+     - ``mbist``, between ``mbist_from_ns`` and ``mbist_to_ns``
+     - 7.9358
+     - Every macro in the memory test: 20,480 x (122.394 + 155.368) pJ in
+       716.826 us
+
+The first configuration's power and drop checks ran with the file as at
+af43dfe on the part's routed layout (``make mbist-gds`` at a84605b), as
+``signoff run signoff/naivasha_ici_mbist.toml --only power,ir``:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 270 s
+   PASS  ir           2 of 2 items passed, 504 s
+   drop/VDD  0.041333 % (at most 3), 0.496 mV at _36501_ (19.253, 944.633)
+   drop/VSS  0.054667 % (at most 3), 0.656 mV at _36502_ (20.647, 949.065)
+   figures: power_mw=23.927
+
+Its ``macro_power_mw`` is 9.035 mW over the whole ``workload`` test, the
+six times 1.4665 mW added plus the analysis's own 0.236 mW, which is thus
+counted twice (2.7%). ``make mbist-test-power`` runs the second
+configuration's power and drop checks into
+``build/naivasha_ici_mbist/signoff_test``. Until the bench has the memory
+test it fails on the unknown workload, as seen at af43dfe, and its figures
+are still to come.
+
 Cause
 -----
 
@@ -138,6 +245,9 @@ hundredfold, which matches the power check's 0.178 mW against 8.556 mW.
 
 Not done
 --------
+
+The memory test's power and drop checks have not run, and its count rests
+on the scratch testbench above.
 
 The analysis's own figure for one macro (an instance report on the routed
 layout) was not run, so the 0.0137 mW is a hand figure from the SAIF and the
