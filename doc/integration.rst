@@ -210,11 +210,15 @@ the routed layout with spares, at the typical corner.
 
 The spares' clocked flops and their tree add about 0.5 mW at full load and
 nothing in idle. Sign-off's ``power_mw`` for the grade is 15.507 mW over the
-whole ``workload`` test with the SRAMs. As for release 1.1, most of the gap
-lies in the flops, where sign-off counts 2.56 mW more than the power check
-and the cause is not known. With every window's flop power raised by
-sign-off's factor, idle stays at most 4.95% of full load, partial 24.0% and
-the idle energy 4.77 pJ a cycle (``runs/power_figures_grade.rst``).
+whole ``workload`` test with the SRAMs, whose share of 0.237 mW is
+understated as described under SRAM power. Counted access by access, the
+SRAMs add 8.556 mW at full load, 2.753 mW at partial load and 0.0095 mW in
+idle to the table above, a correction of the power analysis's 0.178 mW at
+full load. As for release 1.1, most of the gap lies in the flops, where
+sign-off counts 2.56 mW more than the power check and the cause is not
+known. With every window's flop power raised by sign-off's factor, idle
+stays at most 4.95% of full load, partial 24.0% and the idle energy 4.77 pJ
+a cycle (``runs/power_figures_grade.rst``).
 
 Compact part
 ------------
@@ -376,6 +380,10 @@ layout with spares:
      - 0.375
      - 3.6%
      - 15%, and 12 pJ a cycle (3.28 pJ)
+
+The six SRAMs are not in this table. Counted access by access they add the
+grade's 8.556, 2.753 and 0.0095 mW, a correction of the power analysis's
+0.177 mW at full load (see SRAM power).
 
 Views
 -----
@@ -671,7 +679,10 @@ block's drop checked again with its real crossing points.
 
 The release run measured a worst static drop of 0.03% on VDD and 0.03% on
 VSS inside the block with those feed points, at about 12 mW on each net, so
-the chip's grid has 2.97% of the 3% per rail up to the feed points.
+the chip's grid has 2.97% of the 3% per rail up to the feed points. That
+power holds the SRAMs at the power analysis's understated figure (see SRAM
+power), so the drop at their supply pins is computed with too small a
+current.
 
 Clocks
 ------
@@ -918,30 +929,108 @@ random register values. Each run is one test of the testbench.
 
 The limits are 40% for partial load and 15% for idle. What stays clocked in
 idle takes 4.25 pJ a ``clk`` cycle. The six SRAMs are not in these figures.
-From their typical Liberty and the same activity they add 0.719 mW at full
-load, 0.178 mW at partial load and 0.010 mW in idle. Glitch power is left
-out, since the simulation has no cell delays. The runs start every flop and
-the SRAM models' memories at random values, and no net with pins is unknown
-in any window.
+Counted access by access in the same windows, they add 6.846 mW at full
+load, 2.203 mW at partial load and 0.0095 mW in idle. This is a correction:
+the figures first given here, 0.719, 0.178 and 0.010 mW, came from the power
+analysis, which prices the SRAMs' accesses at a small fraction of their
+energy (see SRAM power below). Glitch power is left out, since the
+simulation has no cell delays. The runs start every flop and the SRAM
+models' memories at random values, and no net with pins is unknown in any
+window.
 
-The sign-off report gives a second power figure, ``power_mw``, which must not
-be taken for the full-load figure above. Both are at the typical corner, but
-the sign-off figure covers the whole ``workload`` test, from reset through
-start-up, register set-up, every symbol and the drain (793.7 us), and it
-includes the six SRAMs. It comes from sign-off's own extraction, activity
-and power analysis. In the release 1.2 run it was 12.049 mW, of which
-0.743 mW was the SRAMs (12.048 mW in release 1.1). The figures above cover one
-symbol period of steady operation, standard cells only, which is what the
-idle and partial ratios are measured against. Over the whole test of the
-release 1.1 layout the power check gave 9.428 mW of standard cells, against
-sign-off's 11.304 mW. The clock tree and the combinational cells agree
-within 0.5%, and the rest lies in the flops, where sign-off counts 1.88 mW
-more. The power check's charge for each flop was checked against the
-Liberty energies and the simulated toggles and agrees with them, so where
-the extra share comes from is not known. With the flops' power of every
-window raised by sign-off's factor (5.254 / 3.370), idle stays at most 5.5%
-of full load, partial 24.2% and the idle energy 4.9 pJ a cycle
-(``runs/power_figures.rst``).
+The sign-off report gives a second power figure, ``power_mw``, which must
+not be taken for the full-load figure above. Both are at the typical corner,
+but the sign-off figure covers the whole ``workload`` test, from reset
+through start-up, register set-up, every symbol and the drain (793.7 us),
+and it includes the six SRAMs. It comes from sign-off's own extraction,
+activity and power analysis. In the release 1.2 run it was 12.049 mW, of
+which 0.743 mW was the SRAMs (12.048 mW in release 1.1). The SRAMs' share is
+understated in the same way, and the recorded figure stays as it was run.
+The figures above cover one symbol period of steady operation, standard
+cells only, which is what the idle and partial ratios are measured against.
+Over the whole test of the release 1.1 layout the power check gave 9.428 mW
+of standard cells, against sign-off's 11.304 mW. The clock tree and the
+combinational cells agree within 0.5%, and the rest lies in the flops, where
+sign-off counts 1.88 mW more. The power check's charge for each flop was
+checked against the Liberty energies and the simulated toggles and agrees
+with them, so where the extra share comes from is not known. With the flops'
+power of every window raised by sign-off's factor (5.254 / 3.370), idle
+stays at most 5.5% of full load, partial 24.2% and the idle energy 4.9 pJ a
+cycle (``runs/power_figures.rst``).
+
+SRAM power
+~~~~~~~~~~
+
+Each SRAM draws its power at its accesses, 122.394 pJ for a read and
+155.368 pJ for a write on its clock pin at the typical corner, and
+1.584 uW of leakage. We count every access of the six macros in the power
+check's windows in a simulation of the RTL (``make sram-power``, ``make
+grade-sram-power`` and ``make mbist-sram-power``) and price each with those
+energies. The figures rest on the kit's typical Liberty alone and are
+estimates. At full load the busiest macro is the decision SRAM, with
+1.175 mW in release 1.2 and 1.468 mW at 114.29 MHz.
+
+The SRAM figures given before for releases 1.2, 2.0 and 3.0 are corrected
+here. They came from the power analysis, which weighs each conditional
+energy of a macro's clock pin by the product of its enables' duties, as if
+the enables were independent of the clock. A macro's clock is gated and
+pulses only for an access, so the analysis gives the SRAMs a tenth to a
+fiftieth of what their accesses draw. Each release's configuration and recorded sign-off
+figures, ``power_mw`` and the static drop included, stay as they were run
+and carry the same understatement of the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 33 33
+
+   * - Release
+     - Load
+     - Power analysis, six SRAMs (mW)
+     - Access counts, six SRAMs (mW)
+   * - 1.2
+     - Full
+     - 0.719
+     - 6.846
+   * - 1.2
+     - Partial
+     - 0.178
+     - 2.203
+   * - 1.2
+     - Idle
+     - 0.010
+     - 0.0095
+   * - 2.0 and 3.0
+     - Full
+     - 0.178 (2.0), 0.177 (3.0)
+     - 8.556
+   * - 2.0 and 3.0
+     - Partial
+     - 0.065 (2.0)
+     - 2.753
+   * - 2.0 and 3.0
+     - Idle
+     - 0.010 (2.0)
+     - 0.0095
+   * - 4.0
+     - Full
+     -
+     - 8.556
+   * - 4.0
+     - Partial
+     -
+     - 2.753
+   * - 4.0
+     - Idle
+     -
+     - 0.0095
+   * - 4.0
+     - Memory test
+     -
+     - 47.624, 7.937 a macro (test started from a scratch testbench)
+
+Releases 2.0 and 3.0 share the grade's netlist and testbench, so their
+counts are the same. The counts and their windows are in
+``runs/sram_power.rst``.
 
 Not run or not checked
 ----------------------
