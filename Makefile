@@ -737,14 +737,15 @@ scan-sim:
 GATE_RULES_DIR = $(BUILD)/gate_rules
 # A run that sets Verilator's own random start is left out, because the
 # simulator takes no such plusargs and the same test runs here plainly. The
-# grade's runs carry their period, which BENCH_PERIOD_ARGS gives here.
-BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", "") for a in json.load(open("$(RELEASE_DESIGN)"))["bench"]["plusargs"] if "+verilator+" not in a))' | sed 's/+period_ns=[0-9.]*//g')
+# grade's runs carry their period, which BENCH_PERIOD_ARGS gives here. A
+# run's plusargs are joined by @ into one word and split again for the run.
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", "@") for a in json.load(open("$(RELEASE_DESIGN)"))["bench"]["plusargs"] if "+verilator+" not in a))' | sed 's/@*+period_ns=[0-9.]*//g')
 
 gate-rules: $(RELEASE_COPY)
 	@mkdir -p $(GATE_RULES_DIR)
 	@failed=0; for run in $(BENCH_RUNS); do \
-		name=$$(echo $$run | sed 's/^+test=//; s/+/_/g'); \
-		$(call run_netlist_sim,naivasha_ici_tb,$(KIT_MODELS) $(CHECK_RTL_FILES) $(CHECK_BENCH_FILES) tests/clock_gate_rules.sv $$run $(BENCH_PERIOD_ARGS),$(GATE_RULES_DIR)/$$name.log); \
+		name=$$(echo $$run | sed 's/^+test=//; s/@+/_/g; s/[+=,:]/_/g'); \
+		$(call run_netlist_sim,naivasha_ici_tb,$(KIT_MODELS) $(CHECK_RTL_FILES) $(CHECK_BENCH_FILES) tests/clock_gate_rules.sv $$(echo $$run | tr '@' ' ') $(BENCH_PERIOD_ARGS),$(GATE_RULES_DIR)/$$name.log); \
 		status=$$?; \
 		if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(GATE_RULES_DIR)/$$name.log \
 			&& grep -q '^clock gate rules:' $(GATE_RULES_DIR)/$$name.log; then \
