@@ -36,13 +36,13 @@
       "+test=workload +period_ns=8.75",
       "+test=partial +period_ns=8.75",
       "+test=idle +period_ns=8.75",
-      "+test=latency8k +period_ns=8.75",
-      "+test=backpressure +period_ns=8.75",
-      "+test=framing +period_ns=8.75",
-      "+test=registers +period_ns=8.75",
-      "+test=compute_reset +period_ns=8.75",
-      "+test=fabric_reset +period_ns=8.75",
-      "+test=ring_full +period_ns=8.75",
+      "+test=mbist +mbist_check +mbist_complete=1 +period_ns=8.75",
+      "+test=backpressure+framing +period_ns=8.75",
+      "+test=latency8k+ring_full +period_ns=8.75",
+      "+test=registers +mbist_check +mbist_complete=1 +period_ns=8.75",
+      "+test=compute_reset+fabric_reset +mbist_check +mbist_complete=1 +period_ns=8.75",
+      "+test=mbist_faults +mbist_check +mbist_fault=ring0:sa0,ring1:sa1,ring2:cf,ring3:bridge,ring4:sa0,dec:sa1 +period_ns=8.75",
+      "+test=mbist_faults +mbist_check +mbist_complete=1 +mbist_restart +mbist_fault=ring0:cf,ring1:bridge,ring2:sa0,ring3:sa1,ring4:bridge,dec:cf +period_ns=8.75",
       "+test=smoke +verilator+rand+reset+2 +verilator+seed+7 +period_ns=8.75"
     ]
   },
