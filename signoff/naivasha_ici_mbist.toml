@@ -1,4 +1,4 @@
-include = ["signoff/naivasha_ici_mbist.limits.toml", "signoff/naivasha_ici_mbist.sources.toml", "signoff/naivasha_ici_mbist.common.toml"]
+include = ["signoff/naivasha_ici_mbist.limits.toml", "signoff/naivasha_ici_mbist.sources.toml", "signoff/naivasha_ici_mbist.common.toml", "signoff/naivasha_ici_mbist.faults.toml"]
 design = "eco/release_4_0/design.json"
 
 # SRAM power
