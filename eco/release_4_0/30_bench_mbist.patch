@@ -1,6 +1,6 @@
 diff -ruN a/tb/naivasha_ici_mbist_tb.sv b/tb/naivasha_ici_mbist_tb.sv
 --- a/tb/naivasha_ici_mbist_tb.sv	2026-12-22 20:04:50.143747293 +0000
-+++ b/tb/naivasha_ici_mbist_tb.sv	2026-12-22 20:44:47.317688770 +0000
++++ b/tb/naivasha_ici_mbist_tb.sv	2026-12-22 21:09:06.316482085 +0000
 @@ -13,12 +13,19 @@
    localparam [11:0] ADDR_DISCARDED   = 12'h018;
    localparam [11:0] ADDR_SHADOW      = 12'h020;
@@ -151,22 +151,30 @@ diff -ruN a/tb/naivasha_ici_mbist_tb.sv b/tb/naivasha_ici_mbist_tb.sv
      ahb_execute(10, 0);
      for (int i = 0; i < 10; i++)
        if (rsp_error[i] != (i == 6))
-@@ -1713,12 +1778,26 @@
-     if ((rsp_rdata[9] & COEF_MASK) !== model_shadow[slots - 1])
-       fail($sformatf("back-to-back SHADOW[%0d] read 0x%08x", slots - 1, rsp_rdata[9]));
+@@ -1715,10 +1780,34 @@
      ahb_unlock();
+     model_shadow[0] = value;
+     model_ctrl = CTRL_RESET;
 +
 +    // The write of all ones to MBIST starts a test in the idle block, and the
-+    // transfers after it are served while the test runs.
++    // transfers after it are served while the test runs. A commit during the
++    // test copies the bank as outside it.
 +    phase = "memory test started by the back-to-back write";
 +    ahb_expect(ADDR_MBIST, 32'hFFFF_FFFF, MBIST_RUNNING, "MBIST while the test runs");
 +    ahb_expect(ADDR_STATUS, 32'h7, 32'h2, "STATUS while the test runs");
++    for (int s = 0; s < slots; s++) begin
++      model_shadow[s] = $urandom & COEF_MASK;
++      ahb_write_ok(ADDR_SHADOW + 12'(4 * s), model_shadow[s]);
++      model_bank[16 + s] = model_shadow[s];
++    end
++    ahb_write_ok(ADDR_COMMIT, 32'd2);
++    model_commit = 2'd2;
++    if (!ready_low)
++      fail("the memory test ended before the commit");
 +    wait (ready_spans == ready_spans_target);
 +    if (ready_low_count != longint'(MBIST_CYCLES))
 +      fail($sformatf("si_ready low for %0d cycles in the test, expected %0d", ready_low_count, MBIST_CYCLES));
 +    model_mbist = MBIST_DONE;
-     model_shadow[0] = value;
-     model_ctrl = CTRL_RESET;
      check_model();
  
      test_commit();
@@ -178,7 +186,7 @@ diff -ruN a/tb/naivasha_ici_mbist_tb.sv b/tb/naivasha_ici_mbist_tb.sv
    endtask
  
    // A commit during symbol 0 gives one of its candidates, and symbol 1,
-@@ -1833,6 +1912,7 @@
+@@ -1833,6 +1922,7 @@
    always @(posedge rst_n) begin
      repeat (2) @(posedge clk);
      release_edge = hclk_cycles;
@@ -186,7 +194,7 @@ diff -ruN a/tb/naivasha_ici_mbist_tb.sv b/tb/naivasha_ici_mbist_tb.sv
      compute_releases++;
    end
  
-@@ -2229,6 +2309,7 @@
+@@ -2229,6 +2319,7 @@
      live_compare = 1;
      send_range(0, in_count - 1, GAP_SHORT);
      finish_case(1);
@@ -194,7 +202,7 @@ diff -ruN a/tb/naivasha_ici_mbist_tb.sv b/tb/naivasha_ici_mbist_tb.sv
    endtask
  
    // Fabric resets while SHADOW writes are in flight and symbols stream. Round
-@@ -2331,6 +2412,495 @@
+@@ -2331,6 +2422,510 @@
      ahb_expect(ADDR_ID, 32'hFFFF_FFFF, ID_BASE + q_value, "ID after the fabric resets");
      stream_join();
      finish_case(1);
@@ -287,6 +295,21 @@ diff -ruN a/tb/naivasha_ici_mbist_tb.sv b/tb/naivasha_ici_mbist_tb.sv
 +    mbist_timed_check(mbist_start + MBIST_CYCLES + 1, 32'h0, "first read after the test");
 +    mbist_wait_end();
 +    ahb_expect(ADDR_MBIST, 32'hFFFF_FFFF, MBIST_DONE, "MBIST after the test");
++
++    // The case's symbols left the ring pointers and the queue away from
++    // their reset values, and the test must have put them back.
++    phase = "symbol after the memory test";
++    write_ctrl(in_mem[sym_first[1]][79:72]);
++    expect_symbol(1);
++    send_range(sym_first[1], sym_last[1], GAP_SHORT);
++    wait_results(exp_limit, 80000);
++    repeat (200) @(posedge clk);
++    add_check(ADDR_STATUS, 32'h7, 32'h0, "STATUS after the symbol after the test");
++    add_check(ADDR_SYMBOLS_IN, 32'hFFFF, regs_mem[0][31:0] + 32'd1, "SYMBOLS_IN after the symbol after the test");
++    add_check(ADDR_SYMBOLS_OUT, 32'hFFFF, regs_mem[1][31:0] + 32'd1, "SYMBOLS_OUT after the symbol after the test");
++    add_check(ADDR_DISCARDED, 32'hFFFF, regs_mem[2][31:0], "DISCARDED after the symbol after the test");
++    add_check(ADDR_MBIST, 32'hFFFF_FFFF, MBIST_DONE, "MBIST after the symbol after the test");
++    run_checks();
 +  endtask
 +
 +
@@ -690,7 +713,7 @@ diff -ruN a/tb/naivasha_ici_mbist_tb.sv b/tb/naivasha_ici_mbist_tb.sv
    endtask
  
    // Each test runs in a process of its own, which keeps every compiled
-@@ -2402,9 +2972,45 @@
+@@ -2402,9 +2997,45 @@
      test_finished = 1;
    end
  
@@ -736,7 +759,7 @@ diff -ruN a/tb/naivasha_ici_mbist_tb.sv b/tb/naivasha_ici_mbist_tb.sv
  
      // rst_n is high for the first 0.1 ns, so that it falls with an edge also
      // in a two-state simulator that starts every register at a random value.
-@@ -2471,26 +3077,30 @@
+@@ -2471,26 +3102,30 @@
      resets_swept = 0;
      q_value = 3;
      slots = 6;
@@ -781,7 +804,7 @@ diff -ruN a/tb/naivasha_ici_mbist_tb.sv b/tb/naivasha_ici_mbist_tb.sv
      read_q();
  
      // Both resets, released apart and off the clock edges
-@@ -2511,8 +3121,15 @@
+@@ -2511,8 +3146,15 @@
      if (id[3:0] != 4'(q_value))
        fail($sformatf("ID[3:0] reads %0d, the cases are for Q = %0d", id[3:0], q_value));
  
