@@ -502,8 +502,9 @@ an acknowledge from before the reset drops. After a compute reset, the
 refusal of a request seen during the reset takes a synchronizer to reach the
 fabric side, so a transfer taken within four ``hclk`` edges of the compute
 domain's release may still end with ERROR, with no effect; later ones are
-served. ``si_ready`` rises in the first cycle after the two ``clk`` edges of
-the release, and ``STATUS.BUSY`` falls within 200 cycles of the last result's
+served. ``si_ready`` rises after the third ``clk`` edge that follows the
+rise of ``rst_n``, so a carrier offered through the reset is taken at the
+fourth edge. ``STATUS.BUSY`` falls within 200 cycles of the last result's
 transfer. A transfer in its data phase when
 ``hresetn`` falls ends at once with ``ahb_hreadyout`` high and ``ahb_hresp``
 0; the master is in the same reset and discards it.
