@@ -5,6 +5,10 @@
 include = ["signoff/naivasha_ici_compact.limits.toml", "signoff/naivasha_ici_compact.sources.toml", "signoff/naivasha_ici_mbist.common.toml"]
 design = "design_114.json"
 
+# The extra rules' two longest sessions have taken most of the command's
+# time-out on the larger strip, on a shared machine.
+patience = 2
+
 [decks]
 extra_rules = true
 

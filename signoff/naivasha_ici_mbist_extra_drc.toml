@@ -3,6 +3,10 @@
 include = ["signoff/naivasha_ici_mbist.limits.toml", "signoff/naivasha_ici_mbist.sources.toml", "signoff/naivasha_ici_mbist.common.toml"]
 design = "eco/release_4_0/design.json"
 
+# The extra rules' two longest sessions have taken most of the command's
+# time-out on the larger strip, on a shared machine.
+patience = 2
+
 [decks]
 extra_rules = true
 
