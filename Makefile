@@ -424,13 +424,19 @@ spare-clocks:
 SIGNOFF_ARGS ?=
 
 # The grade's sign-off also reads release 1.2's final DEF, which its frozen
-# check holds the grade to.
-SIGNOFF_INPUTS = $(RELEASE_SOURCES) $(RELEASE_LAYOUT) routed-picture views $(if $(GRADE),$(if $(PART),,slot-reference))
+# check holds the grade to, and the memory BIST part's reads release 3.0's.
+SIGNOFF_INPUTS = $(RELEASE_SOURCES) $(RELEASE_LAYOUT) routed-picture views $(if $(GRADE),$(if $(PART),,slot-reference)) \
+	$(if $(filter mbist,$(PART)),compact-reference)
 
 # Release 1.2's layout, built by a make of its own with the release's defaults
 .PHONY: slot-reference
 slot-reference:
 	@env $(addprefix -u ,$(GRADE_UNEXPORT)) $(MAKE) --no-print-directory GRADE= release-1-2
+
+# Release 3.0's layout, which the memory BIST part's frozen check holds it to
+.PHONY: compact-reference
+compact-reference:
+	@env $(addprefix -u ,$(GRADE_UNEXPORT) $(FLOW_SETTINGS)) $(MAKE) --no-print-directory GRADE=114 PART=compact gds
 
 signoff: $(SIGNOFF_INPUTS)
 	@status=0; \

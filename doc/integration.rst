@@ -385,6 +385,61 @@ The six SRAMs are not in this table. Counted access by access they add the
 grade's 8.556, 2.753 and 0.0095 mW, a correction of the power analysis's
 0.177 mW at full load (see SRAM power).
 
+Memory BIST part
+----------------
+
+Release 4.0 is the compact part with a memory BIST, the level
+``naivasha_ici_mbist``. Its cell and top module stay ``naivasha_ici``, and
+its outline, rows, macro positions, every pin and the grid are release
+3.0's, so a chip swaps the two parts in the same space by swapping the whole
+set of views. Clocks, port budgets, the feed-through and the streams are
+those of the compact part above. The views are named
+``naivasha_ici_mbist*`` and written by ``make mbist-views`` into
+``build/naivasha_ici_mbist/views/``. ``ID`` reads 0x49434932 (version 3),
+so software can tell this part from the others, which read 0x49434922.
+
+The test writes and reads all six SRAMs through their functional ports,
+March C- in a solid and then in a checkerboard background (specification,
+Memory BIST). The tester or firmware runs it as follows:
+
+#. Let the block go idle: no carrier offered, every result taken and
+   ``STATUS.BUSY`` 0.
+#. Write 1 to ``MBIST`` (0x01C).
+#. Read ``MBIST`` until ``DONE`` (bit 2) is 1. ``RUNNING`` (bit 1) reads 1
+   meanwhile, and ``si_ready`` stays low.
+#. Read ``FAIL`` (bits 9:4). A 1 names a failing macro: bits 4 to 8 the ring
+   SRAMs 0 to 4 and bit 9 the decision SRAM.
+
+If ``REFUSED`` (bit 3) reads 1 instead, the block was not idle and nothing
+was started. The test takes 81,923 ``clk`` cycles from the edge that takes
+the start to ``DONE``, 0.717 ms at 114.29 MHz and 0.896 ms at 91.43 MHz.
+Register access goes on during the test. At its end the ring and sequencer
+pointers are cleared and the next symbol is processed as the first after a
+reset, while coefficients, ``CTRL``, the counters and the sticky status bits
+keep their values. The SRAM contents are lost. A compute reset ends a test
+at once, and a start is refused while ``test_mode`` is 1.
+
+The test finds stuck-at, transition and address decoder faults, coupling
+faults between cells of different rows in the same bit, and faults between
+neighbouring bits of one word, such as a bridge, which only the
+checkerboard shows. It does not test retention, the bit-mask inputs, the
+macros' own BIST ports (tied off) or faults between physical neighbours, for
+which the macro's address scramble is not known.
+
+In the test every macro is accessed on every other ``clk`` edge, half reads
+and half writes, so the six SRAMs draw 47.6 mW by their access counts at
+114.29 MHz (7.94 mW a macro), against 8.56 mW at full load. The chip's
+supply and the test program must allow for it. The whole block's power and
+static drop in the test are given in the README's Release 4.0 section.
+
+When a compute reset is released while the fabric side has never been
+reset, a request left by the fabric side's unknown state can reach the
+register file as a write, and so can start a test, which holds
+``si_ready`` low until it ends. The four-state check shows this as an
+unknown ``si_ready`` after a compute reset alone (see the README). A chip
+that releases ``rst_n`` before ``hresetn`` has ever acted should apply a
+compute reset again once the fabric reset is over.
+
 Views
 -----
 
