@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""No SRAM of the 114.29 MHz grade is clocked at two consecutive edges."""
+"""No SRAM of the 114.29 MHz grade, or of a part built on it, is clocked at two consecutive edges."""
 
 import argparse
 import concurrent.futures
@@ -13,24 +13,31 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from prove_mutants import ROOT, run  # noqa: E402
 
 Q = 2
-TOP = "rtl_114/naivasha_ici.v"
 INSTANCES = {"u_input_writer": "ici_input_writer", "u_ring": "ici_ring",
              "u_pass_sequencer": "ici_pass_sequencer"}
-SOURCES = {
-    "ici_input_writer": "rtl_114/ici_input_writer.v",
-    "ici_ring": "rtl_114/ici_ring.v",
-    "ici_pass_sequencer": "rtl_114/ici_pass_sequencer.v",
-}
-LIBRARY = ["tb/models/sg13g2_slgcp_1.v", "rtl_114/ici_clock_gate.v", "rtl_114/ici_sram_2048x64.v"]
 
-# Nets of the top that the harness drives itself. The three units share
+# With a memory test in the top, its controller drives every SRAM's interface
+# registers. A test may start only when no decision word waits in the slicer
+# and no position is in the cancel stages, so these units join the harness
+# and dw_valid is no longer a free input.
+TEST_INSTANCES = {"u_mbist": "ici_mbist", "u_cancel_equalize": "ici_cancel_equalize", "u_slicer": "ici_slicer"}
+TEST_NETS = {
+    "mbist_request": ("u_mbist", ["u_ring", "u_pass_sequencer"]),
+    "mbist_write": ("u_mbist", ["u_ring", "u_pass_sequencer"]),
+    "mbist_end": ("u_mbist", ["u_input_writer", "u_pass_sequencer"]),
+    "pos_valid": ("u_pass_sequencer", ["u_cancel_equalize"]),
+    "eq_valid": ("u_cancel_equalize", ["u_slicer"]),
+    "dw_valid": ("u_slicer", ["u_pass_sequencer"]),
+}
+
+# Nets of the top that the harness drives itself. The units share
 # clk_active, so the root gate stops them together and a free-running clock
 # covers every pattern of it. The multicycle holds in the functional mode
 # only, so scan_en is low.
 HARNESS_NETS = {"clk_active": "clk", "compute_rst_n": "rst_n", "scan_en": "1'b0"}
 
 # Ports that carry the accesses between the units. The net on each must
-# join these instance ports and no others in the top.
+# join these instance ports and no others among the harness's units.
 REQUEST_NETS = {
     "wr_accept": ("u_ring", ["u_input_writer", "u_pass_sequencer"]),
     "wr_macro": ("u_input_writer", ["u_ring", "u_pass_sequencer"]),
@@ -135,7 +142,40 @@ def writer_checks():
     return "\n".join(lines)
 
 
-CHECKS = {"ici_input_writer": writer_checks(), "ici_ring": RING_CHECKS, "ici_pass_sequencer": SEQUENCER_CHECKS}
+MBIST_CHECKS = """
+    // Proof invariants
+    // Requests go out only while a test runs, and the end marker follows the
+    // last request alone.
+    always @* begin
+        if (issuing)
+            assert (test_running);  // invariant
+        assert ($onehot0(last_stage));  // invariant
+        if (last_stage != 4'd0)
+            assert (test_running && !issuing);  // invariant
+    end
+"""
+
+# Nothing enters the block while a test runs, because si_ready is low, and a
+# test is taken only in an idle block. The cancel stages are not listed: a
+# position in them shows at eq_valid within seven cycles, inside the
+# induction depth.
+TEST_INVARIANTS = """
+    // Proof invariants, a test in an idle block
+    always @* begin
+        if (mbist_running) begin
+            assert (writer_idle);  // invariant
+            assert (!engine_busy && !rec_release);  // invariant
+            assert (!eq_valid && slicer_idle);  // invariant
+        end
+    end
+"""
+
+CHECKS = {"ici_input_writer": writer_checks(), "ici_ring": RING_CHECKS, "ici_pass_sequencer": SEQUENCER_CHECKS,
+          "ici_mbist": MBIST_CHECKS, "ici_cancel_equalize": "", "ici_slicer": ""}
+
+# The slicer's own assertion is about its write buffer's depth, and is
+# dropped.
+UNCHECKED = "chformal -remove ici_slicer\n"
 
 # The proof, then controls that break one part of the rule each and must
 # give a counterexample from reset. The last control states the check at the
@@ -151,6 +191,12 @@ CASES = [
                                       ("(slot == 2'd2) & dw_valid", "slot[0] & dw_valid")]}},
     {"name": "reader_stall_removed_pins", "expect": "FAIL", "pins_only": True,
      "edits": {"ici_pass_sequencer": [("credit_ready & macro_free;", "credit_ready;")]}},
+    # A test's requests on consecutive cycles
+    {"name": "test_requests_back_to_back", "expect": "FAIL", "test": True,
+     "edits": {"ici_mbist": [("wire request = issuing & ~idle_cycle;", "wire request = issuing;")]}},
+    # A test taken while a decision word waits for its write slot
+    {"name": "test_start_beside_decision_write", "expect": "FAIL", "test": True,
+     "edits": {"naivasha_ici": [("sequencer_idle & slicer_idle &", "sequencer_idle &")]}},
 ]
 
 
@@ -158,14 +204,42 @@ def fail(message):
     sys.exit(f"prove_access_rule: {message}")
 
 
-def top_instances():
-    """Parameters and port connections of the three units in the top"""
-    source = (ROOT / TOP).read_text()
+def units(rtl):
+    """Instances, modules and sources of the harness, from the top in the source folder"""
+    top = ROOT / rtl / "naivasha_ici.v"
+    if not top.exists():
+        fail(f"no top in {rtl}")
+    instances = dict(INSTANCES)
+    if re.search(r"\bici_mbist\b", top.read_text()):
+        instances.update(TEST_INSTANCES)
+    return {
+        "rtl": rtl,
+        "top": f"{rtl}/naivasha_ici.v",
+        "instances": instances,
+        "sources": {module: f"{rtl}/{module}.v" for module in instances.values()},
+        "library": ["tb/models/sg13g2_slgcp_1.v", f"{rtl}/ici_clock_gate.v", f"{rtl}/ici_sram_2048x64.v"],
+        "test": "u_mbist" in instances,
+    }
+
+
+def edited(text, edits, name, path):
+    for old, new in edits:
+        if text.count(old) != 1:
+            fail(f"{name}: edit text found {text.count(old)} times in {path}")
+        text = text.replace(old, new)
+    return text
+
+
+def top_instances(design, case=None):
+    """Parameters and port connections of the harness's units in the top"""
+    source = (ROOT / design["top"]).read_text()
+    if case:
+        source = edited(source, case["edits"].get("naivasha_ici", []), case["name"], design["top"])
     default = re.search(r"\bmodule\s+naivasha_ici\s*#\s*\(\s*parameter\s+Q\s*=\s*(\d+)\s*\)", source)
     if not default or int(default.group(1)) != Q:
         fail(f"the top's Q is not {Q}")
     instances = {}
-    for instance, module in INSTANCES.items():
+    for instance, module in design["instances"].items():
         match = re.search(rf"\b{module}\b\s*(#\s*\((?:[^()]|\([^()]*\))*\))?\s+{instance}\s*\((.*?)\);", source, re.S)
         if not match:
             fail(f"no instance {instance} of {module} in the top")
@@ -173,62 +247,97 @@ def top_instances():
         if parameters not in ([], [("Q", "Q")]):
             fail(f"{instance} takes parameters {parameters}, not the top's Q")
         connections = {}
-        for port, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", match.group(2)):
-            net = net.strip()
-            if not re.fullmatch(r"\w+", net):
-                fail(f"{instance}.{port} is connected to '{net}', not to a plain net")
-            connections[port] = net
+        for port, net in re.findall(r"\.(\w+)\s*\(((?:[^()]|\([^()]*\))*)\)", match.group(2)):
+            connections[port] = " ".join(net.split())
         instances[instance] = {"module": module, "Q": bool(parameters), "connections": connections}
     return instances
 
 
-def module_ports(work):
-    """Port directions and widths of the three units, read by Yosys"""
-    files = " ".join(str(ROOT / path) for path in LIBRARY + list(SOURCES.values()))
-    script = f"read_verilog -formal -sv {files} kit_macro.v; hierarchy -check; proc; write_json ports.json"
+def module_ports(design, work):
+    """Port directions and widths of the units, and the widths of the top's nets, read by Yosys"""
+    library = " ".join(str(ROOT / path) for path in design["library"])
+    files = " ".join(str(ROOT / path) for path in design["sources"].values())
+    script = f"read_verilog -formal -sv {library} {files} kit_macro.v; hierarchy -check; proc; write_json ports.json"
     if run(["yosys", "-q", "-p", script], work / "ports.log", work) != 0:
         fail(f"Yosys could not read the units, see {work / 'ports.log'}")
     modules = json.loads((work / "ports.json").read_text())["modules"]
-    return {module: {name: (port["direction"], len(port["bits"])) for name, port in modules[module]["ports"].items()}
-            for module in SOURCES}
+    ports = {module: {name: (port["direction"], len(port["bits"])) for name, port in modules[module]["ports"].items()}
+             for module in design["sources"]}
+
+    # The top is read with every unit outside the harness as a black box
+    known = set(design["sources"].values()) | set(design["library"]) | {design["top"]}
+    others = sorted(str(path) for path in (ROOT / design["rtl"]).glob("*.v")
+                    if str(path.relative_to(ROOT)) not in known)
+    script = (f"read_verilog -sv -lib {' '.join(others)}; read_verilog -formal -sv {library} {files} kit_macro.v "
+              f"{ROOT / design['top']}; hierarchy -top naivasha_ici; proc; write_json top.json")
+    if run(["yosys", "-q", "-p", script], work / "top.log", work) != 0:
+        fail(f"Yosys could not read the top, see {work / 'top.log'}")
+    nets = json.loads((work / "top.json").read_text())["modules"]["naivasha_ici"]["netnames"]
+    widths = {name: len(net["bits"]) for name, net in nets.items() if not name.startswith("$")}
+    return ports, widths
 
 
-def check_wiring(instances, ports):
+def check_wiring(design, instances, ports):
     """The nets that carry the accesses join the same ports as in the top"""
     for instance, data in instances.items():
         for port, net in (("clk", "clk_active"), ("rst_n", "compute_rst_n"), ("scan_en", "scan_en")):
             if data["connections"].get(port) != net:
                 fail(f"{instance}.{port} is not on {net} in the top")
-    print("top: clk_active, compute_rst_n and scan_en reach all three units")
-    for port, (driver, readers) in REQUEST_NETS.items():
-        nets = {instance: instances[instance]["connections"].get(port) for instance in [driver] + readers}
+    print(f"top: clk_active, compute_rst_n and scan_en reach all {len(instances)} units")
+    nets = dict(REQUEST_NETS, **(TEST_NETS if design["test"] else {}))
+    for port, (driver, readers) in nets.items():
+        found = {instance: instances[instance]["connections"].get(port) for instance in [driver] + readers}
         joined = sorted(i for i, c in instances.items() for p, n in c["connections"].items()
-                        if n == nets[driver])
-        if len(set(nets.values())) != 1 or joined != sorted([driver] + readers):
-            fail(f"the top wires {port} as {nets}, net {nets[driver]} reaches {joined}")
+                        if n == found[driver])
+        if len(set(found.values())) != 1 or not re.fullmatch(r"\w+", found[driver] or "") \
+                or joined != sorted([driver] + readers):
+            fail(f"the top wires {port} as {found}, net {found[driver]} reaches {joined}")
         if ports[instances[driver]["module"]][port][0] != "output":
             fail(f"{driver}.{port} does not drive {port}")
-        print(f"top: {port} from {driver} to {', '.join(readers)} on net {nets[driver]}")
+        print(f"top: {port} from {driver} to {', '.join(readers)} on net {found[driver]}")
 
 
 def declare(width):
     return f"[{width - 1}:0] " if width > 1 else ""
 
 
-def write_harness(instances, ports, work):
-    """The three units wired as in the top, with every other net free"""
+def names(expression):
+    """Nets that a connection reads, without its numbers, bit selects aside"""
+    text = re.sub(r"\d*'[sS]?[bBoOdDhH][0-9a-fA-F_xXzZ]+", " ", expression)
+    text = re.sub(r"\[[^\]]*\]", " ", text)
+    return [name for name in re.findall(r"[A-Za-z_]\w*", text)]
+
+
+def in_harness(expression):
+    """A connection with the harness's own nets for the top's clock, reset and scan enable"""
+    return re.sub(r"[A-Za-z_]\w*", lambda m: HARNESS_NETS.get(m.group(0), m.group(0)), expression)
+
+
+def write_harness(design, instances, ports, widths, work, invariants=True):
+    """The units wired as in the top, with every other net free"""
     driven = {}
     for instance, data in instances.items():
         for port, net in data["connections"].items():
             direction, width = ports[data["module"]][port]
             if direction == "output":
+                if not re.fullmatch(r"\w+", net):
+                    fail(f"{instance}.{port} drives '{net}', not a plain net")
                 driven[net] = width
     free = {}
     for instance, data in instances.items():
         for port, net in data["connections"].items():
             direction, width = ports[data["module"]][port]
-            if direction == "input" and net not in driven and net not in HARNESS_NETS:
-                free[net] = width
+            if direction != "input":
+                continue
+            if re.fullmatch(r"\w+", net):
+                if net not in driven and net not in HARNESS_NETS:
+                    free[net] = width
+                continue
+            for name in names(net):
+                if name not in driven and name not in HARNESS_NETS:
+                    if name not in widths:
+                        fail(f"{instance}.{port} reads '{name}', which is no net of the top")
+                    free[name] = widths[name]
 
     lines = ["module harness ("]
     lines.append(",\n".join(["    input clk", "    input rst_n"]
@@ -239,8 +348,10 @@ def write_harness(instances, ports, work):
     for instance, data in instances.items():
         lines.append("")
         parameters = f" #(.Q({Q}))" if data["Q"] else ""
-        connections = [f"        .{port}({HARNESS_NETS.get(net, net)})" for port, net in data["connections"].items()]
+        connections = [f"        .{port}({in_harness(net)})" for port, net in data["connections"].items()]
         lines.append(f"    {data['module']}{parameters} {instance} (\n" + ",\n".join(connections) + "\n    );")
+    if design["test"] and invariants:
+        lines.append(TEST_INVARIANTS.rstrip("\n"))
     lines.append("""
     // Power-up in reset and a running clock
     // rst_n is otherwise free at every step. Every flop that makes a request
@@ -266,17 +377,13 @@ endmodule""")
     return sorted(free)
 
 
-def write_sources(case, work):
+def write_sources(design, case, work):
     files = []
-    for path in LIBRARY:
+    for path in design["library"]:
         (work / pathlib.Path(path).name).write_text((ROOT / path).read_text())
         files.append(pathlib.Path(path).name)
-    for module, path in SOURCES.items():
-        source = (ROOT / path).read_text()
-        for old, new in case["edits"].get(module, []):
-            if source.count(old) != 1:
-                fail(f"{case['name']}: edit text found {source.count(old)} times in {path}")
-            source = source.replace(old, new)
+    for module, path in design["sources"].items():
+        source = edited((ROOT / path).read_text(), case["edits"].get(module, []), case["name"], path)
         if source.count("endmodule") != 1:
             fail(f"{path} does not hold exactly one module")
         source = source.replace("endmodule", CHECKS[module] + "\nendmodule")
@@ -299,12 +406,15 @@ def failed_assertions(work):
     return list(dict.fromkeys(found))
 
 
-def prove(case, files, depth, work):
+def prove(design, case, files, depth, work):
     mode = "prove" if case["expect"] == "PASS" else "bmc"
     sby = f"[options]\nmode {mode}\ndepth {depth}\nmulticlock on\n\n[engines]\nsmtbmc yices\n\n[script]\n"
     sby += "".join(f"read_verilog -formal -sv {name}\n" for name in files + ["harness.sv"])
     if case.get("pins_only"):
         sby += "hierarchy -top harness\nchformal -remove ici_input_writer ici_ring $paramod*ici_pass_sequencer*\n"
+    # Flattened, the datapath that no check reads drops out of the model
+    if design["test"]:
+        sby += "hierarchy -top harness\n" + UNCHECKED + "flatten\n"
     sby += "prep -top harness\n\n[files]\n"
     sby += "".join(f"{work / name}\n" for name in files + ["harness.sv"])
     (work / "proof.sby").write_text(sby)
@@ -316,16 +426,18 @@ def prove(case, files, depth, work):
     return status, seconds
 
 
-def prepare(case, instances, ports, out):
+def prepare(design, case, ports, widths, out):
     work = out / case["name"]
     work.mkdir(parents=True, exist_ok=True)
-    files = write_sources(case, work)
-    write_harness(instances, ports, work)
+    files = write_sources(design, case, work)
+    # The controls search from reset, where the invariants add nothing, and a
+    # control that breaks one would stop there before the rule.
+    write_harness(design, top_instances(design, case), ports, widths, work, invariants=case["expect"] == "PASS")
     return work, files
 
 
-def judge(case, depth, work, files):
-    status, seconds = prove(case, files, depth, work)
+def judge(design, case, depth, work, files):
+    status, seconds = prove(design, case, files, depth, work)
     failed = failed_assertions(work) if status == "FAIL" else []
     rule = [f for f in failed if "// invariant" not in f]
     right = status == case["expect"]
@@ -337,36 +449,45 @@ def judge(case, depth, work, files):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--rtl", default="rtl_114", help="source folder, from the project's root")
     parser.add_argument("--out", default=str(ROOT / "build" / "naivasha_ici_114" / "formal" / "access_rule"))
     # A clock cycle takes two global steps. The rule ties each access to the
     # load at the edge before, and the pin check looks back two steps, so the
-    # induction closes from depth 3. We take two whole cycles.
-    parser.add_argument("--depth", type=int, default=4, help="induction depth in global clock steps")
-    # The controls fail within 25 steps of reset
-    parser.add_argument("--control-depth", type=int, default=40, help="search depth for the controls")
+    # induction closes from depth 3. We take two whole cycles. With a memory
+    # test, a position left in the cancel stages must reach eq_valid inside
+    # the depth, and the induction closes from depth 16. We take nine cycles.
+    parser.add_argument("--depth", type=int, help="induction depth in global clock steps (4, or 18 with a test)")
+    # The grade's controls fail within 25 steps of reset. With the slicer in
+    # the harness, the first decision write comes at the end of a symbol's
+    # first pass, and those controls fail at steps 44 and 52.
+    parser.add_argument("--control-depth", type=int, help="search depth for the controls (40, or 56 with a test)")
     parser.add_argument("--jobs", type=int, default=4, help="cases run at once")
     args = parser.parse_args()
 
+    design = units(args.rtl)
+    depth = args.depth or (18 if design["test"] else 4)
+    control_depth = args.control_depth or (56 if design["test"] else 40)
+    cases = [case for case in CASES if design["test"] or not case.get("test")]
     out = pathlib.Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     (out / "kit_macro.v").write_text(KIT_MACRO)
-    instances = top_instances()
-    ports = module_ports(out)
-    check_wiring(instances, ports)
-    free = write_harness(instances, ports, out)
-    print(f"harness: {', '.join(INSTANCES)} as in the top, free inputs {', '.join(free)}")
+    instances = top_instances(design)
+    ports, widths = module_ports(design, out)
+    check_wiring(design, instances, ports)
+    free = write_harness(design, instances, ports, widths, out)
+    print(f"harness: {', '.join(design['instances'])} of {args.rtl} as in the top, free inputs {', '.join(free)}")
 
-    prepared = [prepare(case, instances, ports, out) for case in CASES]
+    prepared = [prepare(design, case, ports, widths, out) for case in cases]
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        runs = [pool.submit(judge, case, args.depth if case["expect"] == "PASS" else args.control_depth, *work)
-                for case, work in zip(CASES, prepared)]
+        runs = [pool.submit(judge, design, case, depth if case["expect"] == "PASS" else control_depth, *work)
+                for case, work in zip(cases, prepared)]
         results = [run.result() for run in runs]
 
     wrong = 0
-    for case, (status, seconds, failed, right) in zip(CASES, results):
+    for case, (status, seconds, failed, right) in zip(cases, results):
         wrong += not right
         detail = f"; fails {failed[0]}" if failed else ""
-        print(f"{case['name']:26s} {status:7s} expected {case['expect']:4s} "
+        print(f"{case['name']:32s} {status:7s} expected {case['expect']:4s} "
               f"{'as expected' if right else 'WRONG'} in {seconds:.0f} s{detail}")
     print(f"prove_access_rule: {'all as expected' if wrong == 0 else f'{wrong} not as expected'}")
     sys.exit(1 if wrong else 0)
