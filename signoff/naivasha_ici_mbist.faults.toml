@@ -9,12 +9,12 @@
 [[fault]]
 patch = "eco/release_4_0/faults/down_steps_up.patch"
 build = "make mbist-sources"
-fails = "bench:test=mbist,mbist_check,mbist_complete=1,period_ns=8.75"
+fails = "bench:run/test=mbist,mbist_check,mbist_complete=1,period_ns=8.75"
 
 [[fault]]
 patch = "eco/release_4_0/faults/checkerboard_without_row.patch"
 build = "make mbist-sources"
-fails = "bench:test=mbist,mbist_check,mbist_complete=1,period_ns=8.75"
+fails = "bench:run/test=mbist,mbist_check,mbist_complete=1,period_ns=8.75"
 
 [[fault]]
 patch = "eco/release_4_0/faults/first_background_compares.patch"
@@ -24,4 +24,4 @@ fails = "bench"
 [[fault]]
 patch = "eco/release_4_0/faults/no_final_r0.patch"
 build = "make mbist-sources"
-fails = "bench:test=mbist,mbist_check,mbist_complete=1,period_ns=8.75"
+fails = "bench:run/test=mbist,mbist_check,mbist_complete=1,period_ns=8.75"
