@@ -461,3 +461,35 @@ design or the flow.
      - 0 (router and kit deck)
      - 0.68
      - ``compact_release.rst``
+   * - Memory BIST part, placed
+     - d054802
+     - placement, judged beside release 3.0
+     - +0.91
+     - 0
+     - -0.63 placed
+     - 
+     - 
+     - 
+     - ``mbist_placement.rst``
+   * - Memory BIST part, first route
+     - d054802
+     - GDS; sign-off of layout and timing (22 checks, ``--only``): all
+       passed
+     - +0.483
+     - 0
+     - +0.085
+     - 0
+     - 0 (router and kit deck)
+     - 0.70
+     - ``mbist_placement.rst``
+   * - Memory BIST part, first whole sign-off
+     - b8ec5c5 sources; the layout of d054802's flow, built at 4 threads
+     - GDS, whole sign-off: 30 passed, failed faults (three items named
+       without their ``run/`` prefix) and record (no row yet)
+     - +0.483
+     - 0
+     - +0.085
+     - 0
+     - 0 (router and kit deck)
+     - 0.70
+     - ``mbist_closure.rst``
