@@ -11,8 +11,10 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 
 # Source folders: release 1.x's RTL, and the 114.29 MHz grade's, whose
-# pipeline has one more stage from stage 1 on. The value is that shift.
-SOURCES = {"rtl": 0, "rtl_114": 1}
+# pipeline has one more stage from stage 1 on. The value is that shift. The
+# memory BIST part's sources are the grade's with release 4.0's change, which
+# make mbist-sources applies in build/eco_4_0.
+SOURCES = {"rtl": 0, "rtl_114": 1, "build/eco_4_0/rtl": 1}
 
 
 def modules(rtl):
@@ -28,6 +30,11 @@ def modules(rtl):
         "ici_pass_sequencer": {
             "files": ["tb/models/sg13g2_slgcp_1.v", f"{rtl}/ici_clock_gate.v", f"{rtl}/ici_pass_sequencer.v"],
             "quiet_in_reset": [],
+            # A memory test is taken only with the engine idle, and nothing
+            # enters the block while it runs (prove_access_rule's
+            # invariants), so the test's request, take and end never meet
+            # a busy engine.
+            "idle_in_test": "engine_busy",
         },
         # Where the sequencer's last-stage tags go
         "tag_consumers": {
@@ -352,6 +359,18 @@ def write_harness(case, ports, pair_ports, cone, work):
     outputs = [(n, w) for n, d, w in ports if d == "output"]
     differ = [re.compile(p) for p in case["differ"]]
     compared = [n for n, _ in outputs]
+
+    # Memory test inputs
+    # The test's requests reach the SRAMs beside the module's own, so the
+    # harness keeps them to what the top gives: none in reset, which
+    # prove_quiet_reset shows, and no SRAM clocked at two consecutive edges,
+    # which prove_access_rule shows. Without the rule, an access between a
+    # read and its capture would give each copy a free word. sram_active is
+    # read only by the controller's start, whose flops the same reset holds,
+    # so it is compared from the end of reset.
+    test = any(n == "mbist_request" for n, _ in inputs)
+    quiet = case["quiet_in_reset"] + (["mbist_request"] if test else [])
+    test_inputs = [n for n, _ in inputs if n in ("mbist_request", "mbist_clear", "mbist_end")]
     if "outside_cone" in case:
         compared = [n for n in compared if n not in case["outside_cone"][1]]
 
@@ -431,6 +450,15 @@ def write_harness(case, ports, pair_ports, cone, work):
             body.append(f"    wire {p}_read = {p}_access && !{p}_write_past;")
             body.append(f"    wire {p}_written = {p}_access && {p}_write_past;")
             body.append(f"    assign {p}_rdata = {p}_access ? {p}_value : {p}_held;")
+        if test:
+            p = f"original_{sram}"
+            body.append(f"    reg {p}_rose_past = 1'b0;")
+            body.append(f"    reg {p}_rose_before = 1'b0;")
+            body.append(f"    wire {p}_rose = past_valid && {p}_clk && !{p}_clk_past;")
+            body.append("    always @($global_clock) begin")
+            body.append(f"        {p}_rose_past <= {p}_rose;")
+            body.append(f"        {p}_rose_before <= {p}_rose_past;")
+            body.append("    end")
         body.append("")
 
     body.append("    always @* begin")
@@ -449,9 +477,15 @@ def write_harness(case, ports, pair_ports, cone, work):
     body.append("            assume (clk != past_clk);")
     body.append(f"        if (past_valid && rst_n && !clk_rose)")
     body.append(f"            assume ({stimulus} == past_stimulus);")
-    for name in case["quiet_in_reset"]:
+    for name in quiet:
         body.append(f"        if (!rst_n)")
         body.append(f"            assume (!{name});")
+    if test:
+        for sram in srams:
+            body.append(f"        assume (!(original_{sram}_rose && original_{sram}_rose_before));")
+        if case.get("idle_in_test"):
+            body.append(f"        if ({' || '.join(test_inputs)})")
+            body.append(f"            assume (!original_{case['idle_in_test']});")
     body.append("")
     for sram in srams:
         o, m = f"original_{sram}", f"mutant_{sram}"
@@ -464,7 +498,10 @@ def write_harness(case, ports, pair_ports, cone, work):
     body.append("        // The reset acts from the first step, so the copies agree from there on")
     for n in compared:
         qualifier = case["qualified"].get(n)
-        if qualifier:
+        if test and n == "sram_active":
+            body.append("        if (rst_n)")
+            body.append(f"            assert (original_{n} == mutant_{n});")
+        elif qualifier:
             body.append(f"        if (original_{qualifier})")
             body.append(f"            assert (original_{n} == mutant_{n});")
         else:

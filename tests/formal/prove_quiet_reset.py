@@ -12,13 +12,36 @@ import json  # noqa: E402
 from prove_mutants import ROOT, SOURCES, modules, run  # noqa: E402
 
 
+# Reset branches, each the first block of its kind in the module. Release
+# 4.0 repeats most of their lines in a branch for the memory test's end.
+SEQUENCER_RESET = "        if (!rst_n) begin\n            stage0_valid <= 1'b0;\n            stage0_read <= 1'b0;\n"
+WRITER_RESET = "".join(f"            {line}\n" for line in [
+    "running <= 1'b0;", "symbol_open <= 1'b0;", "symbol_carriers <= 13'd0;", "queue_full <= 1'b0;",
+    "ring_full <= 1'b0;", "records_full <= 1'b0;", "queue_count <= 3'd0;"])
+CONTROLLER_RESET = "            test_refused <= 1'b0;\n            issuing <= 1'b0;\n"
+
+
+def tested(rtl):
+    return (ROOT / rtl / "ici_mbist.v").exists()
+
+
 def cases(rtl):
     """The proofs of mutants 108 of release 1.x and 104 of the grade assume
     that rd_valid and wr_valid stay low while the ring's reset is low. Each is
     proved here on the module that drives it, and the top is checked to give
-    all three modules the same reset."""
+    all three modules the same reset. With a memory test, the ring and the
+    sequencer also take its requests, which must be low in reset too, and the
+    controller joins the reset check."""
     sequencer = modules(rtl)["ici_pass_sequencer"]["files"]
     writer = ["tb/models/sg13g2_slgcp_1.v", f"{rtl}/ici_clock_gate.v", f"{rtl}/ici_input_writer.v"]
+    controller = ["tb/models/sg13g2_slgcp_1.v", f"{rtl}/ici_clock_gate.v", f"{rtl}/ici_mbist.v"]
+    test = [
+        {"name": "mbist_request_quiet", "module": "ici_mbist", "output": "mbist_request",
+         "files": controller, "expect": "PASS"},
+        {"name": "mbist_request_reset_high", "module": "ici_mbist", "output": "mbist_request",
+         "files": controller, "expect": "FAIL",
+         "edit": (CONTROLLER_RESET, CONTROLLER_RESET.replace("issuing <= 1'b0", "issuing <= 1'b1"))},
+    ] if tested(rtl) else []
     return [
         {"name": "rd_valid_quiet", "module": "ici_pass_sequencer", "output": "rd_valid",
          "files": sequencer, "expect": "PASS"},
@@ -28,11 +51,11 @@ def cases(rtl):
         # non-zero value must fail.
         {"name": "rd_valid_reset_high", "module": "ici_pass_sequencer", "output": "rd_valid",
          "files": sequencer, "expect": "FAIL",
-         "edit": ("            stage0_read <= 1'b0;\n", "            stage0_read <= 1'b1;\n")},
+         "edit": (SEQUENCER_RESET, SEQUENCER_RESET.replace("stage0_read <= 1'b0", "stage0_read <= 1'b1"))},
         {"name": "wr_valid_reset_high", "module": "ici_input_writer", "output": "wr_valid",
          "files": writer, "expect": "FAIL",
-         "edit": ("            queue_count <= 3'd0;\n", "            queue_count <= 3'd1;\n")},
-    ]
+         "edit": (WRITER_RESET, WRITER_RESET.replace("queue_count <= 3'd0", "queue_count <= 3'd1"))},
+    ] + test
 
 
 # The SRAM's read data is free: the proofs do not rest on it.
@@ -51,6 +74,7 @@ endmodule
 
 SHARED_RESET = {"u_ring": "ici_ring", "u_pass_sequencer": "ici_pass_sequencer",
                 "u_input_writer": "ici_input_writer"}
+CONTROLLER = {"u_mbist": "ici_mbist"}
 
 
 def fail(message):
@@ -61,7 +85,7 @@ def top_resets(rtl):
     """The net on each instance's rst_n in the top"""
     source = (ROOT / rtl / "naivasha_ici.v").read_text()
     nets = {}
-    for instance, module in SHARED_RESET.items():
+    for instance, module in dict(SHARED_RESET, **(CONTROLLER if tested(rtl) else {})).items():
         match = re.search(rf"\b{module}\b(?:\s*#\s*\((?:[^()]|\([^()]*\))*\))?\s+{instance}\s*\((.*?)\);",
                           source, re.S)
         if not match:
