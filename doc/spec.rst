@@ -1092,6 +1092,12 @@ program's 1 ms. ``RUNNING`` falls and ``DONE`` rises at E81,923, and
 ``si_ready`` is low from E0 to E81,923, so a test started in an idle block
 holds ``si_ready`` low for exactly N cycles.
 
+The read multicycle rests on the access rule during a test as well. ``make
+mbist-proofs`` proves it with the controller, the input writer, the ring,
+the sequencer, the cancel stages and the slicer together. The decision
+writes come from the slicer itself, so the proof also shows that the start
+condition keeps a waiting decision word from meeting the test.
+
 Start
 ~~~~~
 
