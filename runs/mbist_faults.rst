@@ -83,14 +83,27 @@ shell. A controller that compares in the solid background only makes
 exactly the accesses of a good one, so the clean test cannot catch it. Its
 entry names the whole bench, where the fault run with a checkerboard-only
 fault fails it. The other three name the clean test's run,
-``test=mbist,mbist_check,mbist_complete=1,period_ns=8.75``.
+``run/test=mbist,mbist_check,mbist_complete=1,period_ns=8.75``.
 
 Sign-off's fault check was run once with a scratch configuration that
 includes the new file. All four patches applied and ``make mbist-sources``
 rebuilt the sources, but the bench then had only its twelve earlier runs, so
 the check failed 0 of 4 (``no item of bench:test=mbist,... went from pass to
-fail``). It can pass only once the bench's memory test runs land, and has not
-been run since.
+fail``). It can pass only once the bench's memory test runs land.
+
+With the bench's memory test runs in, the first whole sign-off of the part
+still failed faults 1 of 4. Each broken controller did fail the clean test's
+run, but the three entries named it ``test=mbist,...`` while the command
+names its bench items ``run/test=mbist,...``, so it found no item of that
+name going from pass to fail. With the names corrected (96e0f48), ``signoff
+run signoff/naivasha_ici_mbist.toml --only faults`` gave:
+
+.. code-block:: text
+
+   PASS  faults       4 of 4 items passed, 169 s
+
+``first_background_compares`` fails the bench in the fault runs, whose
+bridges only the checkerboard finds.
 
 Proofs on the part
 ------------------
