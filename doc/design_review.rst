@@ -592,9 +592,8 @@ Release 4.0: memory BIST in the compact part
 The plan for the memory BIST (March C- through the macros' functional
 ports, started from a register) was reviewed against the requirements, the
 sign-off command's rules for the bench, the grade's access rule and the
-kit's SRAM Liberty. The findings are M1 to M3a. The part is under way, and
-the last column says which test or run covers each finding and whether it
-has been run.
+kit's SRAM Liberty. The findings are M1 to M3a. The last column says which
+test or run covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -620,8 +619,14 @@ has been run.
        above its victim (found only by the down elements) and a bridge
        between neighbouring bits of a word (found only by the
        checkerboard). The clean test checks the cycle count exactly.
-     - Open: the shell, its unit testbench and the bench's new cases, and
-       one run of each broken controller kept as a patch.
+     - ``tb/models/sram_march_shell.sv`` with its unit runs
+       (``tests/sram_shell_runs.sh``, 12 of 12 as expected); the bench's
+       clean test and its two fault runs, which rotate the four fault
+       classes through the six macros and check every ``FAIL`` bit
+       (``tests/bench_plan.rst``, Memory BIST part); the four broken
+       controllers in ``eco/release_4_0/faults``, each failing its bench
+       item in sign-off's faults check, 4 of 4 (``runs/mbist_faults.rst``);
+       ``bench_mbist_cycles`` 81,923, exactly the specification's count.
    * - M2
      - A start taken whenever ``STATUS.BUSY`` reads 0 can meet the decision
        packer's end-of-pass word pair, which waits up to four cycles for
@@ -633,9 +638,12 @@ has been run.
        Start), which includes the packer, the output buffer, an accepted
        carrier and any macro access in that cycle or the one before.
        ``so_valid`` is never forced.
-     - Open: a bench run that starts a test while results wait behind a
-       low ``so_ready``, and the access rule's assertion and proof over the
-       test's accesses.
+     - The bench's ``mbist`` run: starts while 17 results wait behind a low
+       ``so_ready``, in the cycle a carrier is accepted and while a test
+       runs are refused, with the streams bit-exact. The access rule's
+       proof over the test (``make mbist-proofs``), whose controls with
+       requests on consecutive cycles and with a start beside a decision
+       write fail (``runs/mbist_faults.rst``).
    * - M3
      - The power analysis counts the SRAMs at a small fraction of what
        their accesses draw (0.178 mW at full load in release 2.0's window
@@ -667,6 +675,7 @@ has been run.
        * A fault run ends soon after its detection and then checks all six
          fail bits.
      - * Specification, Memory BIST, Coverage.
-       * The locked goal ``bench_mbist_cycles``; open until the bench prints
-         it.
-       * Open: the bench's fault runs.
+       * The locked goal ``bench_mbist_cycles``, 81,923 in sign-off.
+       * The two fault runs end once all six bits are set (the second
+         after one full test), and the twelve runs take 28.8 s of
+         simulation together.
