@@ -1081,7 +1081,7 @@ and carry the same understatement of the SRAMs.
    * - 4.0
      - Memory test
      -
-     - 47.624, 7.937 a macro (test started from a scratch testbench)
+     - 47.624, 7.937 a macro
 
 Releases 2.0 and 3.0 share the grade's netlist and testbench, so their
 counts are the same. The counts and their windows are in

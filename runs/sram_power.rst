@@ -177,12 +177,12 @@ and every clock edge in the window is an access. The window opens at
 336,875 ps, the first access follows two cycles later, and the shells
 recognized one complete test in every macro and no abort.
 
-The bench's memory test was not there yet, so the memory test row comes
-from a scratch testbench, kept out of the project, that resets the block,
-writes 1 to ``MBIST`` (0x01C) over AHB, takes E0 and E81,923 from
-``si_ready`` (low for exactly 81,923 cycles), reads ``MBIST`` as 0x004
-(``DONE``, no fail bit) and prints the two figures. The row must be made
-again with the bench's own test once it is in.
+The memory test row was first made with a scratch testbench, kept out of
+the project, that reset the block, wrote 1 to ``MBIST`` (0x01C) over AHB and
+took E0 and E81,923 from ``si_ready``. With the bench's own ``mbist`` run in
+(e427705), ``make mbist-sram-power`` at 12889e4 gave the same counts in
+every macro, 20,480 reads and 20,480 writes, 7.9373 mW a macro and 47.6241
+mW for the six, over 716,826.250 ns and 81,923 cycles.
 
 Sign-off configurations
 -----------------------
@@ -224,11 +224,26 @@ af43dfe on the part's routed layout (``make mbist-gds`` at a84605b), as
 
 Its ``macro_power_mw`` is 9.035 mW over the whole ``workload`` test, the
 six times 1.4665 mW added plus the analysis's own 0.236 mW, which is thus
-counted twice (2.7%). ``make mbist-test-power`` runs the second
-configuration's power and drop checks into
-``build/naivasha_ici_mbist/signoff_test``. Until the bench has the memory
-test it fails on the unknown workload, as seen at af43dfe, and its figures
-are still to come.
+counted twice (2.7%).
+
+The second configuration's power and drop checks ran at 12889e4 on the
+same routed layout, with the bench's ``mbist`` run as the workload
+(``signoff run signoff/naivasha_ici_mbist_test.toml --only power,ir``, the
+command that ``make mbist-test-power`` runs):
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 632 s
+   PASS  ir           2 of 2 items passed, 964 s
+   total      70.97 mW on the run test=mbist,mbist_check,mbist_complete=1,period_ns=8.75, mode func, corner typ_1p20V_25C
+   drop/VDD   0.1025 % (at most 3), 1.23 mV at rebuffer6112 (1438.63, 1225)
+   drop/VSS   0.083667 % (at most 3), 1 mV at rebuffer11624 (1408.5, 1228.19)
+
+Its ``macro_power_mw`` is 59.312 mW: the six times 7.9358 mW added plus the
+analysis's own 11.697 mW, which in the test, with every enable busy half
+the time, is no longer small. The test's 70.97 mW thus counts about 11.7 mW
+of SRAM power twice, and the counted figure for the block is about 59.3 mW
+(11.66 mW of standard cells and the counted 47.62 mW of SRAMs). The drop of 0.103% is well inside 3% either way.
 
 Cause
 -----
@@ -245,9 +260,6 @@ hundredfold, which matches the power check's 0.178 mW against 8.556 mW.
 
 Not done
 --------
-
-The memory test's power and drop checks have not run, and its count rests
-on the scratch testbench above.
 
 The analysis's own figure for one macro (an instance report on the routed
 layout) was not run, so the 0.0137 mW is a hand figure from the SAIF and the
