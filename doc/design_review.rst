@@ -657,7 +657,13 @@ test or run covers each finding.
        power and drop checks run a second time with the clean test as the
        workload. The corrected figures go to the integration notes of every
        release.
-     - Open: the access counts and the sign-off runs.
+     - ``make sram-power``, ``make grade-sram-power`` and ``make
+       mbist-sram-power`` count every access (8.556 mW at full load and
+       47.62 mW in the memory test for the six macros). The part's
+       configuration adds 1.4665 mW to each macro (sign-off ``power_mw``
+       23.927 mW, drop 0.055%), and the memory test's configuration adds
+       7.9358 mW (70.97 mW, drop 0.103%). The integration notes give the
+       counted figures for every release (``runs/sram_power.rst``).
    * - M3a
      - Lesser items:
 
