@@ -233,6 +233,48 @@ its common settings without ``extra_rules = false``, with ``patience = 2``,
 So the spares, their ties and the longer clock tree break none of the kit's
 extra rules.
 
+Release 3.0's layout (b210c85)
+------------------------------
+
+The extra rules ran once on release 3.0's GDS, rebuilt by ``make
+compact-gds`` in the working checkout; its SHA-256 (2b0f2429...) is the one
+in ``runs/release_3_0_manifest.txt``. ``make compact-extra-drc`` runs the
+command's drc with ``signoff/naivasha_ici_compact_extra_drc.toml``, which
+sets ``extra_rules = true`` and, from fd4cfb2 on, ``patience = 2``; this run
+started before that setting and had the plain time-outs. It passed in
+4,840 s, with no marker in any session:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4840 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_2048x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Time (s)
+     - Markers
+   * - Main rules: back end, front end, wells
+     - 525, 487, 313
+     - 0
+   * - Extra, parts 1 to 3 (LU)
+     - 484, 1,001, 960
+     - 0
+   * - Extra, part 4 (LU.c, LU.c1)
+     - 1,986
+     - 0
+   * - Extra, part 5 (metal, via, fill and slot rules)
+     - 605
+     - 0
+   * - Extra, part 0 (front-end rules)
+     - 3,822
+     - 0
+
+The compact outline, its two macro rows and its grid thus break none of the
+kit's extra rules.
+
 Metal fill and density
 ----------------------
 
