@@ -45,6 +45,66 @@ def cases(rtl):
     ]
 
 
+def writer_end_checks():
+    """The state that survivor 99 leaves at a test's end, and the invariants that carry it there"""
+    lines = ["", "    // Proof invariants, records and queue",
+             "    wire [13:0] proof_input_index = {input_row, 2'b00} + {3'd0, input_row} + {11'd0, input_macro};",
+             "    wire [13:0] proof_ring_index = {ring_row, 2'b00} + {3'd0, ring_row} + {11'd0, ring_macro};",
+             "    wire [13:0] proof_index_gap = proof_input_index - proof_ring_index;"]
+    for entry in range(4):
+        lines.append(f"    wire [1:0] proof_tag_{entry} = queue_tags[{2 * entry + 1}:{2 * entry}] - record_head;")
+    for step in range(4):
+        lines.append(f"    wire [1:0] proof_record_{step} = record_head + 2'd{step};")
+    live = " + ".join(f"((records_used > 3'd{step}) ? {{2'd0, record_count[proof_record_{step}]}} : 16'd0)"
+                      for step in range(4))
+    lines.append(f"    wire [15:0] proof_live_words = {live};")
+    lines += ["", "    always @* begin",
+              "        assert (records_used <= 3'd4);  // invariant",
+              "        assert (record_tail == record_head + records_used[1:0]);  // invariant",
+              "        assert (input_macro <= 3'd4 && ring_macro <= 3'd4);  // invariant",
+              "        assert (proof_index_gap + (proof_input_index < proof_ring_index ? 14'd10240 : 14'd0)"
+              " == {11'd0, queue_count});  // invariant",
+              "        assert ({2'd0, occupancy} == proof_live_words + {13'd0, queue_count});  // invariant",
+              "        assert (occupancy <= 14'd10240);  // invariant",
+              "        assert (queue_full == (queue_count == 3'd4));  // invariant",
+              "        assert (ring_full == (occupancy == 14'd10240));  // invariant",
+              "        assert (records_full == (records_used == 3'd4));  // invariant",
+              "        if (symbol_open)",
+              "            assert (records_used != 3'd0 && !record_ended[open_record]);  // invariant"]
+    for step in range(4):
+        lines.append(f"        if (records_used > 3'd{step} && !(symbol_open && records_used == 3'd{step + 1}))")
+        lines.append(f"            assert (record_ended[proof_record_{step}]);  // invariant")
+    for entry in range(4):
+        lines.append(f"        if (proof_held_{entry})")
+        lines.append(f"            assert ({{1'b0, proof_tag_{entry}}} < records_used);  // invariant")
+        later = (entry + 1) % 4
+        lines.append(f"        if (proof_held_{later} && proof_offset_{later} != 2'd0)")
+        lines.append(f"            assert (proof_tag_{entry} <= proof_tag_{later});  // invariant")
+    lines += ["    end", "",
+              "    // Survivor 99: a test's end finds the state that it clears",
+              "    always @* begin",
+              "        if (rst_n && mbist_end) begin",
+              "            assert (!symbol_open && queue_count == 3'd0 && occupancy == 14'd0);",
+              "            assert (!queue_full && !ring_full && !records_full);",
+              "            assert (!framing_pulse && !symbol_in_pulse && !discard_pulse);",
+              "            assert (queue_head == queue_tail && input_macro == ring_macro && input_row == ring_row);",
+              "            assert (!accept && !wr_accept && !rec_release);",
+              "        end",
+              "    end", ""]
+    return "\n".join(lines)
+
+
+SEQUENCER_END_CHECKS = """
+    // Proof invariants, the writer's head record
+    always @* begin
+        if ((active & ~released) | release_pulse)
+            assert (rec_valid);  // invariant
+        if ((active & length_known & ~released) | release_pulse)
+            assert (rec_closed);  // invariant
+    end
+"""
+
+
 def fail(message):
     sys.exit(f"prove_mbist_survivors: {message}")
 
@@ -81,6 +141,44 @@ def assume_access_rule(srams, work):
     path.write_text(text[:-len("endmodule\n")] + "\n".join(lines) + "\n\nendmodule\n")
 
 
+# Survivor 99 keeps the writer's state at a test's end. The check runs in the
+# access rule's harness, whose sequencer, controller and slicer drive the
+# writer as in the part. Its control starts a test beside an open symbol and
+# ends it after one request, so that the end comes within the search depth.
+END_CASES = [
+    {"name": "writer_state_at_test_end", "expect": "PASS", "edits": {}},
+    {"name": "test_end_beside_open_symbol", "expect": "FAIL", "test": True,
+     "edits": {"naivasha_ici": [("(writer_idle & sequencer_idle", "(sequencer_idle")],
+               "ici_mbist": [("wire last_op = background & (element == 3'd5) & row_end;", "wire last_op = 1'b1;")]}},
+]
+
+
+def writer_end_state(rtl, out, depth, control_depth, selected):
+    import prove_access_rule as access
+
+    design = access.units(rtl)
+    if not design["test"]:
+        fail(f"no memory test in {rtl}")
+    access.CHECKS = dict(access.CHECKS,
+                         ici_input_writer=access.CHECKS["ici_input_writer"] + writer_end_checks(),
+                         ici_pass_sequencer=access.CHECKS["ici_pass_sequencer"] + SEQUENCER_END_CHECKS)
+    out.mkdir(parents=True, exist_ok=True)
+    (out / "kit_macro.v").write_text(access.KIT_MACRO)
+    ports, widths = access.module_ports(design, out)
+    wrong = 0
+    for case in END_CASES:
+        if selected and case["name"] not in selected:
+            continue
+        work, files = access.prepare(design, case, ports, widths, out)
+        status, seconds, failed, right = access.judge(
+            design, case, depth if case["expect"] == "PASS" else control_depth, work, files)
+        wrong += not right
+        detail = f"; fails {failed[0]}" if failed else ""
+        print(f"{case['name']:28s} harness   {status:7s} expected {case['expect']:4s} "
+              f"{'as expected' if right else 'WRONG'} in {seconds:.0f} s{detail}")
+    return wrong
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--rtl", default="build/eco_4_0/rtl", help="source folder, from the project's root")
@@ -88,13 +186,15 @@ def main():
     # Six clock cycles, as for the ring's flag in the grade
     parser.add_argument("--depth", type=int, default=12, help="induction depth in global clock steps")
     parser.add_argument("--control-depth", type=int, default=40, help="search depth for the controls")
+    # Nine cycles, as in the access rule's proof with a memory test
+    parser.add_argument("--end-depth", type=int, default=18, help="induction depth of the test's end check")
     parser.add_argument("cases", nargs="*", help="case names, all by default")
     args = parser.parse_args()
 
     if not (ROOT / args.rtl / "ici_mbist.v").exists():
         fail(f"no memory test controller in {args.rtl}; run make mbist-sources")
     found = cases(args.rtl)
-    names = [case["name"] for case in found]
+    names = [case["name"] for case in found + END_CASES]
     for name in args.cases:
         if name not in names:
             fail(f"no case {name}; cases are {', '.join(names)}")
@@ -128,6 +228,10 @@ def main():
         print(f"{case['name']:28s} {case['module']:9s} {status:7s} expected {wanted:4s} "
               f"{'as expected' if status == wanted else 'WRONG'} in {seconds:.0f} s: "
               f"{registers} register pairs, {excluded} free to differ, SRAMs {', '.join(srams) or 'none'}{detail}")
+    # The end-state induction is undecided after 25 minutes, so it runs only when named
+    if set(args.cases) & {case["name"] for case in END_CASES}:
+        wrong += writer_end_state(args.rtl, pathlib.Path(args.out).resolve() / "test_end", args.end_depth,
+                                  args.control_depth, args.cases)
     print(f"prove_mbist_survivors: {'all as expected' if wrong == 0 else f'{wrong} not as expected'}")
     sys.exit(1 if wrong else 0)
 
