@@ -768,7 +768,8 @@ gate-rules: $(RELEASE_COPY)
 # assumes its requests low in reset, which the second script proves. The
 # grade runs both on its own sources, after its proof that no SRAM is
 # clocked at two consecutive edges. The memory BIST part runs all three on
-# its patched copy, where the access rule covers the test's requests too.
+# its patched copy, where the access rule covers the test's requests too,
+# and then the proof of its surviving mutant in the ring.
 FORMAL_DIR = $(BUILD)/formal
 PROOF_RTL = $(if $(filter mbist,$(PART)),$(ECO_4_0_SOURCES)/rtl,rtl_$(GRADE))
 
@@ -778,6 +779,7 @@ ifneq ($(GRADE),)
 	python3 tests/formal/prove_access_rule.py --rtl $(PROOF_RTL) --out $(FORMAL_DIR)/access_rule || status=1; \
 	python3 tests/formal/prove_mutants.py --rtl $(PROOF_RTL) --out $(FORMAL_DIR) || status=1; \
 	python3 tests/formal/prove_quiet_reset.py --rtl $(PROOF_RTL) --out $(FORMAL_DIR)/quiet_reset || status=1; \
+	$(if $(filter mbist,$(PART)),python3 tests/formal/prove_mbist_survivors.py --rtl $(PROOF_RTL) --out $(FORMAL_DIR)/survivors || status=1;) \
 	exit $$status
 else
 	@status=0; \
