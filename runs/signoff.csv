@@ -46,3 +46,22 @@ naivasha_ici_compact,setup_slack_ns,0.513809
 naivasha_ici_compact,synth_cells,35844
 naivasha_ici_compact,timed_endpoints,23679
 naivasha_ici_compact,wire_length_um,2.7589e+06
+naivasha_ici_mbist,bench_cycles,71928
+naivasha_ici_mbist,bench_latency_cycles,27696
+naivasha_ici_mbist,bench_mbist_cycles,81923
+naivasha_ici_mbist,bench_mbist_from_ns,730.625
+naivasha_ici_mbist,bench_mbist_to_ns,717557
+naivasha_ici_mbist,cell_area_um2,701979
+naivasha_ici_mbist,core_area_um2,4.66664e+06
+naivasha_ici_mbist,die_area_um2,4.7612e+06
+naivasha_ici_mbist,excepted_endpoints,3920
+naivasha_ici_mbist,exceptions,14
+naivasha_ici_mbist,hold_slack_ns,0.085213
+naivasha_ici_mbist,max_delays_ns,69.5833
+naivasha_ici_mbist,multicycles,3
+naivasha_ici_mbist,period_ns,8.75
+naivasha_ici_mbist,power_mw,23.9271
+naivasha_ici_mbist,setup_slack_ns,0.483396
+naivasha_ici_mbist,synth_cells,37445
+naivasha_ici_mbist,timed_endpoints,23971
+naivasha_ici_mbist,wire_length_um,2.81889e+06
