@@ -138,7 +138,7 @@ FINAL = $(BUILD)/final
 # Project checks that sign-off runs with, as make targets
 OWN_CHECKS ?= power scan-sim xcheck clock-report gate-rules proofs random-start \
 	$(if $(GRADE),spare-clocks) $(if $(PART),check-floorplan $(if $(filter compact,$(PART)),same-netlist) power-sources-check read-bus) \
-	$(if $(RELEASE_MANIFEST),release-manifest)
+	$(if $(RELEASE_MANIFEST),release-manifest) $(if $(filter mbist,$(PART)),test-power)
 
 # The layout reads the SDC in its flow mode, with scan_en and test_mode free.
 SIGNOFF_MODE = flow
