@@ -1095,7 +1095,7 @@ Not run or not checked
   fill must keep the block's keep-outs and may fill every layer up to
   TopMetal1 inside the outline.
 - The sign-off DRC runs the kit's main rules. The kit's extra rules ran
-  apart, on the layouts of releases 1.0, 1.1, 1.2, 2.0 and 3.0
+  apart, on the layouts of releases 1.0, 1.1, 1.2, 2.0, 3.0 and 4.0
   (``runs/extra_drc.rst``), and found no marker any time.
 - The SPEF files come from the platform's nominal extraction rules, scaled
   for the slow and fast corners as described under Views.

@@ -275,6 +275,46 @@ started before that setting and had the plain time-outs. It passed in
 The compact outline, its two macro rows and its grid thus break none of the
 kit's extra rules.
 
+Release 4.0's layout
+--------------------
+
+The extra rules ran once on release 4.0's GDS, from the working build whose
+SHA-256 (b9331e89...) is the one in ``runs/release_4_0_manifest.txt``, with
+``make mbist-extra-drc`` (``signoff/naivasha_ici_mbist_extra_drc.toml``,
+``extra_rules = true`` and ``patience = 2``). It passed in 5,708 s, with no
+marker in any session, on a machine shared with sign-off runs:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5708 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_2048x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Time (s)
+     - Markers
+   * - Main rules: back end, front end, wells
+     - 439, 434, 345
+     - 0
+   * - Extra, parts 1 to 3 (LU)
+     - 581, 1,156, 1,466
+     - 0
+   * - Extra, part 4 (LU.c, LU.c1)
+     - 2,539
+     - 0
+   * - Extra, part 5 (metal, via, fill and slot rules)
+     - 1,182
+     - 0
+   * - Extra, part 0 (front-end rules)
+     - 4,561
+     - 0
+
+So the memory BIST's cells in release 3.0's rows break none of the kit's
+extra rules either.
+
 Metal fill and density
 ----------------------
 
