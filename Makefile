@@ -747,11 +747,15 @@ GATE_RULES_DIR = $(BUILD)/gate_rules
 # run's plusargs are joined by @ into one word and split again for the run.
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", "@") for a in json.load(open("$(RELEASE_DESIGN)"))["bench"]["plusargs"] if "+verilator+" not in a))' | sed 's/@*+period_ns=[0-9.]*//g')
 
+# The memory BIST part's test keeps the root gate open, which the rules
+# allow only there.
+GATE_RULES_ARGS = $(if $(filter mbist,$(PART)),+gate_rules_mbist)
+
 gate-rules: $(RELEASE_COPY)
 	@mkdir -p $(GATE_RULES_DIR)
 	@failed=0; for run in $(BENCH_RUNS); do \
 		name=$$(echo $$run | sed 's/^+test=//; s/@+/_/g; s/[+=,:]/_/g'); \
-		$(call run_netlist_sim,naivasha_ici_tb,$(KIT_MODELS) $(CHECK_RTL_FILES) $(CHECK_BENCH_FILES) tests/clock_gate_rules.sv $$(echo $$run | tr '@' ' ') $(BENCH_PERIOD_ARGS),$(GATE_RULES_DIR)/$$name.log); \
+		$(call run_netlist_sim,naivasha_ici_tb,$(KIT_MODELS) $(CHECK_RTL_FILES) $(CHECK_BENCH_FILES) tests/clock_gate_rules.sv $$(echo $$run | tr '@' ' ') $(BENCH_PERIOD_ARGS) $(GATE_RULES_ARGS),$(GATE_RULES_DIR)/$$name.log); \
 		status=$$?; \
 		if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(GATE_RULES_DIR)/$$name.log \
 			&& grep -q '^clock gate rules:' $(GATE_RULES_DIR)/$$name.log; then \

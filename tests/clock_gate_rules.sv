@@ -12,9 +12,12 @@ module clock_gate_rules (
   input       si_last,
   input       so_valid,
   input       so_ready,
-  input       ahb_hsel,
-  input [1:0] ahb_htrans,
-  input       ahb_hreadyout
+  input        ahb_hsel,
+  input [1:0]  ahb_htrans,
+  input [11:0] ahb_haddr,
+  input        ahb_hwrite,
+  input [31:0] ahb_hwdata,
+  input        ahb_hreadyout
 );
 
   // Edges each gate may still pass
@@ -24,6 +27,14 @@ module clock_gate_rules (
   localparam int INPUT_AFTER_CARRIER = 8;
   localparam int INPUT_AFTER_RESET   = 3;
   localparam int SYMBOL_LIMIT        = 8192;
+
+  // Memory BIST part (+gate_rules_mbist): a write of START to MBIST may keep
+  // the root gate open for the whole test, 81,923 edges from the edge that
+  // takes it, which comes no later than the end of the write.
+  localparam int MBIST_TEST_EDGES    = 81923;
+  localparam bit [11:0] MBIST_ADDR   = 12'h01C;
+  bit mbist_part = 1'b0;
+  initial mbist_part = $test$plusargs("gate_rules_mbist");
 
   // Set by clock_gate_monitor
   int root_gates_found = 0;
@@ -56,6 +67,10 @@ module clock_gate_rules (
   bit      access_open = 1'b0;
   bit      access_end_pending = 1'b0;
   realtime access_end_time = 0.0;
+  bit      start_phase = 1'b0;
+  bit      start_pending = 1'b0;
+  // The end of a test clears the input stage's pointers at one more edge.
+  int      test_starts = 0;
 
   function automatic longint later(input longint a, input longint b);
     return a > b ? a : b;
@@ -78,6 +93,7 @@ module clock_gate_rules (
       results = 0;
       starts = 0;
       release_edges = 0;
+      test_starts = 0;
       root_open_until = edge_count + ROOT_AFTER_RESET;
       input_open_until = edge_count + INPUT_AFTER_RESET;
     end else begin
@@ -110,6 +126,11 @@ module clock_gate_rules (
     if (access_end_pending && $realtime > access_end_time) begin
       access_end_pending = 0;
       root_open_until = later(root_open_until, edge_count + ROOT_AFTER_ACCESS - 1);
+      if (start_pending) begin
+        root_open_until = later(root_open_until, edge_count + MBIST_TEST_EDGES + ROOT_AFTER_ACCESS - 1);
+        test_starts++;
+      end
+      start_pending = 0;
     end
   end
 
@@ -124,9 +145,14 @@ module clock_gate_rules (
         access_open = 0;
         access_end_pending = 1;
         access_end_time = $realtime;
+        if (start_phase && ahb_hwdata[0])
+          start_pending = mbist_part;
       end
-      if (ahb_hsel && ahb_htrans[1])
+      start_phase = 0;
+      if (ahb_hsel && ahb_htrans[1]) begin
         access_open = 1;
+        start_phase = ahb_hwrite && ahb_haddr == MBIST_ADDR;
+      end
     end
   end
 
@@ -150,9 +176,9 @@ module clock_gate_rules (
                      edge_count - root_open_until));
     if (armed && input_gate_pulse && !reset_at_edge && !si_valid_at_edge && edge_count > input_open_until) begin
       release_edges++;
-      if (release_edges > starts)
-        fail($sformatf("input stage clocked %0d times without si_valid or a recent carrier, for %0d symbols started",
-                       release_edges, starts));
+      if (release_edges > starts + test_starts)
+        fail($sformatf("input stage clocked %0d times without si_valid or a recent carrier, for %0d symbols and %0d tests started",
+                       release_edges, starts, test_starts));
     end
     root_gate_pulse = 0;
     input_gate_pulse = 0;
@@ -211,6 +237,9 @@ bind naivasha_ici_tb clock_gate_rules gate_rules (
   .so_ready      (so_ready),
   .ahb_hsel      (ahb_hsel),
   .ahb_htrans    (ahb_htrans),
+  .ahb_haddr     (ahb_haddr),
+  .ahb_hwrite    (ahb_hwrite),
+  .ahb_hwdata    (ahb_hwdata),
   .ahb_hreadyout (ahb_hreadyout)
 );
 
