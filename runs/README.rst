@@ -493,3 +493,26 @@ design or the flow.
      - 0 (router and kit deck)
      - 0.70
      - ``mbist_closure.rst``
+   * - Memory BIST part, figures recorded
+     - 96e0f48 sources (recorded in dc03a0a)
+     - GDS, whole sign-off with ``--record``: SIGNOFF PASS, 31 passed
+     - +0.483
+     - 0
+     - +0.085
+     - 0
+     - 0 (router and kit deck)
+     - 0.70
+     - ``mbist_closure.rst``
+   * - Release 4.0 run, and releases 3.0, 2.0 and 1.2 in the same checkout
+     - af63a26, clean checkout
+     - ``make mbist-signoff``: GDS, views, ``--release`` SIGNOFF PASS;
+       own checks but xcheck and gate rules (the latter passing from
+       3016308); the three earlier parts' targets: SIGNOFF PASS, every own
+       check
+     - +0.483
+     - 0
+     - +0.085
+     - 0
+     - 0 (router and kit deck)
+     - 0.70
+     - ``mbist_release.rst``
