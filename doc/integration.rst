@@ -807,9 +807,10 @@ reset alone clears the ring, the symbols in flight, the engine, the output
 buffer and the registers, holds ``si_ready`` and ``so_valid`` low, and ends
 AHB transfers with ERROR. A fabric reset alone clears the AHB slave and
 leaves the streams and registers as they are. An AHB transfer taken within
-four ``hclk`` edges of the compute domain's release may still end with
-ERROR, with no effect, so firmware waits that long before its first access
-or retries on ERROR (interface document, Resets).
+four ``hclk`` edges after the compute domain's internal reset ends, two
+``clk`` edges after ``rst_n`` rises, may still end with ERROR, with no
+effect, so firmware waits that long before its first access or retries on
+ERROR (interface document, Resets).
 
 Port timing
 -----------

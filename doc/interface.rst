@@ -145,12 +145,12 @@ Carrier stream
 --------------
 
 A carrier word is transferred in each ``clk`` cycle in which ``si_valid`` and
-``si_ready`` are both high. The source must hold ``si_data``, ``si_start`` and
-``si_last`` stable while ``si_valid`` is high and ``si_ready`` is low.
-``si_ready`` may fall while ``si_valid`` is high. Note that ``si_ready``
-depends on ``si_start`` through one gate in the same cycle, because only a
-start carrier waits for a free symbol record; the path from ``si_start`` to
-``si_ready`` is timed within the two 4.4 ns port budgets.
+``si_ready`` are both high. Once ``si_valid`` is high, the source must keep it
+high, and hold ``si_data``, ``si_start`` and ``si_last`` stable, until the
+carrier is taken. ``si_ready`` may fall while ``si_valid`` is high. Note
+that ``si_ready`` depends on ``si_start`` through one gate in the same cycle,
+because only a start carrier waits for a free symbol record; the path from
+``si_start`` to ``si_ready`` is timed within the two 4.4 ns port budgets.
 
 Carrier word
 ~~~~~~~~~~~~
@@ -211,8 +211,8 @@ accepted whether it is kept or discarded.
      - The symbol ends with this carrier.
 
 A symbol therefore holds 1 to 8,192 carriers. The framing bit is never set by
-a carrier that is discarded before any start. Both bits reach ``STATUS`` one
-``clk`` cycle after the carrier that sets them is accepted.
+a carrier that is discarded before any start. Both bits are set at the ``clk``
+edge after the one that accepts the carrier that sets them.
 
 The two framing errors need different handling. A lost last flag costs one
 symbol, and the stream goes on. A cut at the 8,192nd carrier means that the
@@ -230,9 +230,12 @@ has read all its carriers. ``si_ready`` is also low while the write queue or
 the 10,240-word ring is full, and while the compute domain is in reset. Into
 an empty block whose results are not taken, exactly 10,240 carriers of
 symbols that fit the records are accepted before ``si_ready`` falls for lack
-of ring room. Once the engine is free, a symbol of N carriers at I
-iterations sends its last result within I x N + 200 cycles of its last
-carrier while ``so_ready`` stays high.
+of ring room, provided the first symbol has more than 32 + Q carriers. A
+shorter first symbol is read whole by its last pass into the output buffer,
+which releases its record and ring words. Once the engine is free, a symbol
+of N carriers at I iterations sends its last result within I x N + 200
+cycles of its last carrier, or, for a symbol ended by a lost last flag, of
+the start carrier that ends it, while ``so_ready`` stays high.
 
 Result stream
 -------------
@@ -288,7 +291,9 @@ Responses
        reset that begins and ends while the transfer still waits for the
        previous acknowledge to drop is not seen by it: its request is raised
        only after the reset, so the transfer is served then, and a write
-       lands on the cleared registers.
+       lands on the cleared registers. The same can happen when the internal
+       reset ends less than three ``clk`` periods after the request is raised
+       (see `Compute reset during a transfer`_).
    * - Address phase taken while the fabric side is in reset, which lasts
        two ``hclk`` edges after ``hresetn`` rises
      - ``ahb_hreadyout`` stays low until the internal reset ends, then a
@@ -326,7 +331,13 @@ fabric side last saw the acknowledge:
    * - ``rst_n`` falls
      - Response
    * - Before S1
-     - Two-cycle ERROR, also when K has passed
+     - Two-cycle ERROR, also when K has passed. A reset that falls after the
+       address phase but before the request is raised, and whose internal
+       reset ends less than three ``clk`` periods after the raise, may not be
+       seen by the transfer. The transfer is then served with OKAY, and a
+       write lands on the cleared registers (for example, address phase at
+       4,786.6 ns, ``rst_n`` low from 4,796.8 to 4,799.5 ns, raise at
+       4,807.5 ns and internal release at 4,811.8 ns)
    * - Between S1 and S2
      - ERROR or OKAY, because S1 may have caught the acknowledge as it rose
    * - After S2
@@ -424,6 +435,11 @@ Slot s from 0 to Q-1 weights the neighbour at offset s-Q (below the carrier),
 and slot s from Q to 2Q-1 the neighbour at offset s-Q+1 (above it). Slots at
 and above 2Q are unmapped.
 
+A start carrier counts in ``SYMBOLS_IN``, and ``STATUS.BUSY`` reads 1, from
+the ``clk`` edge after the one that accepts it. A discarded carrier counts in
+``DISCARDED`` at the edge after the one that accepts it, and ``SYMBOLS_OUT``
+counts at the edge that takes the result with ``so_last``.
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
@@ -444,11 +460,15 @@ Where requests meet
      - The pass takes the old set
    * - A ``COMMIT`` while a symbol that uses the bank is in flight
      - The new set takes effect from one of the symbol's later passes, and
-       which one is free. Every pass uses exactly one whole set. A symbol
-       that starts after the commit and after the block has gone idle
+       which one is free. Every pass uses exactly one whole set. Each pass
+       loads its set when its first position reaches the band products, and
+       pass 1 starts only after pass 0 has issued the last carrier, so a
+       commit whose K is no later than the edge that accepts the symbol's
+       last carrier is used by every pass from pass 1 on. A symbol that
+       starts after the commit and after the block has gone idle
        (``STATUS.BUSY`` 0) uses the new set throughout
-   * - A counter increment in the cycle the counter is read
-     - The read returns the value before the increment
+   * - A counter increment or status change at the edge K of a read
+     - The read returns the values from before edge K
    * - A ring write and an engine read on one SRAM in one cycle
      - The read goes first; the write waits in the four-entry write queue
    * - Decision reads and writes on the decision SRAM
@@ -498,26 +518,28 @@ Each reset acts on its own domain alone.
 
 After either reset, a transfer that starts in the first cycle after the
 internal reset ends is served normally; it may wait a few extra cycles while
-an acknowledge from before the reset drops. After a compute reset, the
-refusal of a request seen during the reset takes a synchronizer to reach the
-fabric side, so a transfer taken within four ``hclk`` edges of the compute
-domain's release may still end with ERROR, with no effect; later ones are
-served. ``si_ready`` rises after the third ``clk`` edge that follows the
-rise of ``rst_n``, so a carrier offered through the reset is taken at the
-fourth edge. ``STATUS.BUSY`` falls within 200 cycles of the last result's
-transfer. A transfer in its data phase when
-``hresetn`` falls ends at once with ``ahb_hreadyout`` high and ``ahb_hresp``
-0; the master is in the same reset and discards it.
+an acknowledge from before the reset drops. After a compute reset, the refusal
+of a request seen during the reset takes a synchronizer to reach the fabric
+side, so a transfer taken within four ``hclk`` edges after the compute
+domain's internal reset ends, two ``clk`` edges after ``rst_n`` rises, may
+still end with ERROR, with no effect; later ones are served. ``si_ready``
+rises after the third ``clk`` edge that follows the rise of ``rst_n``, so a
+carrier offered through the reset is taken at the fourth edge. ``STATUS.BUSY``
+falls within 200 cycles of the last result's transfer. A transfer in its data
+phase when ``hresetn`` falls ends at once with ``ahb_hreadyout`` high and
+``ahb_hresp`` 0; the master is in the same reset and discards it.
 
 The bridge's handshake assumes that ``hclk`` is at most 55 MHz while ``clk``
 runs at 91.43 MHz, so that the compute side sees every low phase of the
-request. The flops that record an address phase during the fabric reset have
-no reset. The record holds ``ahb_hreadyout`` low for at most two cycles,
-which covers the two edges by which the internal reset trails ``hresetn``, so
-``ahb_hreadyout`` is high during the rest of a reset as AHB-Lite requires. An
-address phase caught at the edge where ``hresetn`` falls is dropped this way,
-and so is a record that comes up set at power-up, provided ``hresetn`` is low
-for at least two ``hclk`` cycles.
+request. ``hclk`` may stop while no transfer is in its address or data phase,
+and the block works on when the clock returns. The flops that record an
+address phase during the fabric reset have no reset. The record holds
+``ahb_hreadyout`` low for at most two cycles, which covers the two edges by
+which the internal reset trails ``hresetn``, so ``ahb_hreadyout`` is high
+during the rest of a reset as AHB-Lite requires. An address phase caught at
+the edge where ``hresetn`` falls is dropped this way, and so is a record that
+comes up set at power-up, provided ``hresetn`` is low for at least two
+``hclk`` cycles.
 
 In test mode (``test_mode`` 1) the reset synchronizers pass ``rst_n`` and
 ``hresetn`` straight through, and every clock gate passes the clock while

@@ -219,8 +219,12 @@ Engine reads have priority over writes. A write that meets a read on the same
 macro waits in the four-entry write queue. With pass 0 trailing the writer,
 the loop from a word's write to its first read is at most four cycles, so the
 writer stays one to four words ahead and never on the reader's macro. A 2K
-symbol delivered at one carrier a cycle into a ring with room is accepted in
-1,705 cycles, with ``si_ready`` high throughout.
+symbol delivered at one carrier a cycle into a block whose engine is free is
+accepted in 1,705 cycles, with ``si_ready`` high throughout. While a later
+pass of an earlier symbol reads the ring, a write can wait, and with symbols
+back to back at one carrier a cycle the write queue can fill behind that pass
+and drop ``si_ready`` for a cycle (a 1,440-carrier symbol sent right behind
+another is accepted in 1,441 cycles).
 
 Pass order and issue
 ~~~~~~~~~~~~~~~~~~~~
