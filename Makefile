@@ -11,12 +11,14 @@ DESIGN_TOP := naivasha_ici
 # design description, synthesis and constraints in an outline of its own, with
 # its own layout settings, floorplan and grid scripts and build folder.
 # With GRADE=114 and PART=mbist, the compact part with memory BIST: the
-# grade's sources with release 4.0's change, in release 3.0's outline and
-# pin-out.
+# grade's sources with release 4.0's and 4.1's changes, in release 3.0's
+# outline and pin-out. The grade and the compact part take the grade's
+# sources with release 2.1's change.
 GRADE ?=
 PART ?=
 ifeq ($(GRADE),114)
-DESIGN_FILE := design_114.json
+DESIGN_FILE := eco/release_2_1/design.json
+PART_SOURCES := grade-sources
 SDC_FILE := constraints/naivasha_ici_114.sdc
 ifeq ($(PART),compact)
 BUILD ?= build/naivasha_ici_compact
@@ -27,7 +29,7 @@ FLOORPLAN_SCRIPTS := flow/floorplan_compact.tcl
 PDN_SCRIPT := flow/pdn_compact.tcl
 CHECK_FLOORPLAN_SCRIPT := scripts/check_floorplan_compact.tcl
 else ifeq ($(PART),mbist)
-DESIGN_FILE := eco/release_4_0/design.json
+DESIGN_FILE := eco/release_4_1/design.json
 BUILD ?= build/naivasha_ici_mbist
 FLOW_CONFIG := flow/config_mbist.mk
 FLOW_CONFIG_FILES := flow/config.mk flow/config_114.mk flow/config_compact.mk flow/config_mbist.mk
@@ -75,22 +77,22 @@ ifeq ($(GRADE),114)
 RELEASE_CONFIG := $(SIGNOFF_CONFIG)
 RELEASE_STAGE := final
 RELEASE_LAYOUT := gds
-RELEASE_SOURCES :=
-RELEASE_COPY :=
+RELEASE_SOURCES := grade-sources
+RELEASE_COPY := grade-sources
 RELEASE_DESIGN := $(DESIGN_FILE)
 BENCH_PERIOD_ARGS := +period_ns=8.75
 ifeq ($(PART),compact)
-RELEASE_MANIFEST := runs/release_3_0_manifest.txt
+RELEASE_MANIFEST := runs/release_3_1_manifest.txt
 PICTURE := doc/naivasha_ici_compact_placement.png
 ROUTED_PICTURE := doc/naivasha_ici_compact_routed.png
 else ifeq ($(PART),mbist)
-RELEASE_MANIFEST := runs/release_4_0_manifest.txt
+RELEASE_MANIFEST := runs/release_4_1_manifest.txt
 RELEASE_SOURCES := mbist-sources
 RELEASE_COPY := mbist-sources
 PICTURE := doc/naivasha_ici_mbist_placement.png
 ROUTED_PICTURE := doc/naivasha_ici_mbist_routed.png
 else
-RELEASE_MANIFEST := runs/release_2_0_manifest.txt
+RELEASE_MANIFEST := runs/release_2_1_manifest.txt
 PICTURE := doc/naivasha_ici_114_placement.png
 ROUTED_PICTURE := doc/naivasha_ici_114_routed.png
 endif
@@ -525,7 +527,7 @@ require_layout = @for file in $(1); do \
 # that no net is unknown in the window and drops out of the activity.
 # POWER_SIM_ARGS adds plusargs to every run (+sram_start=unknown keeps the
 # SRAM models unknown at the start).
-POWER_SIM_ARGS ?= $(BENCH_PERIOD_ARGS)
+POWER_SIM_ARGS ?= $(BENCH_PERIOD_ARGS) $(GATE_RULES_ARGS)
 POWER_DIR = $(BUILD)/power
 POWER_ACTIVITY_WORKLOAD ?= $(POWER_DIR)/workload.saif
 POWER_ACTIVITY_PARTIAL ?= $(POWER_DIR)/partial.saif
@@ -775,7 +777,7 @@ gate-rules: $(RELEASE_COPY)
 # its patched copy, where the access rule covers the test's requests too,
 # and then the proof of its surviving mutant in the ring.
 FORMAL_DIR = $(BUILD)/formal
-PROOF_RTL = $(if $(filter mbist,$(PART)),$(ECO_4_0_SOURCES)/rtl,rtl_$(GRADE))
+PROOF_RTL = $(if $(filter mbist,$(PART)),$(ECO_4_1_SOURCES)/rtl,$(ECO_2_1_SOURCES)/rtl)
 
 proofs: $(PART_SOURCES)
 ifneq ($(GRADE),)
@@ -849,24 +851,51 @@ eco-sources-1-2: eco-sources
 synth-1-2: eco-sources-1-2
 	@$(MAKE) --no-print-directory synth BUILD=$(BUILD_1_2) RTL_FILES="$(ECO_1_2_RTL_FILES)"
 
-# Release 4.0 sources
+# A patched copy replaces the last one only where it differs, so that runs
+# that read the copy beside a make that writes it again see no gap.
+keep_copy = if [ -d $(1) ] && diff -rq $(1) $(1).new > /dev/null; then rm -rf $(1).new; \
+	else rm -rf $(1) && mv $(1).new $(1); fi
+
+# Release 2.1 sources
+# The grade's RTL and bench stay as frozen. Release 2.1's change, which the
+# grade and the compact part take, is the patches in eco/release_2_1,
+# applied in name order to a copy of rtl_114 and of the grade's bench under
+# build/eco_2_1.
+ECO_2_1 = eco/release_2_1
+ECO_2_1_SOURCES = build/eco_2_1
+ECO_2_1_PATCHES = $(sort $(wildcard $(ECO_2_1)/*.patch))
+
+.PHONY: grade-sources
+grade-sources:
+	@rm -rf $(ECO_2_1_SOURCES).new && mkdir -p $(ECO_2_1_SOURCES).new/tb
+	@cp -r rtl_114 $(ECO_2_1_SOURCES).new/rtl && cp tb/naivasha_ici_114_tb.sv $(ECO_2_1_SOURCES).new/tb/
+	@for patch in $(ECO_2_1_PATCHES); do \
+		patch -p1 -s --no-backup-if-mismatch -d $(ECO_2_1_SOURCES).new < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+		echo "applied $$patch"; \
+	done
+	@$(call keep_copy,$(ECO_2_1_SOURCES))
+
+# Release 4.1 sources
 # The memory BIST is a change on the grade's frozen RTL and bench: the
-# patches in eco/release_4_0 are applied, in name order, to a copy of
-# rtl_114 and of the grade's bench under build/eco_4_0, with the controller
-# added beside them.
+# patches in eco/release_4_0 and then those in eco/release_4_1 are applied,
+# in name order, to a copy of rtl_114 and of the grade's bench under
+# build/eco_4_1, with the controller added beside them. Release 4.1's
+# patches carry release 2.1's change as it applies on top of release 4.0's.
 ECO_4_0 = eco/release_4_0
-ECO_4_0_SOURCES = build/eco_4_0
-ECO_4_0_PATCHES = $(sort $(wildcard $(ECO_4_0)/*.patch))
+ECO_4_1 = eco/release_4_1
+ECO_4_1_SOURCES = build/eco_4_1
+ECO_4_1_PATCHES = $(sort $(wildcard $(ECO_4_0)/*.patch)) $(sort $(wildcard $(ECO_4_1)/*.patch))
 
 .PHONY: mbist-sources
 mbist-sources:
-	@rm -rf $(ECO_4_0_SOURCES) && mkdir -p $(ECO_4_0_SOURCES)/tb
-	@cp -r rtl_114 $(ECO_4_0_SOURCES)/rtl && cp $(ECO_4_0)/ici_mbist.v $(ECO_4_0_SOURCES)/rtl/
-	@cp tb/naivasha_ici_114_tb.sv $(ECO_4_0_SOURCES)/tb/naivasha_ici_mbist_tb.sv
-	@for patch in $(ECO_4_0_PATCHES); do \
-		patch -p1 -s --no-backup-if-mismatch -d $(ECO_4_0_SOURCES) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	@rm -rf $(ECO_4_1_SOURCES).new && mkdir -p $(ECO_4_1_SOURCES).new/tb
+	@cp -r rtl_114 $(ECO_4_1_SOURCES).new/rtl && cp $(ECO_4_0)/ici_mbist.v $(ECO_4_1_SOURCES).new/rtl/
+	@cp tb/naivasha_ici_114_tb.sv $(ECO_4_1_SOURCES).new/tb/naivasha_ici_mbist_tb.sv
+	@for patch in $(ECO_4_1_PATCHES); do \
+		patch -p1 -s --no-backup-if-mismatch -d $(ECO_4_1_SOURCES).new < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 		echo "applied $$patch"; \
 	done
+	@$(call keep_copy,$(ECO_4_1_SOURCES))
 
 # Mutants of the release 1.2 logic
 # Each of the script's mutants of the writer's length event, the LENGTH

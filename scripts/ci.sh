@@ -48,7 +48,8 @@ check gate-rules make gate-rules THREADS=4
 check status-mutants make status-mutants THREADS=4
 check proofs make proofs THREADS=4
 
-# The 114.29 MHz grade
+# The 114.29 MHz grade, with release 2.1's change on a copy of its sources
+check grade-sources make grade-sources
 check grade-function signoff_check build/ci/grade_function.out \
     run signoff/naivasha_ici_114.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_114
 check grade-random-start make grade-random-start THREADS=4
@@ -64,8 +65,8 @@ check compact-flow make compact-ci-flow THREADS=4
 check compact-early make compact-early THREADS=4
 check compact-floorplan make compact-check-floorplan THREADS=4
 
-# The memory BIST part: the grade's sources with release 4.0's change, in
-# release 3.0's outline
+# The memory BIST part: the grade's sources with release 4.0's and 4.1's
+# changes, in release 3.0's outline
 check mbist-sources make mbist-sources
 check mbist-function signoff_check build/ci/mbist_function.out \
     run signoff/naivasha_ici_mbist.toml --only lock,design,bench --out build/signoff_ci_mbist

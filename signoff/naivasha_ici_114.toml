@@ -1,5 +1,5 @@
 include = ["signoff/naivasha_ici_114.limits.toml", "signoff/naivasha_ici.sources.toml", "signoff/naivasha_ici_114.common.toml"]
-design = "design_114.json"
+design = "eco/release_2_1/design.json"
 
 # The grade's layout, from its own build folder
 [files]

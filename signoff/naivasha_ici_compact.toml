@@ -1,5 +1,5 @@
 include = ["signoff/naivasha_ici_compact.limits.toml", "signoff/naivasha_ici_compact.sources.toml", "signoff/naivasha_ici_114.common.toml"]
-design = "design_114.json"
+design = "eco/release_2_1/design.json"
 
 # The compact part's layout, from its own build folder. It starts from the
 # grade's synthesized netlist in an outline of its own, so nothing is frozen

@@ -3,7 +3,7 @@
 # grade's common settings fix the main rules, so the memory BIST part's,
 # which leave the decks to each configuration, stand in for them.
 include = ["signoff/naivasha_ici_compact.limits.toml", "signoff/naivasha_ici_compact.sources.toml", "signoff/naivasha_ici_mbist.common.toml"]
-design = "design_114.json"
+design = "eco/release_2_1/design.json"
 
 # The extra rules' two longest sessions have taken most of the command's
 # time-out on the larger strip, on a shared machine.

@@ -1,5 +1,5 @@
 include = ["signoff/naivasha_ici_mbist.limits.toml", "signoff/naivasha_ici_mbist.sources.toml", "signoff/naivasha_ici_mbist.common.toml", "signoff/naivasha_ici_mbist.faults.toml"]
-design = "eco/release_4_0/design.json"
+design = "eco/release_4_1/design.json"
 
 # SRAM power
 # The analysis weighs each SRAM's clock-pin energy by the product of its

@@ -1,5 +1,5 @@
 include = ["signoff/naivasha_ici_mbist.limits.toml", "signoff/naivasha_ici_mbist.sources.toml", "signoff/naivasha_ici_mbist.common.toml"]
-design = "eco/release_4_0/design.json"
+design = "eco/release_4_1/design.json"
 
 # Power and drop in the memory test
 # The clean test is the workload, in the window that it prints, from the

@@ -17,9 +17,9 @@ INSTANCES = {"u_input_writer": "ici_input_writer", "u_ring": "ici_ring",
              "u_pass_sequencer": "ici_pass_sequencer"}
 
 # With a memory test in the top, its controller drives every SRAM's interface
-# registers. A test may start only when no decision word waits in the slicer
-# and no position is in the cancel stages, so these units join the harness
-# and dw_valid is no longer a free input.
+# registers. A test's take drops the decision words that wait in the slicer,
+# and a test may start only when no position is in the cancel stages, so
+# these units join the harness and dw_valid is no longer a free input.
 TEST_INSTANCES = {"u_mbist": "ici_mbist", "u_cancel_equalize": "ici_cancel_equalize", "u_slicer": "ici_slicer"}
 TEST_NETS = {
     "mbist_request": ("u_mbist", ["u_ring", "u_pass_sequencer"]),
@@ -39,10 +39,12 @@ HARNESS_NETS = {"clk_active": "clk", "compute_rst_n": "rst_n", "scan_en": "1'b0"
 # Ports that carry the accesses between the units. The net on each must
 # join these instance ports and no others among the harness's units.
 REQUEST_NETS = {
-    "wr_accept": ("u_ring", ["u_input_writer", "u_pass_sequencer"]),
-    "wr_macro": ("u_input_writer", ["u_ring", "u_pass_sequencer"]),
+    "wr_accept": ("u_ring", ["u_input_writer"]),
+    "wr_macro": ("u_input_writer", ["u_ring"]),
     "rd_valid": ("u_pass_sequencer", ["u_ring"]),
     "rd_macro": ("u_pass_sequencer", ["u_ring"]),
+    "rd_next": ("u_pass_sequencer", ["u_ring"]),
+    "rd_next_macro": ("u_pass_sequencer", ["u_ring"]),
 }
 
 # The kit macro with free read data. Its clock pin is watched as well, in
@@ -165,7 +167,7 @@ TEST_INVARIANTS = """
         if (mbist_running) begin
             assert (writer_idle);  // invariant
             assert (!engine_busy && !rec_release);  // invariant
-            assert (!eq_valid && slicer_idle);  // invariant
+            assert (!eq_valid && slicer_idle && !dw_valid);  // invariant
         end
     end
 """
@@ -182,21 +184,25 @@ UNCHECKED = "chformal -remove ici_slicer\n"
 # SRAM clock pins alone, to show that this check can fail too.
 CASES = [
     {"name": "access_rule", "expect": "PASS", "edits": {}},
-    {"name": "reader_stall_removed", "expect": "FAIL",
-     "edits": {"ici_pass_sequencer": [("credit_ready & macro_free;", "credit_ready;")]}},
-    {"name": "writer_avoids_read_only", "expect": "FAIL",
-     "edits": {"ici_ring": [("wire [4:0] write_held = read_hit | access;", "wire [4:0] write_held = read_hit;")]}},
+    {"name": "writer_ignores_issued_read", "expect": "FAIL",
+     "edits": {"ici_ring": [("write_held = read_hit | read_next | access;", "write_held = read_hit | access;")]}},
+    {"name": "writer_avoids_reads_only", "expect": "FAIL",
+     "edits": {"ici_ring": [("write_held = read_hit | read_next | access;", "write_held = read_hit | read_next;")]}},
     {"name": "decision_slots_alternate", "expect": "FAIL",
      "edits": {"ici_pass_sequencer": [("(slot == 2'd0) & fetch_ready", "~slot[0] & fetch_ready"),
                                       ("(slot == 2'd2) & dw_valid", "slot[0] & dw_valid")]}},
-    {"name": "reader_stall_removed_pins", "expect": "FAIL", "pins_only": True,
-     "edits": {"ici_pass_sequencer": [("credit_ready & macro_free;", "credit_ready;")]}},
+    {"name": "writer_ignores_issued_read_pins", "expect": "FAIL", "pins_only": True,
+     "edits": {"ici_ring": [("write_held = read_hit | read_next | access;", "write_held = read_hit | access;")]}},
     # A test's requests on consecutive cycles
     {"name": "test_requests_back_to_back", "expect": "FAIL", "test": True,
      "edits": {"ici_mbist": [("wire request = issuing & ~idle_cycle;", "wire request = issuing;")]}},
-    # A test taken while a decision word waits for its write slot
-    {"name": "test_start_beside_decision_write", "expect": "FAIL", "test": True,
-     "edits": {"naivasha_ici": [("sequencer_idle & slicer_idle &", "sequencer_idle &")]}},
+    # A take that keeps the decision write requested in its cycle, or the
+    # words that wait for a write slot
+    {"name": "test_start_keeps_decision_request", "expect": "FAIL", "test": True,
+     "edits": {"ici_pass_sequencer": [("dec_access <= dec_access_next & ~mbist_clear;",
+                                       "dec_access <= dec_access_next;")]}},
+    {"name": "test_start_keeps_waiting_words", "expect": "FAIL", "test": True,
+     "edits": {"ici_slicer": [(".enable      (push | pop | mbist_clear),", ".enable      (push | pop),")]}},
 ]
 
 
@@ -449,7 +455,7 @@ def judge(design, case, depth, work, files):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--rtl", default="rtl_114", help="source folder, from the project's root")
+    parser.add_argument("--rtl", default="build/eco_2_1/rtl", help="source folder, from the project's root")
     parser.add_argument("--out", default=str(ROOT / "build" / "naivasha_ici_114" / "formal" / "access_rule"))
     # A clock cycle takes two global steps. The rule ties each access to the
     # load at the edge before, and the pin check looks back two steps, so the

@@ -181,7 +181,7 @@ def writer_end_state(rtl, out, depth, control_depth, selected):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--rtl", default="build/eco_4_0/rtl", help="source folder, from the project's root")
+    parser.add_argument("--rtl", default="build/eco_4_1/rtl", help="source folder, from the project's root")
     parser.add_argument("--out", default=str(ROOT / "build" / "formal" / "mbist_survivors"))
     # Six clock cycles, as for the ring's flag in the grade
     parser.add_argument("--depth", type=int, default=12, help="induction depth in global clock steps")

@@ -12,9 +12,10 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 
 # Source folders: release 1.x's RTL, and the 114.29 MHz grade's, whose
 # pipeline has one more stage from stage 1 on. The value is that shift. The
-# memory BIST part's sources are the grade's with release 4.0's change, which
-# make mbist-sources applies in build/eco_4_0.
-SOURCES = {"rtl": 0, "rtl_114": 1, "build/eco_4_0/rtl": 1}
+# grade's and the compact part's sources are rtl_114 with release 2.1's
+# change (make grade-sources), and the memory BIST part's those with release
+# 4.0's and 4.1's changes (make mbist-sources).
+SOURCES = {"rtl": 0, "rtl_114": 1, "build/eco_2_1/rtl": 1, "build/eco_4_1/rtl": 1}
 
 
 def modules(rtl):
