@@ -17,7 +17,8 @@ module clock_gate_rules (
   input [11:0] ahb_haddr,
   input        ahb_hwrite,
   input [31:0] ahb_hwdata,
-  input        ahb_hreadyout
+  input        ahb_hreadyout,
+  input        ahb_hresp
 );
 
   // Edges each gate may still pass
@@ -28,10 +29,10 @@ module clock_gate_rules (
   localparam int INPUT_AFTER_RESET   = 3;
   localparam int SYMBOL_LIMIT        = 8192;
 
-  // Memory BIST part (+gate_rules_mbist): a write of START to MBIST may keep
-  // the root gate open for the whole test, 81,923 edges from the edge that
-  // takes it, which comes no later than the end of the write.
+  // Memory BIST part (+gate_rules_mbist): a test taken at edge E0 ends at
+  // E0 + 81,923, and the root gate's enable holds two edges after it.
   localparam int MBIST_TEST_EDGES    = 81923;
+  localparam int ROOT_AFTER_TEST     = 2;
   localparam bit [11:0] MBIST_ADDR   = 12'h01C;
   bit mbist_part = 1'b0;
   initial mbist_part = $test$plusargs("gate_rules_mbist");
@@ -68,9 +69,17 @@ module clock_gate_rules (
   bit      access_end_pending = 1'b0;
   realtime access_end_time = 0.0;
   bit      start_phase = 1'b0;
-  bit      start_pending = 1'b0;
-  // The end of a test clears the input stage's pointers at one more edge.
-  int      test_starts = 0;
+  bit      start_cut = 1'b0;
+  bit      start_error = 1'b0;
+
+  // Memory tests, seen at the ports
+  bit      start_at_edge = 1'b0;
+  bit      take_possible = 1'b0;
+  bit      test_by_write = 1'b0;
+  longint  test_end_edge = 0;
+  longint  input_test_edge = -1;
+  int      tests_taken = 0;
+  int      tests_ended = 0;
 
   function automatic longint later(input longint a, input longint b);
     return a > b ? a : b;
@@ -93,7 +102,8 @@ module clock_gate_rules (
       results = 0;
       starts = 0;
       release_edges = 0;
-      test_starts = 0;
+      test_end_edge = 0;
+      test_by_write = 0;
       root_open_until = edge_count + ROOT_AFTER_RESET;
       input_open_until = edge_count + INPUT_AFTER_RESET;
     end else begin
@@ -120,17 +130,41 @@ module clock_gate_rules (
     end
     quiet_at_edge = !symbol_open && results >= kept_carriers;
 
+    // A start taken at the last edge has dropped si_ready by this one
+    // Nothing else drops si_ready in a quiet block out of reset, whose queue, ring and records are empty.
+    if (take_possible && !si_ready && rst_n) begin
+      test_end_edge = edge_count - 1 + MBIST_TEST_EDGES;
+      test_by_write = 1;
+      tests_taken++;
+    end
+    if (test_end_edge != 0) begin
+      if (si_ready || edge_count > test_end_edge) begin
+        test_end_edge = 0;
+      end else begin
+        root_open_until = later(root_open_until, edge_count + ROOT_AFTER_TEST);
+        if (edge_count == test_end_edge) begin
+          input_test_edge = edge_count;
+          tests_ended++;
+        end
+      end
+    end
+    start_at_edge = start_phase && access_open && ahb_hwdata[0];
+    take_possible = mbist_part && start_at_edge && si_ready && rst_n && quiet_at_edge && !si_valid;
+
     // An access that ends at this very edge still counts as open. The first
     // clk edge after its end is the first of those the root gate may keep.
     access_at_edge = access_open || access_end_pending;
     if (access_end_pending && $realtime > access_end_time) begin
       access_end_pending = 0;
       root_open_until = later(root_open_until, edge_count + ROOT_AFTER_ACCESS - 1);
-      if (start_pending) begin
-        root_open_until = later(root_open_until, edge_count + MBIST_TEST_EDGES + ROOT_AFTER_ACCESS - 1);
-        test_starts++;
+
+      // A test taken by a write answered with ERROR has no allowance
+      if (start_error && test_by_write) begin
+        test_end_edge = 0;
+        tests_taken--;
       end
-      start_pending = 0;
+      start_error = 0;
+      test_by_write = 0;
     end
   end
 
@@ -138,17 +172,19 @@ module clock_gate_rules (
   // data phase. A fabric reset holds it open, because a request cut by the
   // reset still crosses.
   always @(posedge hclk) begin
+    // A write cut by a fabric reset gets no response of its own.
     if (!hresetn) begin
       access_open = 1;
+      start_cut = 1;
     end else if (ahb_hreadyout) begin
       if (access_open) begin
         access_open = 0;
         access_end_pending = 1;
         access_end_time = $realtime;
-        if (start_phase && ahb_hwdata[0])
-          start_pending = mbist_part;
+        start_error = start_phase && !start_cut && ahb_hresp;
       end
       start_phase = 0;
+      start_cut = 0;
       if (ahb_hsel && ahb_htrans[1]) begin
         access_open = 1;
         start_phase = ahb_hwrite && ahb_haddr == MBIST_ADDR;
@@ -174,19 +210,24 @@ module clock_gate_rules (
         edge_count > root_open_until)
       fail($sformatf("root gate passed a clk edge %0d edges after the last one the rules allow",
                      edge_count - root_open_until));
-    if (armed && input_gate_pulse && !reset_at_edge && !si_valid_at_edge && edge_count > input_open_until) begin
+    if (armed && input_gate_pulse && !reset_at_edge && !si_valid_at_edge && edge_count > input_open_until &&
+        edge_count != input_test_edge) begin
       release_edges++;
-      if (release_edges > starts + test_starts)
+      if (release_edges > starts)
         fail($sformatf("input stage clocked %0d times without si_valid or a recent carrier, for %0d symbols and %0d tests started",
-                       release_edges, starts, test_starts));
+                       release_edges, starts, tests_taken));
     end
     root_gate_pulse = 0;
     input_gate_pulse = 0;
   end
 
   final
-    $display("clock gate rules: root gate open at %0d of %0d quiet clk edges, input stage clocked %0d times for %0d symbols",
-             quiet_root_edges, quiet_edges, release_edges, starts);
+    if (mbist_part)
+      $display("clock gate rules: root gate open at %0d of %0d quiet clk edges, input stage clocked %0d times for %0d symbols, %0d memory tests taken and %0d ended",
+               quiet_root_edges, quiet_edges, release_edges, starts, tests_taken, tests_ended);
+    else
+      $display("clock gate rules: root gate open at %0d of %0d quiet clk edges, input stage clocked %0d times for %0d symbols",
+               quiet_root_edges, quiet_edges, release_edges, starts);
 
 endmodule
 
@@ -240,7 +281,8 @@ bind naivasha_ici_tb clock_gate_rules gate_rules (
   .ahb_haddr     (ahb_haddr),
   .ahb_hwrite    (ahb_hwrite),
   .ahb_hwdata    (ahb_hwdata),
-  .ahb_hreadyout (ahb_hreadyout)
+  .ahb_hreadyout (ahb_hreadyout),
+  .ahb_hresp     (ahb_hresp)
 );
 
 bind sg13g2_slgcp_1 clock_gate_monitor gate_monitor (.GCLK(GCLK));
