@@ -137,10 +137,11 @@ Input throttle
 ~~~~~~~~~~~~~~
 
 Each SRAM is accessed at most on every other edge in the grade, so a ring
-write waits a cycle after any access to its SRAM, and a read waits a cycle
-when the writer takes its SRAM. With ``so_ready`` high and clean framing
-this does not show at the ports. ``si_ready`` stays high throughout the
-testbench's ``workload`` and ``latency8k`` runs. Under output backpressure
+write waits while the engine reads its SRAM and a cycle after any access to
+it. Reads never wait for the writer. With ``so_ready`` high and clean
+framing, ``si_ready`` stays high throughout the testbench's ``workload`` and
+``latency8k`` runs, and it can fall for a cycle when a symbol follows
+another back to back while a later pass reads the ring. Under output backpressure
 or framing errors the write queue fills more often, and ``si_ready`` falls
 for a few more cycles than in release 1.2: 192 against 107 cycles in the
 ``framing`` run, 4 against 0 in the ``backpressure`` run. Channel estimation
@@ -388,7 +389,7 @@ grade's 8.556, 2.753 and 0.0095 mW, a correction of the power analysis's
 Memory BIST part
 ----------------
 
-Release 4.0 is the compact part with a memory BIST, the level
+Release 4.1 is the compact part with a memory BIST, the level
 ``naivasha_ici_mbist``. Its cell and top module stay ``naivasha_ici``, and
 its outline, rows, macro positions, every pin and the grid are release
 3.0's, so a chip swaps the two parts in the same space by swapping the whole
@@ -410,8 +411,10 @@ Memory BIST). The tester or firmware runs it as follows:
 #. Read ``FAIL`` (bits 9:4). A 1 names a failing macro: bits 4 to 8 the ring
    SRAMs 0 to 4 and bit 9 the decision SRAM.
 
-If ``REFUSED`` (bit 3) reads 1 instead, the block was not idle and nothing
-was started. The test takes 81,923 ``clk`` cycles from the edge that takes
+The start is taken whenever the block is idle in this sense, also after a
+symbol's end has let the root gate close, and the write to ``MBIST`` need
+not follow any other register access. If ``REFUSED`` (bit 3) reads 1
+instead, the block was not idle and nothing was started. The test takes 81,923 ``clk`` cycles from the edge that takes
 the start to ``DONE``, 0.717 ms at 114.29 MHz and 0.896 ms at 91.43 MHz.
 Register access goes on during the test. At its end the ring and sequencer
 pointers are cleared and the next symbol is processed as the first after a
@@ -430,7 +433,7 @@ In the test every macro is accessed on every other ``clk`` edge, half reads
 and half writes, so the six SRAMs draw 47.6 mW by their access counts at
 114.29 MHz (7.94 mW a macro), against 8.56 mW at full load. The chip's
 supply and the test program must allow for it. The whole block's power and
-static drop in the test are given in the README's Release 4.0 section.
+static drop in the test are given in the README's Release 4.1 section.
 
 When a compute reset is released while the fabric side has never been
 reset, a request left by the fabric side's unknown state can reach the

@@ -370,7 +370,7 @@ Unlisted addresses are unmapped, and bits outside the listed fields read 0.
      - RO
      - 0x49434920 + Q
      - [31:8] 0x494349, [7:4] version 2, [3:0] the build's Q. Releases 1.0
-       and 1.1 read version 1 (0x49434910 + Q), and release 4.0 reads
+       and 1.1 read version 1 (0x49434910 + Q), and releases 4.0 and 4.1 read
        version 3 (0x49434930 + Q)
    * - 0x004
      - ``CTRL``
@@ -413,10 +413,10 @@ Unlisted addresses are unmapped, and bits outside the listed fields read 0.
      - ``MBIST``
      - RW
      - 0
-     - Release 4.0 only, unmapped in the other releases. Write: [0] START,
-       1 requests a memory test. Read: [0] 0, [1] RUNNING, [2] DONE, [3]
-       REFUSED, [9:4] FAIL, one bit for each of ring SRAMs 0 to 4 and then
-       the decision SRAM. DONE, REFUSED and FAIL are sticky and are cleared
+     - Memory BIST part only (releases 4.0 and 4.1), unmapped in the other
+       releases. Write: [0] START, 1 requests a memory test. Read: [0] 0,
+       [1] RUNNING, [2] DONE, [3] REFUSED, [9:4] FAIL, one bit for each of
+       ring SRAMs 0 to 4 and then the decision SRAM. DONE, REFUSED and FAIL are sticky and are cleared
        when a start is taken
    * - 0x020 + 4s
      - ``SHADOW[s]``
@@ -591,10 +591,10 @@ and must rely on the chip's own identification, such as a chip-level
 register.
 
 The bounds in cycles are release 1.2's, and the 8K case, 9 cycles longer,
-stays within 35,200. Inside the block a ring write now also waits a cycle
-after any access to its SRAM, and a read waits a cycle when the writer takes
-its SRAM. With ``so_ready`` high and clean framing this does not show at the
-ports (``workload`` and ``latency8k`` keep ``si_ready`` high throughout).
+stays within 35,200. Inside the block a ring write also waits while the
+engine reads its SRAM and a cycle after any access to it, and reads never
+wait for the writer. With ``so_ready`` high and clean framing, ``workload``
+and ``latency8k`` keep ``si_ready`` high throughout.
 Under output backpressure or framing errors the write queue fills more often,
 and ``si_ready`` falls for a few more cycles, as the table shows for the
 testbench at 8.75 ns.

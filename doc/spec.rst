@@ -514,12 +514,26 @@ its last data-phase cycle, and during a fabric reset.
      - The first four ``clk`` edges after it
    * - ``rst_n`` low at edge n
      - n+1 to n+4
+   * - A memory test taken at edge E0 (memory BIST part)
+     - E0 to E81,925
 
 After the last result the last position still leaves stage 13, and the
 activity tail adds two edges. After an access the drop of the request crosses
 two flops, the acknowledge falls at the next edge and the tail adds two more.
 In silicon that synchronizer can take one edge more, which simulation never
 shows.
+
+Edges of a memory test are counted as in Memory BIST, Algorithm. The test's
+running flag (``MBIST.RUNNING``) enables the root gate at E1 to E81,923, its
+end edge, and the activity tail adds E81,924 and E81,925. E0 itself lies within the access of
+the write that starts the test. A compute reset ends the test at once, and
+the reset's row applies from there. A start that is refused, a write with
+``START`` at 0 and a write answered with ERROR run no test, so they get only
+the access's four edges. The gate checker finds E0 at the ports, as the edge
+after which ``si_ready`` falls while a write of 1 to ``MBIST.START`` is in
+its data phase, ``rst_n`` is high, no carrier is offered and the block holds
+no symbol or result. Only a taken test can drop ``si_ready`` there, because
+the write queue, the ring and the symbol records are empty.
 
 The input stage's gate (``u_gate_input``) may pass an edge only when one of
 these holds:
@@ -531,6 +545,8 @@ these holds:
 * ``rst_n`` is low at that edge or at one of the three edges before it.
 * The edge releases a symbol's record. This happens once for each symbol
   started since the last compute reset.
+* The edge is the end edge E81,923 of a taken memory test, where the test
+  clears the writer's pointers, queue and records as a reset does.
 
 In the partial-load run, for example, the input stage is clocked for the
 1,705 carriers of a symbol, for the few edges that drain the queue, and once
@@ -786,28 +802,37 @@ and write data paths, which get 8.75 ns less the lead.
 Access scheduling
 ~~~~~~~~~~~~~~~~~
 
-Engine reads keep their priority over the ring writer, with two new rules:
+Engine reads keep their priority over the ring writer, and never wait for
+it. The writer's queue head waits while its macro:
 
-* The writer's queue head waits while its macro is read in this cycle or was
-  accessed in the last cycle.
-* A read waits one cycle when the writer takes its macro in the issue cycle,
-  because the sequencer does not issue the position then. Zero positions
-  need no read and never wait.
+* is named by the position that the sequencer issues in this cycle,
+* is read in this cycle (the read's request, one cycle after its issue), or
+* was accessed in the last cycle.
 
-For example, the writer takes macro 2 in cycle c. Its address register loads
-at the end of c, and the macro is clocked at the end of c+1. A read of
-macro 2 issued in c would clock it again at the end of c+2, so the sequencer
-holds that position and issues it in c+1. The read then clocks macro 2 at the
-end of c+3, and the macro sees no clock at the end of c+2.
+For example, the sequencer issues a read of macro 2 in cycle c. Its request
+loads the macro's address register at the end of c+1, and the macro is
+clocked at the end of c+2. A write to macro 2 taken in c would load the
+address register at the end of c and clock the macro at the end of c+1, one
+edge ahead of the read, so the queue head waits in c, c+1 and c+2 and may go
+in c+3. That write clocks macro 2 at the end of c+4, and the macro sees no
+clock at the end of c+3.
+
+The first rule is what keeps a later pass at one carrier a cycle. If the
+read waited for the writer instead, a source that sends the next symbol with
+gaps would let the writer take each macro just as the reader reaches it.
+Both walk the macros in the same order, so the reader would fall into step
+behind the writer and run at the source's pace.
 
 The engine's own reads never meet the rule. Consecutive positions lie in
 different macros, and each pass ends with Q positions that need no read,
 which puts the last read of a pass and the first of the next at least Q+1
-cycles apart. Pass 0 trails the writer by two words, and ordinary streaming
-never waits. The writer meets a reader only in a later pass, which reads the
-current symbol while the writer streams the next one. There the writer can
-now wait two cycles (the read cycle and the one after it) where it waited one
-in release 1.2, and the four-entry write queue absorbs that.
+cycles apart. Pass 0 trails the writer by two words, and a symbol streamed
+into a block whose engine is free never waits. The writer meets a reader only
+in a later pass, which reads the current symbol while the writer streams the
+next one. There the writer waits up to three cycles for each read of its
+macro, where it waited one in release 1.2. The four-entry write queue absorbs
+most of that, and ``si_ready`` can fall for a cycle when the queue fills
+behind a later pass.
 
 A 2-bit slot counter takes the decision SRAM through read, idle, write and
 idle (the prefetch reads in slot 0 and the slicer writes in slot 2). That is
@@ -1032,12 +1057,12 @@ channel's mouth (``runs/compact_placement.rst``).
 Memory BIST
 -----------
 
-Release 4.0 is the compact part with a memory BIST, as its own level
+Release 4.1 is the compact part with a memory BIST, as its own level
 ``naivasha_ici_mbist``. Its top module and cell stay ``naivasha_ici``, and
 it keeps the compact part's outline, rows, macro positions and every pin,
 so a chip swaps one for the other in the same space. Its sources are the
-grade's frozen RTL with the change in ``eco/release_4_0`` applied to a copy,
-as release 1.2's change is kept.
+grade's frozen RTL with the changes in ``eco/release_4_0`` and
+``eco/release_4_1`` applied to a copy, as release 1.2's change is kept.
 
 Test path
 ~~~~~~~~~
@@ -1099,8 +1124,8 @@ holds ``si_ready`` low for exactly N cycles.
 The read multicycle rests on the access rule during a test as well. ``make
 mbist-proofs`` proves it with the controller, the input writer, the ring,
 the sequencer, the cancel stages and the slicer together. The decision
-writes come from the slicer itself, so the proof also shows that the start
-condition keeps a waiting decision word from meeting the test.
+writes come from the slicer itself, so the proof also shows that a decision
+word left waiting at the start never meets the test.
 
 Start
 ~~~~~
@@ -1114,18 +1139,25 @@ that cycle only if in that cycle:
 - no symbol is open and the write queue is empty;
 - no stage of the engine, slicer or output stage holds a valid bit and no
   symbol record is held;
-- the slicer's decision packer holds no word, so no decision write waits
-  for its slot;
 - the output buffer is empty, so ``so_valid`` is already low;
 - no carrier is accepted;
-- no macro has a request or an access in that cycle or the one before.
+- no ring macro has a request or an access in that cycle or the one before.
 
 Otherwise the start is refused. ``MBIST.REFUSED`` is set and nothing else
 changes. In particular a result offered against a low ``so_ready`` stays
-offered, since the BIST never forces ``so_valid``. The decision packer's
-end-of-pass word pair can wait up to four cycles for its slot, and a start
-in that window would meet the pair's write, which is why the packer's state
-is in the condition and ``STATUS.BUSY`` alone is not enough.
+offered, since the BIST never forces ``so_valid``.
+
+The decision SRAM is not in the condition. The root gate can close while
+the slicer's end-of-pass word pair still waits for its write slot (114.29 MHz
+grade, Clock enables), and a lone register write wakes the gate only a cycle
+or two before its K. So the take drops the words that wait, cancels a
+decision write requested in the take's own cycle, and lets an access
+registered before it clock the decision SRAM at E0 at the latest, two edges
+ahead of the test's first access at E2. The test overwrites the decision
+SRAM and its end clears the sequencer, so no pass reads a dropped word.
+
+A start written into an idle block, with no carrier offered, every result
+taken, ``STATUS.BUSY`` 0 and ``test_mode`` 0, is therefore always taken.
 
 While the test runs, ``si_ready`` is low, ``STATUS.BUSY`` reads 1 and
 register access goes on.
