@@ -41,7 +41,7 @@
       "+test=registers +period_ns=8.75",
       "+test=compute_reset +period_ns=8.75",
       "+test=fabric_reset +period_ns=8.75",
-      "+test=ring_full +period_ns=8.75",
+      "+test=ring_full+paced_source +period_ns=8.75",
       "+test=smoke +verilator+rand+reset+2 +verilator+seed+7 +period_ns=8.75"
     ]
   },

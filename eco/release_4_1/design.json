@@ -32,13 +32,13 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=smoke +period_ns=8.75",
+      "+test=smoke+mbist_idle +mbist_check +mbist_complete=4 +period_ns=8.75",
       "+test=workload +period_ns=8.75",
       "+test=partial +period_ns=8.75",
       "+test=idle +period_ns=8.75",
       "+test=mbist +mbist_check +mbist_complete=1 +period_ns=8.75",
       "+test=backpressure+framing +period_ns=8.75",
-      "+test=latency8k+ring_full +period_ns=8.75",
+      "+test=latency8k+ring_full+paced_source +period_ns=8.75",
       "+test=registers +mbist_check +mbist_complete=1 +period_ns=8.75",
       "+test=compute_reset+fabric_reset +mbist_check +mbist_complete=1 +period_ns=8.75",
       "+test=mbist_faults +mbist_check +mbist_fault=ring0:sa0,ring1:sa1,ring2:cf,ring3:bridge,ring4:sa0,dec:sa1 +period_ns=8.75",
