@@ -18,6 +18,15 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 SOURCES = {"rtl": 0, "rtl_114": 1, "build/eco_2_1/rtl": 1, "build/eco_4_1/rtl": 1}
 
 
+def tag_consumers(rtl):
+    """The harness of the cancel stages and the slicer, with the memory
+    test's take where the slicer has it"""
+    slicer = (ROOT / rtl / "ici_slicer.v").read_text() if (ROOT / rtl / "ici_slicer.v").exists() else ""
+    if re.search(r"\binput\s+mbist_clear\b", slicer):
+        return "tests/formal/tag_consumers_mbist.v"
+    return "tests/formal/tag_consumers.v"
+
+
 def modules(rtl):
     """The last file of a module is the one that a case changes. The changed
     copy is renamed <module>_mutant."""
@@ -40,7 +49,7 @@ def modules(rtl):
         # Where the sequencer's last-stage tags go
         "tag_consumers": {
             "files": ["tb/models/sg13g2_slgcp_1.v", f"{rtl}/ici_clock_gate.v", f"{rtl}/ici_cancel_equalize.v",
-                      f"{rtl}/ici_slicer.v", "tests/formal/tag_consumers.v"],
+                      f"{rtl}/ici_slicer.v", tag_consumers(rtl)],
             "quiet_in_reset": [],
         },
     }
