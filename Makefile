@@ -767,6 +767,21 @@ gate-rules: $(RELEASE_COPY)
 		fi; \
 	done; [ $$failed -eq 0 ]
 
+# si_ready against a full write queue
+# The framing and backpressure runs go through the simulator on the RTL
+# with a counter beside the bench, for the specification's figures.
+READY_LOW_DIR = $(BUILD)/ready_low
+READY_LOW_TESTS = framing backpressure
+
+.PHONY: ready-low
+ready-low: $(RELEASE_COPY)
+	@mkdir -p $(READY_LOW_DIR)
+	@for test in $(READY_LOW_TESTS); do \
+		$(call run_netlist_sim,naivasha_ici_tb,$(KIT_MODELS) $(CHECK_RTL_FILES) $(CHECK_BENCH_FILES) tests/ready_low_count.sv +test=$$test $(BENCH_PERIOD_ARGS),$(READY_LOW_DIR)/$$test.log) \
+			&& grep -q '^BENCH PASS' $(READY_LOW_DIR)/$$test.log || { tail -5 $(READY_LOW_DIR)/$$test.log; exit 1; }; \
+		echo "$$test: $$(grep '^READY LOW' $(READY_LOW_DIR)/$$test.log)"; \
+	done
+
 # Equivalent mutants
 # Each proof compares a module with a copy that the script changes at run
 # time, by k-induction from the reset. Each has a control change that must

@@ -635,9 +635,11 @@ test or run covers each finding.
        withdraw a result already offered.
      - serious
      - The start's idle condition in the specification (Memory BIST,
-       Start), which includes the packer, the output buffer, an accepted
-       carrier and any macro access in that cycle or the one before.
-       ``so_valid`` is never forced.
+       Start), which includes the output buffer, an accepted carrier and
+       any ring macro access in that cycle or the one before. The take
+       drops a decision word that still waits for its write slot and
+       cancels a decision write requested in its cycle (release 4.1, see
+       A2). ``so_valid`` is never forced.
      - The bench's ``mbist`` run: starts while 17 results wait behind a low
        ``so_ready``, in the cycle a carrier is accepted and while a test
        runs are refused, with the streams bit-exact. The access rule's
@@ -685,3 +687,80 @@ test or run covers each finding.
        * The two fault runs end once all six bits are set (the second
          after one full test), and the twelve runs take 28.8 s of
          simulation together.
+
+Releases 2.1, 3.1 and 4.1: access priority and the memory test's start
+-----------------------------------------------------------------------
+
+Two defects found in the released parts changed the grade's ring access
+scheduling and the memory test's start, and a third weakened the gate
+checker of the memory BIST part. The changed plan was reviewed in the same
+way, with the failing cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - CTRL at four iterations, 2K, 64-QAM, ``so_ready`` high. Symbol A,
+       1,705 carriers at one a cycle into a free engine, then symbol B from
+       a source that raises ``si_valid`` every other cycle. A's last result
+       comes 10,845 cycles after its last carrier, against
+       4 x 1,705 + 200 = 7,020. In pass 1 the writer's queue head names the
+       reader's next macro, the ring takes the write and the read waits a
+       cycle, so the reader falls into step behind the writer and runs at
+       B's pace. Releases 2.0, 3.0 and 4.0.
+     - serious
+     - The queue head also waits while its macro is named by the read that
+       the sequencer issues in that cycle, and reads never wait for the
+       writer (specification, 114.29 MHz grade, Access scheduling).
+     - The bench's ``paced_source`` case, held to I x N + 200, fails on
+       the grade's frozen RTL and on release 4.0 and passes on releases
+       2.1 and 4.1 (``tests/bench_plan.rst``). The access rule's proof with
+       the controls ``writer_ignores_issued_read`` and
+       ``writer_avoids_reads_only`` failing (``make grade-proofs``, ``make
+       mbist-proofs``).
+   * - A2
+     - Both resets, a 277-carrier symbol at no iteration, every result
+       taken, 1,090 idle cycles, then a lone write of 1 to ``MBIST``: the
+       start is refused. The root gate closed while the slicer's
+       end-of-pass pair waited for its write slot or its access was
+       registered, and the START write woke the gate only a cycle or two
+       before its K. Release 4.0.
+     - serious
+     - The start condition leaves the decision SRAM out. The take drops the
+       waiting words, cancels a decision write requested in its cycle, and
+       an access registered before it clocks the SRAM at E0 at the latest,
+       two edges ahead of the test (specification, Memory BIST, Start).
+     - The bench's ``mbist_idle`` case, lone START writes after symbols of
+       several lengths and iterations and idle times, each taken, fails on
+       release 4.0 and passes on release 4.1. The access rule's proof with
+       the controls ``test_start_keeps_decision_request`` and
+       ``test_start_keeps_waiting_words`` failing.
+   * - A3
+     - The gate checker gave every write of 1 to ``MBIST``, taken, refused
+       or answered with ERROR, the test's 81,926 edges. A design whose
+       refused start keeps the root clock running passes the ``registers``
+       run.
+     - moderate
+     - The checker credits a test only when the ports show it taken, from
+       E0 to E81,925, and the input stage's extra edge only at the test's
+       end edge; the closing rules have the test's rows.
+     - ``eco/release_4_1/checks/refused_start_keeps_clock.patch`` fails the
+       ``registers`` run at clk edge 12,262; the part's runs pass
+       (``runs/gate_rules_mbist.rst``).
+   * - A3a
+     - The input stage's closing rule allows eight edges after the last
+       carrier. With reads first, a word can wait three cycles for a read of
+       its macro, and again where a pass ends and the reader jumps back to
+       the symbol's first macro.
+     - minor
+     - None in the design. The specification says which part of the rule
+       rests on an argument and which on the runs.
+     - The gate checker in every bench run of the three parts, including
+       ``paced_source``.
+

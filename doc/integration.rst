@@ -143,8 +143,8 @@ framing, ``si_ready`` stays high throughout the testbench's ``workload`` and
 ``latency8k`` runs, and it can fall for a cycle when a symbol follows
 another back to back while a later pass reads the ring. Under output backpressure
 or framing errors the write queue fills more often, and ``si_ready`` falls
-for a few more cycles than in release 1.2: 192 against 107 cycles in the
-``framing`` run, 4 against 0 in the ``backpressure`` run. Channel estimation
+for a few more cycles than in release 1.2: 197 against 122 cycles in the
+``framing`` run, 8 against 0 in the ``backpressure`` run. Channel estimation
 must hold its carrier while ``si_ready`` is low, as it must in release 1.2.
 
 Identification

@@ -576,11 +576,11 @@ this document holds for it except what the table lists.
      - 27,687 cycles
      - 27,696 cycles (242.3 us)
    * - Cycles with ``si_ready`` low from a full write queue, ``framing`` run
-     - 107
-     - 192
+     - 122
+     - 197
    * - The same, ``backpressure`` run
      - 0
-     - 4
+     - 8
 
 The path from ``si_start`` to ``si_ready`` is timed within the two 3.5 ns
 port budgets. ``hclk`` must still be at most 55 MHz (see Resets).

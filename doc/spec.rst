@@ -540,8 +540,13 @@ these holds:
 
 * ``si_valid`` is high at that edge.
 * A carrier was accepted at one of the eight edges before. The write queue
-  holds four words, and an engine read holds a word back by one cycle at
-  most, because consecutive reads name consecutive macros.
+  holds four words. A word waits for an engine read of its macro at most
+  one cycle in release 1.2 and three in the 114.29 MHz grade, and the
+  writer then follows the reader at a word a cycle, because consecutive
+  reads name consecutive macros. At a
+  pass end the reader jumps back to the symbol's first macro, which can
+  hold a word a second time. That case is not bounded by this argument, and
+  only the gate checker's runs hold it to the eight edges.
 * ``rst_n`` is low at that edge or at one of the three edges before it.
 * The edge releases a symbol's record. This happens once for each symbol
   started since the last compute reset.
@@ -959,15 +964,21 @@ Figure                                 Run               Grade   1.2     Limit
 ``FIGURE cycles``                      ``workload``      71,928  71,920  72,084
 Last symbol, last carrier to result    ``workload``      6,864   6,856   7,020
 Decision stalls at pass starts         ``workload``      72      43
-``si_ready`` low, full queue           ``framing``       192     107
-``si_ready`` low, full queue           ``backpressure``  4       0
+``si_ready`` low, full queue           ``framing``       197     122
+``si_ready`` low, full queue           ``backpressure``  8       0
 =====================================  ================  ======  ======  ======
 
 The workload's limit is the cycle of the last symbol's last carrier,
 3 x 21,120 + 1,705 - 1, plus the 7,020 cycles that its result may take.
 ``si_ready`` stays high throughout ``workload`` and ``latency8k``. The other
 two runs have framing errors or output backpressure, where the bench allows
-``si_ready`` to fall. The 8K latency of 27,696 cycles is 242.3 us.
+``si_ready`` to fall. The 8K latency of 27,696 cycles is 242.3 us. The grade
+column is release 2.1's RTL, whose first three figures equal release
+2.0's. The decision stalls were counted on release 2.0's RTL. The ``si_ready``
+rows count the cycles in which a carrier waits on a low ``si_ready`` with the
+write queue full (``make grade-ready-low``, and for the 1.2 column the same
+target with release 1.2's sources in place of the grade's). Release 2.0's
+RTL gives 178 and 3.
 
 Compact part
 ------------
