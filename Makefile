@@ -25,7 +25,7 @@ BUILD ?= build/naivasha_ici_compact
 FLOW_CONFIG := flow/config_compact.mk
 FLOW_CONFIG_FILES := flow/config.mk flow/config_114.mk flow/config_compact.mk
 SIGNOFF_CONFIG := signoff/naivasha_ici_compact.toml
-FLOORPLAN_SCRIPTS := flow/floorplan_compact.tcl
+FLOORPLAN_SCRIPTS := flow/floorplan_compact.tcl flow/compact_pins.tcl
 PDN_SCRIPT := flow/pdn_compact.tcl
 CHECK_FLOORPLAN_SCRIPT := scripts/check_floorplan_compact.tcl
 else ifeq ($(PART),mbist)
@@ -1012,9 +1012,11 @@ slot-pins: release-1-2
 		--source "release 1.2's final DEF ($(RELEASE_1_2)/$(DESIGN_TOP).def)"
 
 # Release 3.0's pin-out
-# Release 3.0's signal pins as place_pin commands, for the memory BIST
-# part's floorplan. The file is committed, so that the part builds without
-# release 3.0's layout, and is written again only by this target.
+# Release 3.0's signal pins as place_pin commands, for the floorplans of the
+# compact part's later releases and of the memory BIST part. The file is
+# committed, so that the parts build without release 3.0's layout, and is
+# written again only by this target. The compact part now takes the file
+# itself, so the target gives the same pins again.
 .PHONY: compact-pins
 compact-pins:
 	@env $(addprefix -u ,$(GRADE_UNEXPORT)) $(MAKE) --no-print-directory GRADE=114 PART=compact gds

@@ -27,6 +27,9 @@ DIE_AREA_MAX = 4770000
 # and the feed-through; the rest of the channel is kept free of cells.
 CHANNEL_MOUTH_ROWS = 20
 
+# Release 3.0's pin-out, written by make compact-pins from its final DEF
+COMPACT_PINS = flow/compact_pins.tcl
+
 # Feed-through
 # The si_start to si_ready gates are placed at the north channel's mouth,
 # next to their pins.
@@ -61,3 +64,13 @@ SPARE_PORT_DEPTH = 8
 # router two more Metal3 tracks a gcell; a density cap of 40% under the
 # narrow channels' mouths, tried instead, cost 1.6 ns of placed slack.
 ROUTE_LAYER_ADJUSTMENTS = Metal2:0.65 Metal3:0.4 Metal4:0.15 Metal5:0.15 TopMetal1:0.15
+# With release 3.0's pins, release 3.1's netlist left one Metal3 gcell edge
+# one track over again, in the band just east of the same mouth (x 835,
+# y 1195 um, 21 of 20 tracks), with the router's tightest area beside it at
+# (850 to 878, 1195 to 1224 um). A reservation of 0.35 only moved the demand
+# up with it (22 of 21), and routability-driven placement found nothing
+# crowded by its estimate and placed the same. So the cells of that spot
+# are held to a lower density, below the pin band, which thins out the
+# local nets that share the edges with ring 0's buses. The box is x0 y0 x1
+# y1 in um and a density in percent.
+ROUTE_RELIEF = 800 1160 900 1234 30

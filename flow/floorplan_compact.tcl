@@ -180,6 +180,13 @@ foreach side {north south} {
     }
 }
 
+# Where ROUTE_RELIEF gives a box and a density, the cells there are held
+# to that density, to relieve a crowded spot of the band's buses.
+if {[info exists env(ROUTE_RELIEF)] && $env(ROUTE_RELIEF) ne ""} {
+    lassign $env(ROUTE_RELIEF) relief_x0 relief_y0 relief_x1 relief_y1 relief_density
+    create_blockage -region [list $relief_x0 $relief_y0 $relief_x1 $relief_y1] -max_density $relief_density
+}
+
 # Rows go under the macros and their halos, and so do the short pieces left
 # in the narrow channels, where rails could reach no strap.
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width $env(NARROW_CHANNEL)
@@ -215,7 +222,23 @@ lassign [dict get $signal_channels south] south_left south_right
 set_io_pin_constraint -pin_names $pins_north -region top:$north_left-$north_right
 set_io_pin_constraint -pin_names $pins_south -region bottom:$south_left-$south_right
 set_io_pin_constraint -pin_names $pins_west -region left:$band_bottom-$band_top
-place_pins -hor_layers $env(PIN_LAYER_HORIZONTAL) -ver_layers $env(PIN_LAYER_VERTICAL)
+
+# A later release of the part keeps release 3.0's pin-out, so that it drops
+# into the same space. place_pins would spread the pins by the netlist, so
+# where COMPACT_PINS names the committed pin-out, every pin goes back to its
+# place there instead.
+if {[info exists env(COMPACT_PINS)] && $env(COMPACT_PINS) ne ""} {
+    source $env(COMPACT_PINS)
+    set unplaced [lmap bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND} || [lsearch -exact $slot_pins [$bterm getName]] >= 0} continue
+        $bterm getName
+    }]
+    if {[llength $unplaced]} {
+        error "ports not in release 3.0's pin-out: $unplaced"
+    }
+} else {
+    place_pins -hor_layers $env(PIN_LAYER_HORIZONTAL) -ver_layers $env(PIN_LAYER_VERTICAL)
+}
 
 # Report
 set report [open $reports/floorplan.txt w]
