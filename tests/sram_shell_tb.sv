@@ -199,7 +199,8 @@ module sram_shell_tb;
                 signature = {signature[62:0], signature[63]} ^ dout[m] ^ 64'(m);
             men <= draw[0] | draw[1];
             wen <= draw[2];
-            ren <= draw[3] | draw[4];
+            // The shell stops on a read and a write at the same edge
+            ren <= (draw[3] | draw[4]) & ~draw[2];
             addr <= {7'd0, draw[11:8]};
             din <= next_random();
             bm <= draw[5] ? {64{1'b1}} : next_random();

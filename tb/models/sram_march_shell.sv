@@ -355,6 +355,10 @@ module RM_IHPSG13_1P_2048x64_c2_bm_bist (
         write = men_mux == 1'b1 && wen_mux == 1'b1;
         read = men_mux == 1'b1 && ren_mux == 1'b1;
         row = addr_mux;
+
+        // One port, so an access is a read or a write, never both
+        assert (!(men_mux === 1'b1 && wen_mux === 1'b1 && ren_mux === 1'b1))
+            else $fatal(1, "MBIST SHELL %s: read and write enables both high at %0t", macro, $realtime);
         for (int kind = 0; kind < KINDS; kind++) begin
             kind_mask[kind] = 64'd0;
             kind_value[kind] = 64'd0;
