@@ -516,3 +516,77 @@ design or the flow.
      - 0 (router and kit deck)
      - 0.70
      - ``mbist_release.rst``
+   * - Grade, release 2.1 sources, placed
+     - 093b9ab
+     - detailed placement, 4 threads
+     - -0.04
+     - -0.06
+     - -0.64
+     - 
+     - 
+     - 
+     - ``access_and_start.rst``
+   * - Memory BIST part, release 4.1 sources, placed
+     - 093b9ab
+     - detailed placement, 4 threads
+     - +0.96
+     - 0
+     - -0.61
+     - 
+     - 
+     - 
+     - ``access_and_start.rst``
+   * - Grade, release 2.1, figures recorded
+     - 0314800
+     - GDS at 8 threads, whole sign-off with ``--record``: SIGNOFF PASS, 30
+       passed
+     - +0.205
+     - 0
+     - +0.066
+     - 0
+     - 0 (router and kit deck)
+     - 0.69
+     - ``access_and_start.rst``
+   * - Memory BIST part, release 4.1, figures recorded
+     - 0314800
+     - GDS at 8 threads, whole sign-off with ``--record``: 30 passed,
+       failed frozen (the compact part's pins had moved)
+     - +0.453
+     - 0
+     - +0.074
+     - 0
+     - 0 (router and kit deck)
+     - 0.70
+     - ``access_and_start.rst``
+   * - Compact part, release 3.1 with its own pin placement
+     - 093b9ab
+     - GDS at 8 threads; slack sign-off only
+     - +0.336
+     - 0
+     - +0.095
+     - 0
+     - 0 (router)
+     - 0.68
+     - ``access_and_start.rst``
+   * - Compact part, release 3.0's pins, Metal3 at 0.40 and at 0.35, and
+       with routability-driven placement
+     - 3395e8a (before its relief box)
+     - global route, stopped
+     - +0.95 placed
+     - 
+     - 
+     - 1 each time
+     - 
+     - 
+     - ``access_and_start.rst``
+   * - Compact part, release 3.1, relief box, figures recorded
+     - 3395e8a
+     - GDS at 8 threads, whole sign-off with ``--record``: SIGNOFF PASS, 29
+       passed; the memory BIST part's frozen check against it 4 of 4
+     - +0.410
+     - 0
+     - +0.061
+     - 0
+     - 0 (router and kit deck)
+     - 0.68
+     - ``access_and_start.rst``

@@ -1,4 +1,4 @@
-# Release 3.0's GDS under the kit's extra DRC rules, which its release run
+# The compact part's GDS under the kit's extra DRC rules, which its release run
 # leaves out above 10,000 cells. Only drc is run with this configuration. The
 # grade's common settings fix the main rules, so the memory BIST part's,
 # which leave the decks to each configuration, stand in for them.

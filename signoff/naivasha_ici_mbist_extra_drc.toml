@@ -1,4 +1,4 @@
-# Release 4.0's GDS under the kit's extra DRC rules, which its release run
+# The memory BIST part's GDS under the kit's extra DRC rules, which its release run
 # leaves out above 10,000 cells. Only drc is run with this configuration.
 include = ["signoff/naivasha_ici_mbist.limits.toml", "signoff/naivasha_ici_mbist.sources.toml", "signoff/naivasha_ici_mbist.common.toml"]
 design = "eco/release_4_1/design.json"
