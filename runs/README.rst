@@ -590,3 +590,16 @@ design or the flow.
      - 0 (router and kit deck)
      - 0.68
      - ``access_and_start.rst``
+   * - Release 2.1, 3.1 and 4.1 runs, and release 1.2, in one checkout
+     - baae33f, clean checkout
+     - ``make mbist-signoff``, ``grade-signoff``, ``compact-signoff`` and
+       ``signoff``: GDS, views equal to the manifests, ``--release``
+       SIGNOFF PASS each; every own check but the memory BIST part's
+       xcheck (compute-first)
+     - +0.453 (4.1), +0.205 (2.1), +0.410 (3.1)
+     - 0
+     - +0.074, +0.066, +0.061
+     - 0
+     - 0 (router and kit deck)
+     - 0.70, 0.69, 0.68
+     - ``access_and_start.rst``

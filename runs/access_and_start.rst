@@ -206,3 +206,30 @@ feed-through.
 The memory BIST part has its own floorplan script and no relief box.
 Rebuilt after these changes to the shared settings, its GDS is byte for
 byte the one signed off before them (SHA-256 477076626d7e...).
+
+Release run
+-----------
+
+Releases 2.1, 3.1 and 4.1 are commit baae33f. A clean clone ran ``make
+mbist-signoff THREADS=8`` (78 min) beside ``make grade-signoff``, ``make
+compact-signoff`` and ``make signoff`` in turn (62, 31 and 31 min), while a
+CI run of the same commit shared the machine. Each sign-off command ended
+with ``SIGNOFF PASS`` and ``--release``: ``naivasha_ici_mbist`` 31 passed
+(faults 4 of 4, frozen 4 of 4, record 21 of 21), ``naivasha_ici_114`` 30,
+``naivasha_ici_compact`` 29 and ``naivasha_ici`` 30. Every view equalled
+its part's manifest, and the figures equal the recorded ones.
+
+Every own check passed but one: the memory BIST part's four-state check
+failed its compute-first run (50 unknown samples of ``si_ready``, the last
+at 533.75 ns), as in release 4.0. The clock gate rules passed eleven runs
+on each part, ``mbist_idle`` with four tests taken and ended; the proofs,
+scan, random starts, spares, floorplan and feed-point checks passed; the
+memory test's power run gave 71.129 mW and a 0.071% drop. In the memory
+BIST part's mutant draw 12 is now caught by the SRAM shell, and 17, which
+the record run had proved equivalent, survived (28 of 30, 19 of 20).
+Excerpts are in ``runs/excerpts/release_4_1_signoff.txt`` and
+``release_4_1_checks.txt``. CI on a clean clone of baae33f with an empty
+HOME passed 29 of 29 jobs.
+
+The kit's extra DRC rules ran on the working checkout's compact and memory
+BIST GDS, whose views equal the manifests: no marker, 2,741 and 2,909 s.
