@@ -119,8 +119,10 @@ Not run
 -------
 
 ``make mbist-gate-rules`` itself was not run, only its commands on our own
-copies. The netlist runs of ``make power`` were not run. They do not pass
-``+gate_rules_mbist``, so the new part is inactive there. The compact part's
+copies. ``make power`` now passes ``+gate_rules_mbist`` to its netlist runs
+as well; they start no test, and in the release run of baae33f they passed
+on the memory BIST part's routed netlist, as did all eleven RTL runs of
+``make mbist-gate-rules`` and the grade's and compact part's runs. The compact part's
 runs were not run apart from the grade's, whose RTL and bench they share.
 The grade was run on ``rtl_114`` (release 2.0), not on release 2.1's copy.
 The withdrawal for a write answered with ERROR was tried once, on a scratch
