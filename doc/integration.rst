@@ -140,12 +140,15 @@ Each SRAM is accessed at most on every other edge in the grade, so a ring
 write waits while the engine reads its SRAM and a cycle after any access to
 it. Reads never wait for the writer. With ``so_ready`` high and clean
 framing, ``si_ready`` stays high throughout the testbench's ``workload`` and
-``latency8k`` runs, and it can fall for a cycle when a symbol follows
-another back to back while a later pass reads the ring. Under output backpressure
-or framing errors the write queue fills more often, and ``si_ready`` falls
-for a few more cycles than in release 1.2: 197 against 122 cycles in the
-``framing`` run, 8 against 0 in the ``backpressure`` run. Channel estimation
-must hold its carrier while ``si_ready`` is low, as it must in release 1.2.
+``latency8k`` runs. It can fall for up to three cycles at a time when a
+symbol follows another back to back while the engine reads an earlier
+symbol, in a later pass or in pass 0 of a symbol stored while the engine was
+busy (specification, 114.29 MHz grade, Access scheduling). Under output
+backpressure or framing errors the write queue fills more often, and
+``si_ready`` falls for a few more cycles than in release 1.2: 197 against
+122 cycles in the ``framing`` run, 8 against 0 in the ``backpressure`` run.
+Channel estimation must hold its carrier while ``si_ready`` is low, as it
+must in release 1.2.
 
 Identification
 ~~~~~~~~~~~~~~

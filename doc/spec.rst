@@ -832,12 +832,20 @@ The engine's own reads never meet the rule. Consecutive positions lie in
 different macros, and each pass ends with Q positions that need no read,
 which puts the last read of a pass and the first of the next at least Q+1
 cycles apart. Pass 0 trails the writer by two words, and a symbol streamed
-into a block whose engine is free never waits. The writer meets a reader only
-in a later pass, which reads the current symbol while the writer streams the
-next one. There the writer waits up to three cycles for each read of its
+into a block whose engine is free never waits. The writer meets a reader
+when the engine reads a stored symbol while the writer streams a later one:
+in a later pass, or in pass 0 of a symbol that was stored while the engine
+was busy. There the writer waits up to three cycles for each read of its
 macro, where it waited one in release 1.2. The four-entry write queue absorbs
-most of that, and ``si_ready`` can fall for a cycle when the queue fills
-behind a later pass.
+most of that, and when the queue fills behind such a reader ``si_ready``
+falls for up to three cycles at a time. A read blocks its macro for three
+cycles, from the cycle it is issued. Two reads of one macro are at least five
+issues apart within a pass, and at least Q+2 cycles apart where a pass ends,
+since the next pass's first position also waits for its decision word and
+the next symbol's for its record to load. So the queue head waits at most
+three cycles, and ``si_ready``, which falls only after the queue fills,
+rises in the cycle after the head is written. A full ring, or a start
+carrier that finds no free symbol record, holds ``si_ready`` low for longer.
 
 A 2-bit slot counter takes the decision SRAM through read, idle, write and
 idle (the prefetch reads in slot 0 and the slicer writes in slot 2). That is

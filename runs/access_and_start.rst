@@ -56,6 +56,38 @@ unchanged. The ``framing`` run's cycles with a carrier waiting on a full
 queue went from 178 to 197 and the ``backpressure`` run's from 3 to 8
 (``make grade-ready-low``).
 
+As first written for release 2.1, the specification's Access scheduling and
+the integration notes' Input throttle said that ``si_ready`` falls for a
+cycle behind a later pass, as in release 1.2. With the writer
+waiting up to three cycles for each read, a full queue holds ``si_ready``
+low for up to three cycles at a time, and the reader can also be pass 0 of
+a symbol stored while the engine was busy. Both documents now say so, with
+the argument for the bound in the specification. A scratch bench outside
+the repository (DUT ports only, ``so_ready`` high, clean framing, a
+``COMMIT`` of bank 1 and then ``CTRL`` with 2K and 64-QAM) drove the RTL of
+the three releases and counted the longest run of cycles in which a carrier
+waited on a low ``si_ready`` with the write queue full:
+
+* Three 1,705-carrier symbols at ITERATIONS 1, back to back at one carrier
+  a cycle, first start carrier at edge S: in releases 2.1 and 4.1 the third
+  symbol's tenth carrier was taken at S + 3,422 after three cycles with
+  ``si_ready`` low, while the engine ran pass 0 of the second symbol, and
+  its last carrier at S + 5,117; in release 1.2, S + 3,419 and S + 5,114
+  with ``si_ready`` high throughout.
+* 240 random cases of two to four symbols of 1 to 2,400 carriers at 1 to 7
+  iterations, where the ring and the records never fill: longest run 3 in
+  releases 2.1 and 4.1 (76 cases reached it), 1 in release 1.2 (13 cases).
+  In every case the longest run of low ``si_ready`` with or without a full
+  queue was the same.
+* 400 random cases of 10 to 40 symbols of 1 to 60 carriers at 1 to 7
+  iterations, so that passes end often: longest run with the queue full 3
+  in releases 2.1 and 4.1 (332 cases reached it), 1 in release 1.2 (33
+  cases). Here a start carrier also waited for a free symbol record, for up
+  to 508 cycles in a row, which the bound does not cover.
+
+The bench is not kept, and these runs bound only the cases drawn; the bound
+itself rests on the specification's argument.
+
 A lone memory test start refused
 --------------------------------
 
